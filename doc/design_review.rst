@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults that they could show. Findings R1 to R10 come from the
+first round, S1 to S4 from the second. The table keeps the failing case, the
+fix and the test or run that covers it. A cover marked "planned" is not yet
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Feeding a complex multiplier with I and Q of one bin gives one
+       magnitude a cycle. A scan of 1,024 bins then takes 512 cycles and the
+       lane 7,532 cycles, over every cycle limit.
+     - high
+     - In the scan each of the four products takes its own operand pair and
+       both sums add, so each butterfly gives two magnitudes a cycle.
+     - workload run (``symbol_interval_cycles``, ``report_latency_cycles``)
+   * - R2
+     - With one butterfly the transform after the last sample takes 4,096
+       cycles and the latency is at least 6,944, against 5,700.
+     - medium
+     - The specification states that only two butterflies meet it. The value
+       1 stays buildable.
+     - cell counts at both values in ``runs/``
+   * - R3
+     - With +/-7 bins subtracted, the sidelobes of a 0 dB user win later
+       scans and a -20 dB user far away is at best fourth.
+     - medium
+     - Real kernel of 128 values to 15.875 bins, phase stepped by rotation,
+       subtraction over +/-15 bins.
+     - ``farnear`` case, bit-exact against the model, and the model's test
+   * - R4
+     - Full-scale input rotated by 45 degrees wraps, and a butterfly output
+       can reach 1.207 of full scale.
+     - high
+     - Input scaled to 15-bit components, every rounding point saturates.
+     - ``fullscale`` case, bit-exact at the saturation points
+   * - R5
+     - With the enable cleared mid-transform, a table write reaches the
+       single port that a busy lane reads every cycle.
+     - high
+     - Table access only while ``IDLE``, otherwise refused with
+       ``apb_pslverr`` and counted.
+     - ``apb`` and ``disable`` runs
+   * - R6
+     - A reset of one domain leaves the toggles unequal, so the last write
+       replays or a first read returns stale data.
+     - high
+     - Either reset clears both halves, each in its own domain, and an access
+       while either side is in reset completes with ``apb_pslverr``.
+     - reset runs at the minimum length across one transfer
+   * - R7
+     - A report's context update overwrites an APB write to the same entry
+       made while the symbol was in flight.
+     - medium
+     - APB writes to an in-flight entry are refused and counted.
+     - ``apb`` run
+   * - R8
+     - ``rst_n`` during a report leaves the frame tracker with an open packet
+       that the next report extends.
+     - medium
+     - The header carries a start marker and a sequence count that restarts
+       at 0. The integration notes ask for ``rst_n`` with the tracker's reset.
+     - reset run with ``rst_n`` on each of the nine beats
+   * - R9
+     - The table macro in a 180 um strip with pins south leaves no room for
+       its pins, the port registers and the clock entry.
+     - medium
+     - 220 um strip, table mirrored (pins north) and low against the banks'
+       pinless edges.
+     - lane global route at the table's pin edge (planned), floorplan check
+   * - R10
+     - 127 north-edge nets down a 40 um channel with about 114 derated
+       tracks.
+     - medium
+     - Only APB, clocks, resets, ``scan_en`` and ``scan_mode`` (87 nets) use
+       the channel; the scan chains enter near the corners.
+     - floorplan check (net count against tracks), top global route (planned)
+   * - S1
+     - ``presetn`` alone clears the request toggle. If the core sees that
+       edge a cycle before it sees the reset, it takes a false write. If the
+       clear were asynchronous instead, core enables would change near a
+       ``clk`` edge. ``rst_n`` alone can likewise complete a lost write.
+     - high
+     - The far side blocks its half through a two-stage synchroniser and
+       clears it synchronously, while the cleared toggle reaches it through
+       three stages. Held address and data are not reset. The minimum reset
+       length covers the sequence.
+     - reset sweep across every phase of one transfer
+   * - S2
+     - The context update had no rule. With two users the offset follows
+       whichever is stronger, and noise peaks move it too. The header did not
+       carry the applied offset.
+     - medium
+     - Update from peak 0 only, fraction only with gain one half, and only
+       above ``THRESHOLD``. The header carries the applied offset and phase.
+     - model's context test, workload run (context read back)
+   * - S3
+     - Ingest needs six complex products a sample if the twiddles
+       ``W**(2n)`` and ``W**(3n)`` are formed, but two cycles give four.
+     - medium
+     - The dechirped sample is rotated by ``W**n`` three times in
+       succession, each result being the next copy, with the rounding of
+       each product defined.
+     - every bit-exact case, ingest cycle count in the workload run
+   * - S4
+     - Tails left by several subtracted peaks add between them and can
+       outrank a real user inside the stated near-far range.
+     - medium
+     - The near-far range is derived from the sum of two tails, not from
+       one sidelobe, and stated as 15 dB.
+     - model's eight-user test

@@ -1,0 +1,351 @@
+Interface
+=========
+
+The block takes sample bursts on a 48-bit AXI4-Stream, returns one nine-beat
+report per burst on a 64-bit AXI4-Stream, and is set up through APB. All
+stream ports are in the ``clk`` domain and APB is in the ``pclk`` domain.
+Every stream and APB output comes from a flop.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 133.12 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asserted asynchronously
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - sample valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - sample accepted when high with ``tvalid``
+   * - ``s_axis_tdata``
+     - in
+     - 48
+     - clk
+     - I in bits 23:0, Q in bits 47:24, two's complement
+   * - ``s_axis_tuser``
+     - in
+     - 8
+     - clk
+     - channel tag, read on the first sample of a burst
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last sample of a burst
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - report beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - report beat taken when high with ``tvalid``
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - report beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - ninth beat of a report
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - access complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - access refused
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in mission mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - clk or pclk
+     - scan chains (bits 3:0 the top, ``4*l+7:4*l+4`` lane ``l``)
+
+Sample bursts
+-------------
+
+A burst is 256 samples of one channel. The tag in ``s_axis_tuser`` is taken
+from the first sample, and ``s_axis_tlast`` must be high with the 256th
+sample and with no other. The dispatcher holds ``s_axis_tready`` low on the
+first sample of a burst while the block is disabled, while no lane is idle,
+or while the channel has a symbol in flight. Once a burst is started, the
+lane takes at most one sample every other cycle (256 samples in 576 cycles
+when the source never waits).
+
+A bad burst is consumed, dropped and counted in ``BAD_BURSTS``. It gives no
+report and leaves the context unchanged. It is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Detected
+     - Outcome
+   * - tag 32 or more
+     - first sample
+     - every sample up to and including the next ``tlast`` is dropped
+   * - ``tlast`` before the 256th sample
+     - the sample with ``tlast``
+     - the lane is stopped and freed
+   * - no ``tlast`` on the 256th sample
+     - the 256th sample
+     - the lane is stopped and freed, samples up to and including the next
+       ``tlast`` are dropped
+
+A bad tag is detected only once the block is enabled, so a burst with a bad
+tag waits like any other while the block is disabled.
+
+Reports
+-------
+
+Each good burst gives one report of nine beats. The first beat leaves
+exactly ``L`` = 5,000 cycles after the cycle in which the burst's last
+sample was accepted, and the beats follow on consecutive cycles. Only a low
+``m_axis_tready`` delays a report. When two reports are due in one cycle, or
+a report falls due while another is still leaving, the one that fell due
+first leaves first (the lower lane on an equal due cycle), and the others
+follow in that order. A lane whose report has not left does not take a new
+burst.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - start marker, ``0xA5``
+   * - 55:48
+     - sequence count, one more than the previous report's, 0 after ``rst_n``
+   * - 47:45
+     - 0
+   * - 44:40
+     - channel
+   * - 39:34
+     - 0
+   * - 33:32
+     - lane
+   * - 31:16
+     - carrier offset applied to this symbol
+   * - 15:0
+     - phase applied to this symbol
+
+.. list-table:: Peak beat ``p`` (beats 2 to 9, ``p`` = 0 to 7)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:59
+     - 0
+   * - 58:56
+     - ``p``, the order in which the peak was found
+   * - 55:53
+     - 0
+   * - 52:40
+     - frequency in 1/8 bin of the 1,024-point spectrum
+   * - 39:32
+     - 0
+   * - 31:16
+     - amplitude Q
+   * - 15:0
+     - amplitude I
+
+The peak beats' top byte is at most 7, so only a header carries ``0xA5``.
+``m_axis_tlast`` is high on the ninth beat. The values follow the
+specification's algorithm bit for bit.
+
+The context entry of the channel is written with the report's updated offset
+and phase in the cycle in which the header beat is taken. From dispatch until
+that cycle, the channel is in flight.
+
+Registers
+---------
+
+Addresses are byte addresses on ``apb_paddr``. Every access goes to the
+``clk`` domain and takes a few cycles of both clocks. Unmapped addresses
+read 0 and ignore writes, with no error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: dispatch bursts
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 1
+     - bit 0 ``IDLE``, bits 4:1 lane busy, bit 5 burst in progress, bit 6
+       report pending
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 0x01000000
+     - context update threshold on the first peak's magnitude
+   * - 0x00C
+     - ``TABLE_LANE``
+     - RW
+     - 0
+     - bits 1:0, the lane whose table is read
+   * - 0x010
+     - ``BAD_BURSTS``
+     - RW
+     - 0
+     - bits 15:0, bad bursts dropped; a write clears it
+   * - 0x014
+     - ``REFUSED``
+     - RW
+     - 0
+     - bits 15:0, APB accesses refused with ``apb_pslverr``; a write clears it
+   * - 0x018
+     - ``LATENCY``
+     - RO
+     - 5000
+     - ``L``, cycles from last sample to header
+   * - 0x01C
+     - ``SEQUENCE``
+     - RO
+     - 0
+     - bits 7:0, sequence count of the next report
+   * - 0x100 + 4e
+     - ``CONTEXT[e]``
+     - RW
+     - 0
+     - ``e`` = 0 to 31: bits 15:0 carrier offset, bits 31:16 phase
+   * - 0x800 + 4w
+     - ``TABLE[w]``
+     - RW
+     -
+     - ``w`` = 0 to 255: written to all four lanes' tables, read from
+       ``TABLE_LANE``
+
+``IDLE`` is high when ``ENABLE`` is low, no burst is in progress, no lane is
+busy and no report is pending. Clearing ``ENABLE`` stops dispatch at the next
+burst boundary. A burst that has started finishes, its lane runs and its
+report leaves, and ``IDLE`` then rises.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``TABLE`` read or write while ``IDLE`` is low
+     - refused with ``apb_pslverr``, no effect, read data 0, ``REFUSED`` +1
+   * - ``CONTEXT[e]`` write while channel ``e`` is in flight
+     - refused with ``apb_pslverr``, no effect, ``REFUSED`` +1
+   * - ``CONTEXT[e]`` write in the cycle in which the report of channel ``e``
+       updates the entry
+     - the channel is still in flight in that cycle, so the write is refused
+   * - ``CONTEXT[e]`` read at any time
+     - the entry's present value
+   * - burst for a channel in flight
+     - waits with ``s_axis_tready`` low; later bursts wait behind it
+   * - two reports due together
+     - the earlier due first, the lower lane on a tie; see Reports
+   * - write to ``BAD_BURSTS`` or ``REFUSED`` in the cycle in which it counts
+     - the write wins and the count is lost
+
+Resets
+------
+
+Each reset is asserted asynchronously and must be held at least 160 ns
+(eight ``pclk`` and 22 ``clk`` cycles) with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - lanes, dispatcher, context table, aligner and registers return to
+       their reset values. A report in flight is cut off. ``s_axis_tready``
+       and ``m_axis_tvalid`` are low during the reset. An APB access that is
+       waiting, or that starts while the core side is in reset, completes
+       with ``apb_pslverr`` and no effect. The next report's header carries
+       sequence count 0, which tells the frame tracker that the stream
+       restarted.
+   * - ``presetn`` alone
+     - the APB bridge returns to idle, with ``apb_pready`` and
+       ``apb_pslverr`` low while the reset is asserted. The core side clears
+       its half of the handshake. A register access that the core had
+       already taken completes in the core; none is repeated or invented.
+       Traffic on the streams continues.
+   * - both
+     - as both of the above
+   * - first access after either reset ends
+     - served normally: the far side's block is lifted two cycles before
+       the first request can reach it
+
+The integration notes ask that ``rst_n`` be applied together with the frame
+tracker's reset, or after ``IDLE``, so that no report is cut.
