@@ -1,0 +1,34 @@
+# SYNTHESIS
+set clock_period 7.51
+set synth_blackboxes {}
+
+# FLOORPLAN
+set site CoreSite
+set core_width 1650.24
+set core_height 914.76
+set core_margin_x 9.6
+set core_margin_y 7.56
+set strip_height 220.0
+set column_width 200.0
+set macro_halo 10.0
+set pin_layer Metal4
+
+# ROUTING LAYERS
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PLACEMENT
+set threads 8
+set place_density 0.62
+set utilisation_target 52.0
+
+# SCAN
+set scan_chains {
+    {clk 0 1 2 3}
+}
+
+# VIEWS
+set block_lefs {}
+set block_libs {}
+set max_supply_layer TopMetal1

@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+open_stage $stage_dir/3_scan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# GRID
+source $::env(FLOW_DIR)/$design/grid.tcl
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $stage_dir/4_grid.odb

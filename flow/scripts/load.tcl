@@ -1,0 +1,56 @@
+source $::env(KIT_DIR)/kit.tcl
+set design $::env(DESIGN)
+set stage_dir $::env(STAGE_DIR)
+source $::env(FLOW_DIR)/$design/settings.tcl
+set_thread_count $threads
+
+# LIBERTY
+define_corners slow fast
+foreach lib $kit(slow) {
+    read_liberty -corner slow $lib
+}
+foreach lib $kit(fast) {
+    read_liberty -corner fast $lib
+}
+foreach {corner lib} $block_libs {
+    read_liberty -corner $corner $lib
+}
+# Every stage reads the constraints this way, so a name that matches nothing stops the stage.
+proc read_constraints {sdc} {
+    rename ::sta::sta_warn ::sta::sta_warn_plain
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message]} {
+            error "STA-$id $message"
+        }
+        ::sta::sta_warn_plain $id $message
+    }
+    set failed [catch {read_sdc $sdc} result]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_plain ::sta::sta_warn
+    if {$failed} {
+        error "constraints $sdc: $result"
+    }
+}
+
+# Every clocked endpoint needs a constraint and every clock a source. Stages run this once scan pins are tied.
+proc check_constraints {} {
+    with_output_to_variable report {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    }
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "constraints: check_setup is not clean"
+    }
+}
+
+# Each stage after the floorplan opens the previous database with its constraints and wire models.
+proc open_stage {odb} {
+    global design layer_adjustment
+    read_db $odb
+    read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    foreach {layer adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

@@ -1,0 +1,63 @@
+yosys -import
+source $::env(KIT_DIR)/kit.tcl
+set design $::env(DESIGN)
+set out $::env(STAGE_DIR)
+source $::env(FLOW_DIR)/$design/settings.tcl
+
+# LIBRARIES
+foreach lib $kit(slow) {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# ELABORATION
+set slang_args [list --top $design --ignore-assertions --compat=vcs]
+foreach module $synth_blackboxes {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# GENERIC SYNTHESIS
+synth -top $design -flatten -run :fine
+synth -top $design -run fine:
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Flops take the name of the register they hold, so reports and proofs can find them.
+yosys rename -wire t:\$_*DFF*
+yosys rename -wire t:\$_DLATCH*
+
+# MAPPING
+set dont_use {}
+foreach cell $kit(dont_use,synth) {
+    lappend dont_use -dont_use $cell
+}
+set cell_lib [lindex $kit(slow) 0]
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 0.006"
+close $handle
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D [expr {int($clock_period * 1000)}]
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_2 A X
+
+# CHECKS AND REPORTS
+check -assert -mapped
+set stat_libs {}
+foreach lib $kit(slow) {
+    lappend stat_libs -liberty $lib
+}
+tee -o $out/synth_stat.txt stat {*}$stat_libs
+tee -q -o $out/synth_stat.json stat -json {*}$stat_libs
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
