@@ -1,0 +1,233 @@
+// Least-squares fit of the peak shape over five bins, nine candidate fractions.
+module demod_fit #(
+  parameter TAG_WIDTH = 21
+) (
+  input                      clk,
+  input      [TAG_WIDTH-1:0] op0,
+  input      [TAG_WIDTH-1:0] op1,
+  input                      kernel_load,
+  input      [3:0]           kernel_word,
+  input      [31:0]          table_data,
+  input      [TAG_WIDTH-1:0] r2_tag0,
+  input      [32:0]          r2_real0,
+  input      [32:0]          r2_imag0,
+  input      [TAG_WIDTH-1:0] r2_tag1,
+  input      [32:0]          r2_real1,
+  input      [32:0]          r2_imag1,
+  input      [TAG_WIDTH-1:0] r3_tag0,
+  input      [31:0]          r3_first0,
+  input      [TAG_WIDTH-1:0] r3_tag1,
+  input      [31:0]          r3_first1,
+  output     [127:0]         operand0,
+  output     [127:0]         operand1,
+  output     [3:0]           candidate,
+  output     [31:0]          amplitude
+);
+
+  localparam [3:0] KIND_GATHER    = 4'd4;
+  localparam [3:0] KIND_FIT_SUM   = 4'd5;
+  localparam [3:0] KIND_FIT_GAIN  = 4'd6;
+  localparam [3:0] KIND_FIT_MATCH = 4'd7;
+
+  // GATHERED BINS
+  // Y[i] for i = -2..2 is held at index i + 2.
+  reg [31:0] gathered [0:4];
+
+  always @(posedge clk) begin
+    if (r3_tag0[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER)
+      gathered[r3_tag0[2:0]] <= r3_first0;
+    if (r3_tag1[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER)
+      gathered[r3_tag1[2:0]] <= r3_first1;
+  end
+
+  // KERNEL
+  // Butterfly 0 fits the even candidates, which only meet even kernel
+  // offsets, so it keeps the low halves; butterfly 1 keeps the high halves.
+  reg [15:0] kernel_even [0:10];
+  reg [15:0] kernel_odd  [0:9];
+
+  always @(posedge clk) begin
+    if (kernel_load) begin
+      kernel_even[kernel_word] <= table_data[15:0];
+      if (kernel_word != 4'd10)
+        kernel_odd[kernel_word] <= table_data[31:16];
+    end
+  end
+
+  // CANDIDATE CONSTANTS
+  function [15:0] gain;
+    input [3:0] fraction;
+    begin
+      case (fraction)
+        4'd0, 4'd8: gain = 16'd9780;
+        4'd1, 4'd7: gain = 16'd9678;
+        4'd2, 4'd6: gain = 16'd9606;
+        4'd3, 4'd5: gain = 16'd9563;
+        default:    gain = 16'd9549;
+      endcase
+    end
+  endfunction
+
+  // Kernel offsets |c - 4 - 8i| of the two bins in accumulation step p, as
+  // register indices (offset / 2) for candidate c = 2q + side.
+  function [7:0] offsets;
+    input [2:0] group;
+    input [1:0] step;
+    input       side;
+    reg   [4:0] c;
+    reg   [4:0] first;
+    reg   [4:0] second;
+    begin
+      c = {1'b0, group, side};
+      case (step)
+        2'd0: begin
+          first  = c + 5'd12;
+          second = c + 5'd4;
+        end
+        2'd1: begin
+          first  = (c >= 5'd4) ? c - 5'd4 : 5'd4 - c;
+          second = 5'd12 - c;
+        end
+        default: begin
+          first  = 5'd20 - c;
+          second = 5'd0;
+        end
+      endcase
+      offsets = {first[4:1], second[4:1]};
+    end
+  endfunction
+
+  // Per butterfly: correlation accumulator, two candidate registers that
+  // alternate, and the scaled amplitude.
+  reg signed [34:0] sum_real [0:1];
+  reg signed [34:0] sum_imag [0:1];
+  reg               sum_final [0:1];
+  reg        [2:0]  sum_group [0:1];
+  reg        [31:0] correlation [0:3];
+  reg        [31:0] scaled [0:1];
+
+  function [15:0] round17;
+    input signed [34:0] value;
+    reg   signed [35:0] shifted;
+    begin
+      shifted = ($signed({value[34], value}) + 36'sd65536) >>> 17;
+      if (shifted > 36'sd32767)
+        round17 = 16'h7FFF;
+      else if (shifted < -36'sd32768)
+        round17 = 16'h8000;
+      else
+        round17 = shifted[15:0];
+    end
+  endfunction
+
+  wire [TAG_WIDTH-1:0] r2_tag  [0:1];
+  wire [32:0]          r2_real [0:1];
+  wire [32:0]          r2_imag [0:1];
+  wire [TAG_WIDTH-1:0] r3_tag  [0:1];
+  wire [31:0]          r3_first [0:1];
+  wire [TAG_WIDTH-1:0] op      [0:1];
+  wire [127:0]         operand [0:1];
+
+  assign r2_tag[0]   = r2_tag0;
+  assign r2_tag[1]   = r2_tag1;
+  assign r2_real[0]  = r2_real0;
+  assign r2_real[1]  = r2_real1;
+  assign r2_imag[0]  = r2_imag0;
+  assign r2_imag[1]  = r2_imag1;
+  assign r3_tag[0]   = r3_tag0;
+  assign r3_tag[1]   = r3_tag1;
+  assign r3_first[0] = r3_first0;
+  assign r3_first[1] = r3_first1;
+  assign op[0]       = op0;
+  assign op[1]       = op1;
+
+  genvar side;
+  generate
+    for (side = 0; side < 2; side = side + 1) begin : g_side
+      wire [3:0] r2_kind = r2_tag[side][TAG_WIDTH-1:TAG_WIDTH-4];
+      wire [1:0] r2_step = r2_tag[side][4:3];
+
+      // ACCUMULATION
+      always @(posedge clk) begin
+        sum_final[side] <= 1'b0;
+        if (r2_kind == KIND_FIT_SUM) begin
+          if (r2_step == 2'd0) begin
+            sum_real[side] <= {{2{r2_real[side][32]}}, r2_real[side]};
+            sum_imag[side] <= {{2{r2_imag[side][32]}}, r2_imag[side]};
+          end else begin
+            sum_real[side] <= sum_real[side] + {{2{r2_real[side][32]}}, r2_real[side]};
+            sum_imag[side] <= sum_imag[side] + {{2{r2_imag[side][32]}}, r2_imag[side]};
+          end
+          sum_final[side] <= (r2_step == 2'd2);
+          sum_group[side] <= r2_tag[side][2:0];
+        end
+
+        if (sum_final[side])
+          correlation[2*side + sum_group[side][0]] <= {round17(sum_imag[side]), round17(sum_real[side])};
+
+        if (r3_tag[side][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_GAIN)
+          scaled[side] <= r3_first[side];
+      end
+
+      // OPERANDS
+      wire [3:0]  op_kind  = op[side][TAG_WIDTH-1:TAG_WIDTH-4];
+      wire [1:0]  op_step  = op[side][4:3];
+      wire [2:0]  op_group = op[side][2:0];
+      wire [3:0]  op_candidate = {op_group, side[0]};
+      wire [7:0]  op_offsets = offsets(op_group, op_step, side[0]);
+      wire [15:0] kernel_first  = (side == 0) ? kernel_even[op_offsets[7:4]] : kernel_odd[op_offsets[7:4]];
+      wire [15:0] kernel_second = (op_step == 2'd2) ? 16'd0 :
+                                  (side == 0) ? kernel_even[op_offsets[3:0]] : kernel_odd[op_offsets[3:0]];
+      wire [31:0] bin_first  = (op_step == 2'd0) ? gathered[0] : (op_step == 2'd1) ? gathered[2] : gathered[4];
+      wire [31:0] bin_second = (op_step == 2'd0) ? gathered[1] : gathered[3];
+      wire [31:0] held       = correlation[2*side + op_group[0]];
+      wire [15:0] held_gain  = gain(op_candidate);
+
+      reg [127:0] operand_out;
+      always @(*) begin
+        case (op_kind)
+          KIND_FIT_GAIN:
+            operand_out = {32'd0, held_gain, held[31:16], 32'd0, held_gain, held[15:0]};
+          KIND_FIT_MATCH:
+            operand_out = {32'd0, 32'd0, held[31:16], scaled[side][31:16], held[15:0], scaled[side][15:0]};
+          default:
+            operand_out = {kernel_second, bin_second[31:16], kernel_first, bin_first[31:16],
+                           kernel_second, bin_second[15:0], kernel_first, bin_first[15:0]};
+        endcase
+      end
+
+      assign operand[side] = operand_out;
+    end
+  endgenerate
+
+  // MATCH
+  // Both butterflies report the match of one candidate pair in the same
+  // cycle; the even candidate is the lower fraction and wins a tie.
+  reg signed [32:0] best_match;
+  reg        [3:0]  best_candidate;
+  reg        [31:0] best_amplitude;
+
+  wire match0 = (r2_tag0[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_MATCH);
+  wire match1 = (r2_tag1[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_MATCH);
+  wire signed [32:0] value0 = r2_real0;
+  wire signed [32:0] value1 = r2_real1;
+  wire        take_odd  = match1 & (value1 > value0);
+  wire signed [32:0] pair_match     = take_odd ? value1 : value0;
+  wire        [3:0]  pair_candidate = take_odd ? {r2_tag1[2:0], 1'b1} : {r2_tag0[2:0], 1'b0};
+  wire        [31:0] pair_amplitude = take_odd ? scaled[1] : scaled[0];
+  wire        first_pair = (r2_tag0[2:0] == 3'd0);
+
+  always @(posedge clk) begin
+    if (match0 & (first_pair | (pair_match > best_match))) begin
+      best_match     <= pair_match;
+      best_candidate <= pair_candidate;
+      best_amplitude <= pair_amplitude;
+    end
+  end
+
+  assign operand0  = operand[0];
+  assign operand1  = operand[1];
+  assign candidate = best_candidate;
+  assign amplitude = best_amplitude;
+
+endmodule
