@@ -248,15 +248,43 @@ tests compare them with the figures above.
 Near-far range
 ~~~~~~~~~~~~~~
 
-A subtracted peak leaves its shape beyond +/-15 bins. At 16 to 18 bins the
-shape is at most 0.128 of the peak (-17.9 dB), and at 18 bins 0.082
-(-21.7 dB). Between two subtracted peaks about 36 bins apart, both tails
-remain and add. With seven equal users and the worst phases, the tails of
-two neighbours add to 0.141 (-17 dB) midway between them. We therefore state
-the near-far range as 15 dB: a user up to 15 dB below the strongest of up to
-eight users is reported among the eight peaks, whatever the spacing of the
-others, when users are at least 3 bins apart. The model's tests check that
-range with eight users, and with two users at 0 and -15 dB.
+A subtracted peak leaves its shape beyond +/-15 bins. The shape there is at
+most 0.071 of the peak (-23.0 dB), at 18 bins. Inside +/-15 bins the fit
+leaves at most 0.023 (-32.8 dB), because the fraction moves in steps of 1/8
+bin. Between two subtracted peaks 36 bins apart, both tails remain and add
+to 0.142 (-17.0 dB) midway. A weaker user between them meets the same tails,
+which in the worst phases cancel part of it. It must therefore exceed about
+twice the tail level to win the last scan, and a range taken from one tail
+level overstates it.
+
+A user counts as reported when one of the eight peaks lies less than 2 bins
+from its frequency, each peak serving one user, so that its data value reads
+correctly. The table gives the ranges that hold in the bit-exact model with
+fractions anywhere in the bin and the worst phases found by sweep or search.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Users
+     - Place of the weaker user
+     - Range
+   * - Seven equal users about 36 bins apart and one weaker user
+     - at least 6 bins from the others
+     - 6 dB
+   * - Two
+     - at least 6 bins from the stronger
+     - 15 dB
+   * - Two
+     - at least 32 bins from the stronger
+     - 20 dB
+
+With eight users, the weaker user is missed in about one search in a
+hundred at 7 dB, and in most searches at 10 dB when it sits midway between
+two others. With random phases it is still reported in about three cases in
+four at 15 dB. Users in adjacent data bins, 4 bins apart, are both reported
+when their levels differ by 6 dB or more. At equal levels they merge into one
+peak between them for about one relative phase in seven. The model's tests
+check each row of the table and the adjacent case.
 
 Lane schedule
 -------------

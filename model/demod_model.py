@@ -279,7 +279,7 @@ def process_burst(sample_i, sample_q, offset, phase, threshold, tables=None):
 
 
 def run_block(bursts, contexts, threshold, tables=None, first_sequence=0):
-    """Bursts are (tag, I samples, Q samples); contexts are 32 CONTEXT register words."""
+    """Bursts are (tag, I samples, Q samples). Contexts are the 32 CONTEXT register words."""
     tables = tables or default_tables()
     contexts = list(contexts)
     reports = []
