@@ -44,7 +44,9 @@ run.
        can reach 1.207 of full scale.
      - high
      - Input scaled to 15-bit components, every rounding point saturates.
-     - ``fullscale`` case, bit-exact at the saturation points
+     - ``fullscale`` case and the model's saturation tests. With the
+       standard table only the input clamp can fire, so the internal
+       saturation logic of the RTL has no bit-exact case yet (open).
    * - R5
      - With the enable cleared mid-transform, a table write reaches the
        single port that a busy lane reads every cycle.
@@ -117,6 +119,7 @@ run.
      - Tails left by several subtracted peaks add between them and can
        outrank a real user inside the stated near-far range.
      - medium
-     - The near-far range is derived from the sum of two tails, not from
-       one sidelobe, and stated as 15 dB.
-     - model's eight-user test
+     - The near-far range is derived from the bit-exact model with the
+       worst phases, not from one sidelobe. It is 6 dB with eight users and
+       15 dB with two users at least 6 bins apart.
+     - model's eight-user and two-user tests
