@@ -12,3 +12,5 @@ define_pdn_grid -name sram -voltage_domains Core -macro -cells {RM_IHPSG13_2P_25
 add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen

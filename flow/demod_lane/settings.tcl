@@ -1,5 +1,6 @@
 # SYNTHESIS
 set clock_period 7.51
+set synth_adders kogge-stone
 set synth_blackboxes {}
 
 # FLOORPLAN
@@ -22,6 +23,7 @@ set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set threads 8
 set place_density 0.62
 set utilisation_target 52.0
+set utilisation_limit 65.0
 
 # SCAN
 set scan_chains {

@@ -12,7 +12,6 @@ set_voltage_domain -power VDD -ground VSS
 
 # GRID
 source $::env(FLOW_DIR)/$design/grid.tcl
-pdngen
 
 # CHECKS
 foreach net {VDD VSS} {

@@ -5,15 +5,21 @@ source $::env(FLOW_DIR)/$design/settings.tcl
 set_thread_count $threads
 
 # LIBERTY
-define_corners slow fast
-foreach lib $kit(slow) {
-    read_liberty -corner slow $lib
+# A view of one corner is written with only that corner loaded, so its arcs can't take another corner's delays.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
 }
-foreach lib $kit(fast) {
-    read_liberty -corner fast $lib
-}
-foreach {corner lib} $block_libs {
-    read_liberty -corner $corner $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $kit($corner) {
+        read_liberty -corner $corner $lib
+    }
+    foreach {view lib} $block_libs {
+        if {$view eq $corner} {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
 # Every stage reads the constraints this way, so a name that matches nothing stops the stage.
 proc read_constraints {sdc} {
@@ -32,14 +38,34 @@ proc read_constraints {sdc} {
     }
 }
 
-# Every clocked endpoint needs a constraint and every clock a source. Stages run this once scan pins are tied.
+# Every clocked endpoint needs a constraint and every clock a source. An endpoint that only a set_max_delay
+# reaches, such as a synchroniser fed by a reset port, counts as bounded. Stages run this once scan pins are tied.
 proc check_constraints {} {
     with_output_to_variable report {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
-    if {[string trim $report] ne ""} {
-        puts $report
-        error "constraints: check_setup is not clean"
+    set faults {}
+    set section ""
+    foreach line [split $report "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![string match " *" $line]} {
+            set section $line
+            continue
+        }
+        set name [string trim $line]
+        if {[string match "*unconstrained endpoints*" $section]} {
+            set pins [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+            if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} {
+                continue
+            }
+        }
+        lappend faults "$section $name"
+    }
+    if {[llength $faults]} {
+        puts [join $faults "\n"]
+        error "constraints: check_setup finds [llength $faults] faults"
     }
 }
 

@@ -12,7 +12,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 70
+# Rebuffering is left out: on this kit it strings dozens of buffers along side paths that then become critical.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

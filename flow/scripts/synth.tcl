@@ -19,8 +19,10 @@ setattr -unset init
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -run :fine
-synth -top $design -run fine:
+# Adders take a parallel prefix carry in place of the default ripple, which the 7.51 ns period can't carry.
+set generic_args [list -extra-map +/choices/$synth_adders.v]
+synth -top $design -flatten -run :fine {*}$generic_args
+synth -top $design -run fine: {*}$generic_args
 chformal -remove
 delete t:\$print
 opt -purge

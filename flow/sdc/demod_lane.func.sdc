@@ -25,7 +25,8 @@ set_load 0.020 [all_outputs]
 # PORT GROUPS
 set sample_inputs [get_ports {smp_start smp_offset* smp_phase* smp_valid smp_data* smp_abort}]
 set report_inputs [get_ports rpt_ready]
-set table_inputs [get_ports {tbl_en tbl_we tbl_addr* tbl_wdata* cfg_threshold*}]
+set table_inputs [get_ports {tbl_en tbl_we tbl_addr* tbl_wdata*}]
+set static_inputs [get_ports cfg_threshold*]
 set core_outputs [get_ports {smp_ready smp_idle rpt_valid rpt_data* rpt_last rpt_offset* rpt_phase* tbl_rdata*}]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
@@ -41,6 +42,11 @@ set_input_delay {*}$outside -max $top_share [concat $sample_inputs $report_input
 set_input_delay {*}$outside -min 0.0 [concat $sample_inputs $report_inputs $table_inputs]
 set_output_delay {*}$outside -max $top_share $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# THRESHOLD comes straight from a register in the spine's register block and changes only between bursts. Its
+# route to the farthest lane needs 30% of the period, and the lane keeps the rest for its compare.
+set_input_delay {*}$outside -max [expr {0.3 * $clk_period}] $static_inputs
+set_input_delay {*}$outside -min 0.0 $static_inputs
 
 # The reset leaves the top's synchroniser in the spine centre and is released on a clock edge, so the lane times
 # its recovery and removal. The lane keeps 60% of the period for its own reset tree.

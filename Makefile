@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD := build
+KIT := $(BUILD)/kit
+STAMP := python3 flow/scripts/stamp.py
+OPENROAD := openroad -no_init -exit
+YOSYS := yosys -q -c
+
+export TMPDIR := /tmp
+export KIT_DIR := $(KIT)
+export FLOW_DIR := flow
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+.PHONY: all FORCE kit synth-count ci-flow check-floorplan
+FORCE:
+
+all: lane-place top-place
+
+# KIT
+kit: $(KIT)/kit.tcl
+
+$(KIT)/kit.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/scripts/tech_setup.py value:PDK_ROOT=$(PDK_ROOT)
+
+$(KIT)/kit.tcl: $(KIT)/kit.inputs
+	python3 flow/scripts/tech_setup.py $(KIT)
+
+# STAGES
+# A stage reruns when the hash of one of its inputs changes. Its .inputs file is rewritten only then.
+# Arguments: design, output file, stage script, further inputs.
+define stage
+$(BUILD)/$(1)/$(basename $(2)).inputs: FORCE $(4)
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc $(KIT)/kit.tcl $(4)
+
+$(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(basename $(2)).inputs
+	@echo "$(1): $(basename $(2))"
+	@DESIGN=$(1) STAGE_DIR=$$(@D) $(OPENROAD) flow/scripts/$(3) > $(BUILD)/$(1)/$(basename $(2)).log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/$(basename $(2)).log; exit 1; }
+endef
+
+# Arguments: short name, design, views the floorplan reads.
+define level
+$(BUILD)/$(2)/1_synth.inputs: FORCE $(KIT)/kit.tcl
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ flow/scripts/synth.tcl flow/$(2)/settings.tcl $(KIT)/kit.tcl designs/$(2).json $$(call rtl_files,$(2))
+
+$(BUILD)/$(2)/1_synth.v: $(BUILD)/$(2)/1_synth.inputs
+	@echo "$(2): 1_synth"
+	@DESIGN=$(2) STAGE_DIR=$$(@D) RTL_FILES="$$(call rtl_files,$(2))" $(YOSYS) flow/scripts/synth.tcl -l $(BUILD)/$(2)/1_synth.log > /dev/null \
+		|| { tail -30 $(BUILD)/$(2)/1_synth.log; exit 1; }
+
+$(call stage,$(2),2_floorplan.odb,floorplan.tcl,$(BUILD)/$(2)/1_synth.v flow/$(2)/floorplan.tcl $(3))
+$(call stage,$(2),3_scan.odb,scan.tcl,$(BUILD)/$(2)/2_floorplan.odb)
+$(call stage,$(2),4_grid.odb,grid.tcl,$(BUILD)/$(2)/3_scan.odb flow/$(2)/grid.tcl)
+$(call stage,$(2),5_gplace.odb,global_place.tcl,$(BUILD)/$(2)/4_grid.odb)
+$(call stage,$(2),6_stitch.odb,scan_stitch.tcl,$(BUILD)/$(2)/5_gplace.odb)
+$(call stage,$(2),7_place.odb,place.tcl,$(BUILD)/$(2)/6_stitch.odb)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-gplace $(1)-stitch $(1)-place
+$(1)-synth: $(BUILD)/$(2)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(2)/2_floorplan.odb
+$(1)-scan: $(BUILD)/$(2)/3_scan.odb
+$(1)-grid: $(BUILD)/$(2)/4_grid.odb
+$(1)-gplace: $(BUILD)/$(2)/5_gplace.odb
+$(1)-stitch: $(BUILD)/$(2)/6_stitch.odb
+$(1)-place: $(BUILD)/$(2)/7_place.odb
+endef
+
+# LANE
+LANE_VIEWS := $(BUILD)/demod_lane/views/demod_lane.lef $(BUILD)/demod_lane/views/demod_lane_slow.lib $(BUILD)/demod_lane/views/demod_lane_fast.lib
+$(eval $(call level,lane,demod_lane,))
+
+# Each timing view is written in a session of its own, with one corner loaded.
+$(BUILD)/demod_lane/views.inputs: FORCE $(BUILD)/demod_lane/7_place.odb
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(BUILD)/demod_lane/7_place.odb
+
+$(LANE_VIEWS) &: $(BUILD)/demod_lane/views.inputs
+	@echo "demod_lane: views"
+	@mkdir -p $(BUILD)/demod_lane/views
+	@for view in lef slow fast; do \
+		corner=$${view/lef/slow}; \
+		DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane VIEW=$$view CORNERS=$$corner $(OPENROAD) flow/scripts/views.tcl \
+			> $(BUILD)/demod_lane/views/$$view.log 2>&1 || { tail -30 $(BUILD)/demod_lane/views/$$view.log; exit 1; }; \
+	done
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+# TOP
+$(eval $(call level,top,demod,$(LANE_VIEWS)))
+
+# CELL COUNTS
+# The count at BUTTERFLIES = 1 synthesises a scratch copy of the lane whose default is changed there.
+COUNT := $(BUILD)/synth_count
+synth-count: $(BUILD)/demod_lane/1_synth.v $(BUILD)/demod/1_synth.v
+	@rm -rf $(COUNT) && mkdir -p $(COUNT)/rtl $(COUNT)/lane_b1
+	@cp $(call rtl_files,demod_lane) $(COUNT)/rtl/
+	@sed -i 's/parameter BUTTERFLIES = 2/parameter BUTTERFLIES = 1/' $(COUNT)/rtl/demod_lane.v
+	@grep -q 'parameter BUTTERFLIES = 1' $(COUNT)/rtl/demod_lane.v
+	@DESIGN=demod_lane STAGE_DIR=$(COUNT)/lane_b1 RTL_FILES="$(addprefix $(COUNT)/rtl/,$(notdir $(call rtl_files,demod_lane)))" \
+		$(YOSYS) flow/scripts/synth.tcl -l $(COUNT)/lane_b1/1_synth.log > /dev/null
+	@python3 flow/scripts/cell_count.py \
+		"lane, BUTTERFLIES = 2" $(BUILD)/demod_lane/synth_stat.json \
+		"lane, BUTTERFLIES = 1" $(COUNT)/lane_b1/synth_stat.json \
+		"top without lanes" $(BUILD)/demod/synth_stat.json | tee $(COUNT)/counts.txt
+
+# CHECKS
+# The lane through global placement. Each stage stops on its own failures: a constraint that names nothing or an
+# unconstrained endpoint at the floorplan, an illegal macro there, and an unconnected supply at the grid.
+ci-flow: $(BUILD)/demod_lane/5_gplace.odb
+
+check-floorplan: $(BUILD)/demod_lane/7_place.odb
+	DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane TOP_SETTINGS=flow/demod/settings.tcl \
+		$(OPENROAD) flow/checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/demod_lane/floorplan_check.log

@@ -1,0 +1,39 @@
+# SYNTHESIS
+set clock_period 7.51
+set synth_adders kogge-stone
+set synth_blackboxes {demod_lane}
+
+# FLOORPLAN
+set site CoreSite
+set core_width 3379.2
+set core_height 2060.1
+set core_margin_x 24.96
+set core_margin_y 30.24
+set channel_width 40.32
+set spine_height 200.34
+set pin_layers {Metal2 Metal4}
+
+# ROUTING LAYERS
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# CHANNEL
+# The nets that enter over the channel between lanes 0 and 1 and run down it to the spine.
+set channel_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr clk pclk rst_n presetn scan_en scan_mode}
+set channel_layers {Metal2 Metal4 TopMetal1}
+
+# VIEWS
+set block_lefs {build/demod_lane/views/demod_lane.lef}
+set block_libs {slow build/demod_lane/views/demod_lane_slow.lib fast build/demod_lane/views/demod_lane_fast.lib}
+set max_supply_layer TopMetal2
+
+# PLACEMENT
+set threads 8
+set place_density 0.7
+
+# SCAN
+set scan_chains {
+    {clk 0 1 2}
+    {pclk 3}
+}
