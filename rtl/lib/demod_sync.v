@@ -1,4 +1,4 @@
-// Flop chain that brings one signal into the clk domain.
+// Flop chain that brings one signal into the local clock domain.
 module demod_sync #(
   parameter STAGES = 2
 ) (

@@ -1,4 +1,4 @@
-// Demodulator top with sample input, dispatch, context, report alignment, registers and four lanes.
+// Demodulator top level with its four lanes.
 module demod (
   input  wire        clk,
   // Each raw reset also feeds the far domain's synchroniser as data.
@@ -82,6 +82,7 @@ wire [3:0]   rpt_last;
 wire [63:0]  rpt_offset;
 wire [63:0]  rpt_phase;
 
+wire         report_offered;
 wire         report_write;
 wire [4:0]   report_index;
 wire [31:0]  report_value;
@@ -127,7 +128,6 @@ demod_reset_sync u_apb_reset_sync (
 );
 
 // SCAN
-// The top's own chains are stitched by the flow.
 assign test_enable = scan_mode || scan_en;
 assign scan_out[3:0] = 4'd0;
 
@@ -202,6 +202,7 @@ demod_context_table u_context_table (
   .flight_clear_index  (burst_channel),
   .register_write      (register_write),
   .register_write_data (register_write_data),
+  .report_offered      (report_offered),
   .report_write        (report_write),
   .report_index        (report_index),
   .report_value        (report_value)
@@ -228,6 +229,7 @@ demod_report_aligner u_report_aligner (
   .m_axis_tready  (m_axis_tready),
   .m_axis_tdata   (m_axis_tdata),
   .m_axis_tlast   (m_axis_tlast),
+  .report_offered (report_offered),
   .report_write   (report_write),
   .report_index   (report_index),
   .report_value   (report_value),
@@ -261,7 +263,7 @@ demod_registers u_registers (
   .context_in_flight  (register_in_flight),
   .context_write      (register_write),
   .context_write_data (register_write_data),
-  .report_write       (report_write),
+  .report_offered     (report_offered),
   .tbl_en             (tbl_en),
   .tbl_we             (tbl_we),
   .tbl_addr           (tbl_addr),

@@ -59,10 +59,8 @@ demod_sync #(
 );
 
 // ACCESS CONTROL
-// An access is taken in its access phase and judged one cycle later. The
-// extra cycle lets an access that starts as rst_n is released find the core
-// running. While the core is in reset an access completes at once with an
-// error, and the request toggle is cleared.
+// An access is judged one cycle after its access phase begins, so that one
+// starting as rst_n is released already finds the core running.
 assign access = apb_psel && apb_penable && !apb_pready && !taken && !waiting;
 assign send = taken && core_running;
 assign answer = waiting && core_running && (acknowledge == request_toggle);

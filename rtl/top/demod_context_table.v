@@ -20,6 +20,7 @@ module demod_context_table (
   // WRITE PORTS
   input  wire        register_write,
   input  wire [31:0] register_write_data,
+  input  wire        report_offered,
   input  wire        report_write,
   input  wire [4:0]  report_index,
   input  wire [31:0] report_value
@@ -37,9 +38,9 @@ wire [31:0]   set_mask;
 wire [31:0]   clear_mask;
 
 // ENTRIES
-// The register port never writes in a cycle in which a report writes, so
-// one data mux serves all entries.
-assign write_data = report_write ? report_value : register_write_data;
+// The register port never writes while a header is on offer, so one data mux
+// serves all entries. Its select leaves out m_axis_tready, which arrives late.
+assign write_data = report_offered ? report_value : register_write_data;
 
 genvar e;
 generate
@@ -93,8 +94,8 @@ end
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
   end else begin
-    register_write_alone : assert (!register_write || !report_write)
-      else $error("context written by a register access and a report in one cycle");
+    register_write_alone : assert (!register_write || !report_offered)
+      else $error("context written by a register access while a header is on offer");
     register_write_idle : assert (!register_write || !register_in_flight)
       else $error("context write to channel %0d in flight", register_index);
     report_write_in_flight : assert (!report_write || in_flight[report_index])

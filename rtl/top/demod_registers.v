@@ -29,7 +29,7 @@ module demod_registers (
   input  wire         context_in_flight,
   output wire         context_write,
   output wire [31:0]  context_write_data,
-  input  wire         report_write,
+  input  wire         report_offered,
 
   // LANE TABLES
   output reg  [3:0]   tbl_en,
@@ -47,7 +47,12 @@ reg  [15:0] bad_bursts;
 reg  [15:0] refused_count;
 reg         request_seen;
 reg         access_busy;
+reg         access_decode;
 reg         access_go;
+reg         access_register;
+reg         access_context;
+reg         access_table;
+reg         context_select;
 reg  [9:0]  access_address;
 reg         access_write;
 reg  [31:0] access_write_data;
@@ -60,9 +65,9 @@ wire        apb_running;
 wire        new_request;
 wire        idle;
 wire [31:0] status;
-wire        is_register;
-wire        is_context;
-wire        is_table;
+wire        address_register;
+wire        address_context;
+wire        address_table;
 wire        context_wait;
 wire        access_act;
 wire        table_refused;
@@ -125,34 +130,50 @@ always @(posedge clk) begin
   end
 end
 
-// ACCESS SEQUENCE
-assign is_register = access_address[9:3] == 7'd0;
-assign is_context = access_address[9:5] == 5'b00010;
-assign is_table = access_address[9:8] == 2'b10;
+// ADDRESS DECODE
+// The decode is registered a cycle ahead, so that the context read port
+// select comes straight from a flop.
+assign address_register = access_address[9:3] == 7'd0;
+assign address_context = access_address[9:5] == 5'b00010;
+assign address_table = access_address[9:8] == 2'b10;
 
-// A context write that meets a report's write to another entry waits a cycle,
-// since the entries share one data mux. Dispatch is held off meanwhile, so
-// the channel cannot go in flight while the write waits.
-assign context_wait = access_go && is_context && access_write && !context_in_flight && report_write;
+always @(posedge clk) begin
+  if (access_decode) begin
+    access_register <= address_register;
+    access_context <= address_context;
+    access_table <= address_table;
+  end
+end
+
+// ACCESS SEQUENCE
+
+// A context write waits while a header is on offer, since the entries share
+// one data mux with the report. Dispatch is held off meanwhile, so the
+// channel cannot go in flight while the write waits.
+assign context_wait = access_go && access_context && access_write && !context_in_flight && report_offered;
 assign access_act = access_go && !context_wait;
 
-assign table_refused = is_table && !idle;
-assign context_refused = is_context && access_write && context_in_flight;
+assign table_refused = access_table && !idle;
+assign context_refused = access_context && access_write && context_in_flight;
 assign refused = access_act && (table_refused || context_refused);
-assign table_start = access_act && is_table && idle;
+assign table_start = access_act && access_table && idle;
 assign simple_done = access_act && !table_start;
 assign table_done = table_waiting && (table_wait == 3'd0);
 assign access_done = simple_done || table_done;
-assign register_write = access_act && access_write && is_register;
+assign register_write = access_act && access_write && access_register;
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     access_busy <= 1'b0;
+    access_decode <= 1'b0;
     access_go <= 1'b0;
+    context_select <= 1'b0;
     table_waiting <= 1'b0;
     table_wait <= 3'd0;
   end else begin
-    access_go <= new_request || context_wait;
+    access_decode <= new_request;
+    access_go <= access_decode || context_wait;
+    context_select <= (access_decode && address_context) || context_wait;
     if (new_request)
       access_busy <= 1'b1;
     else if (access_done)
@@ -186,11 +207,11 @@ always @(*) begin
   endcase
 end
 
-assign read_value = is_register ? register_read :
-                    is_context ? context_value :
+assign read_value = access_register ? register_read :
+                    access_context ? context_value :
                     32'd0;
 
-// Held for the bridge until the next request, so not reset
+// Response held for the bridge
 always @(posedge clk) begin
   if (simple_done) begin
     response_data <= (access_write || refused) ? 32'd0 : read_value;
@@ -239,8 +260,8 @@ end
 
 // CONTEXT ACCESS
 assign context_index = access_address[4:0];
-assign context_access = access_go && is_context;
-assign context_write = access_act && access_write && is_context && !context_in_flight;
+assign context_access = context_select;
+assign context_write = access_act && access_write && access_context && !context_in_flight;
 assign context_write_data = access_write_data;
 
 // TABLE ACCESS
@@ -269,6 +290,8 @@ always @(posedge clk or negedge rst_n) begin
   end else begin
     table_only_when_idle : assert ((tbl_en & lane_busy) == 4'd0)
       else $error("table access to a busy lane");
+    context_select_matches : assert (context_select == (access_go && access_context))
+      else $error("context port select out of step with the access");
     one_access_at_a_time : assert (!apb_running || !access_busy || (request == request_seen))
       else $error("new request while an access is running");
   end

@@ -27,6 +27,7 @@ module demod_report_aligner (
   output wire         m_axis_tlast,
 
   // CONTEXT UPDATE
+  output wire         report_offered,
   output wire         report_write,
   output wire [4:0]   report_index,
   output wire [31:0]  report_value,
@@ -42,7 +43,7 @@ module demod_report_aligner (
 // output register in the cycle before it leaves, so it leaves at L = 5,000.
 localparam [12:0] COUNT_START = 13'd4998;
 
-// Output entry: header flag, lane, last, data
+// Output entry fields
 localparam WIDTH = 68;
 
 reg  [12:0]      countdown [0:3];
@@ -67,6 +68,7 @@ wire             report_end;
 wire [63:0]      header_word;
 wire [63:0]      lane_word;
 wire [WIDTH-1:0] push_entry;
+wire [WIDTH-1:0] refill_entry;
 wire             output_free;
 wire             output_taken;
 wire             output_header;
@@ -74,8 +76,7 @@ wire [1:0]       output_lane;
 wire [36:0]      head_info;
 wire [4:0]       output_channel;
 
-// BURST INFORMATION
-// Channel, phase and offset applied by each lane, kept for its header.
+// APPLIED CONTEXT PER LANE
 genvar l;
 generate
   for (l = 0; l < 4; l = l + 1) begin : lane
@@ -164,20 +165,21 @@ assign input_ready = !skid_valid;
 assign output_free = !m_axis_tvalid || m_axis_tready;
 assign output_taken = m_axis_tvalid && m_axis_tready;
 
+// The next entry is prepared without m_axis_tready, which then only makes
+// the final choice, since that input arrives late in the cycle.
+assign refill_entry = skid_valid ? skid_entry :
+                      push ? push_entry :
+                      output_entry;
+
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     m_axis_tvalid <= 1'b0;
     skid_valid <= 1'b0;
     output_entry <= {WIDTH{1'b0}};
-  end else if (output_free) begin
-    m_axis_tvalid <= skid_valid || push;
-    skid_valid <= 1'b0;
-    if (skid_valid)
-      output_entry <= skid_entry;
-    else if (push)
-      output_entry <= push_entry;
-  end else if (push) begin
-    skid_valid <= 1'b1;
+  end else begin
+    m_axis_tvalid <= output_free ? (skid_valid || push) : 1'b1;
+    skid_valid <= output_free ? 1'b0 : (skid_valid || push);
+    output_entry <= output_free ? refill_entry : output_entry;
   end
 end
 
@@ -195,6 +197,7 @@ assign output_header = output_entry[67];
 // The entry is written in the cycle in which the header leaves. The lane still
 // holds its report then, since at most one of its beats has been taken.
 assign output_channel = burst_info[output_lane][36:32];
+assign report_offered = m_axis_tvalid && output_header;
 assign report_write = output_taken && output_header;
 assign report_index = output_channel;
 assign report_value = {rpt_phase[16*output_lane +: 16], rpt_offset[16*output_lane +: 16]};
