@@ -58,7 +58,7 @@ reg  [WIDTH-1:0] skid_entry;
 reg  [WIDTH-1:0] output_entry;
 
 wire [1:0]       head_lane;
-wire [1:0]       queue_last;
+wire [1:0]       push_slot;
 wire             head_due;
 wire             input_ready;
 wire             header_push;
@@ -109,9 +109,10 @@ endgenerate
 // Reports fall due in the order of their last samples, so a queue filled at
 // the last sample holds them in due order and no two are ever due together.
 assign head_lane = queue_lane[0];
-assign queue_last = queue_count[1:0] - 2'd1;
+assign push_slot = queue_count[1:0] - {1'b0, report_end};
 assign head_due = (queue_count != 3'd0) && counting[head_lane] && (countdown[head_lane] == 13'd0);
 
+// The push lands after the shift, in the slot the shift leaves free.
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     queue_lane[0] <= 2'd0;
@@ -119,17 +120,15 @@ always @(posedge clk or negedge rst_n) begin
     queue_lane[2] <= 2'd0;
     queue_lane[3] <= 2'd0;
     queue_count <= 3'd0;
-  end else if (report_end) begin
-    queue_lane[0] <= queue_lane[1];
-    queue_lane[1] <= queue_lane[2];
-    queue_lane[2] <= queue_lane[3];
+  end else begin
+    if (report_end) begin
+      queue_lane[0] <= queue_lane[1];
+      queue_lane[1] <= queue_lane[2];
+      queue_lane[2] <= queue_lane[3];
+    end
     if (burst_done)
-      queue_lane[queue_last] <= burst_lane;
-    if (!burst_done)
-      queue_count <= queue_count - 3'd1;
-  end else if (burst_done) begin
-    queue_lane[queue_count[1:0]] <= burst_lane;
-    queue_count <= queue_count + 3'd1;
+      queue_lane[push_slot] <= burst_lane;
+    queue_count <= queue_count + {2'd0, burst_done} - {2'd0, report_end};
   end
 end
 
