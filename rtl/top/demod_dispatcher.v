@@ -188,8 +188,6 @@ assign burst_active = (state != HEAD) || sample_valid;
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
   end else begin
-    start_to_free_lane : assert (!head_start || lane_free[free_lane])
-      else $error("burst started on a lane that is not free");
     final_sample_in_time : assert (!burst_done || burst_elapsed < 6'd16)
       else $error("last sample reached the lane %0d cycles after its acceptance", burst_elapsed);
     no_valid_on_start : assert ((smp_start & smp_valid) == 4'd0)

@@ -146,7 +146,6 @@ always @(posedge clk) begin
 end
 
 // ACCESS SEQUENCE
-
 // A context write waits while a header is on offer, since the entries share
 // one data mux with the report. Dispatch is held off meanwhile, so the
 // channel cannot go in flight while the write waits.

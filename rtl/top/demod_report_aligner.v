@@ -43,7 +43,7 @@ module demod_report_aligner (
 // output register in the cycle before it leaves, so it leaves at L = 5,000.
 localparam [12:0] COUNT_START = 13'd4998;
 
-// Output entry fields
+// Output entry of header flag, lane, last flag and data
 localparam WIDTH = 68;
 
 reg  [12:0]      countdown [0:3];
