@@ -115,6 +115,7 @@ synth-count: $(BUILD)/demod_lane/1_synth.v $(BUILD)/demod/1_synth.v
 # unconstrained endpoint at the floorplan, an illegal macro there, and an unconnected supply at the grid.
 ci-flow: $(BUILD)/demod_lane/5_gplace.odb
 
-check-floorplan: $(BUILD)/demod_lane/7_place.odb
-	DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane TOP_SETTINGS=flow/demod/settings.tcl \
+# The placed lane and the top's grid, held to the floorplan, the scan rules and the channel's tracks.
+check-floorplan: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
+	DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane TOP_SETTINGS=flow/demod/settings.tcl TOP_ODB=$(BUILD)/demod/4_grid.odb \
 		$(OPENROAD) flow/checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/demod_lane/floorplan_check.log

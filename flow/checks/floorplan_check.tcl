@@ -5,7 +5,7 @@ set lane_odb $stage_dir/7_place.odb
 if {[info exists ::env(LANE_ODB)]} {
     set lane_odb $::env(LANE_ODB)
 }
-set top_odb build/demod/2_floorplan.odb
+set top_odb build/demod/4_grid.odb
 if {[info exists ::env(TOP_ODB)]} {
     set top_odb $::env(TOP_ODB)
 }
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
         RM_IHPSG13_1P_256x32_c2_bm_bist { set table $inst }
     }
 }
-set banks [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $banks]
+set banks [lmap pair [lsort -dictionary -index 0 [lmap inst $banks {list [$inst getName] $inst}]] {lindex $pair 1}]
 if {[llength $banks] != 4 || $table eq ""} {
     fault "the lane holds [llength $banks] banks and [expr {$table ne ""}] tables"
 } else {
@@ -87,7 +87,7 @@ if {[llength $banks] != 4 || $table eq ""} {
     if {abs($strip - $strip_height) > 4.0} {
         fault [format "the control strip is %.1f um, not %.1f" $strip $strip_height]
     }
-    set band [um [expr {[[lindex $banks 0] getBBox] yMin] - [[[lindex $banks 1] getBBox] yMax]}]]
+    set band [um [expr {[[[lindex $banks 0] getBBox] yMin] - [[[lindex $banks 1] getBBox] yMax]}]]
     set column [um [expr {[[[lindex $banks 2] getBBox] xMin] - [[[lindex $banks 0] getBBox] xMax]}]]
     puts [format "datapath band: %.1f um, centre column: %.1f um" $band $column]
     if {$column < $column_width} {
@@ -133,7 +133,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-set clock [lindex [[[$block findBTerm clk] getBPins] 0] 0]
+set clock [lindex [[$block findBTerm clk] getBPins] 0]
 set clock_box [lindex [$clock getBoxes] 0]
 if {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2) > [ord::microns_to_dbu 1.0]} {
     fault "the clock pin is not at the middle of the north edge"
@@ -237,9 +237,9 @@ if {![file exists $top_odb]} {
 } else {
     set top_db [odb::dbDatabase_create]
     odb::read_db $top_db $top_odb
-    set top [[$top_db getChip] getBlock]
-    set top_die [$top getDieArea]
-    set lanes [lsort -integer -index 0 [lmap inst [$top getInsts] {
+    set top_block [[$top_db getChip] getBlock]
+    set top_die [$top_block getDieArea]
+    set lanes [lsort -integer -index 0 [lmap inst [$top_block getInsts] {
         if {[[$inst getMaster] getName] ne "demod_lane"} continue
         set box [$inst getBBox]
         if {[$box yMin] < [$top_die yMax] / 2} continue
@@ -248,19 +248,23 @@ if {![file exists $top_odb]} {
     lassign [lindex $lanes 0] - bottom left top
     set right [lindex $lanes 1 0]
     set nets 0
-    foreach bterm [$top getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            set box [lindex [$bpin getBoxes] 0]
-            if {[$box yMax] == [$top_die yMax] && [$box xMin] >= $left && [$box xMax] <= $right} {
-                incr nets
-            }
+    foreach bterm [$top_block getBTerms] {
+        set name [$bterm getName]
+        if {![llength [lmap pattern $channel_ports {if {![string match $pattern $name]} continue; set pattern}]]} {
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if {[$box yMax] == [$top_die yMax] && [$box xMin] >= $left && [$box xMax] <= $right} {
+            incr nets
+        } else {
+            fault "port $name is not over the channel between lanes 0 and 1"
         }
     }
     set tracks 0.0
     set plain_tracks 0
     foreach layer_name $channel_layers {
         set layer [[$top_db getTech] findLayer $layer_name]
-        set grid [$top findTrackGrid $layer]
+        set grid [$top_block findTrackGrid $layer]
         set count 0
         foreach x [$grid getGridX] {
             if {$x > $left && $x < $right} {
@@ -276,7 +280,7 @@ if {![file exists $top_odb]} {
         fault [format "the channel carries %d nets on %.1f derated tracks" $nets $tracks]
     }
     foreach net_name {VDD VSS} {
-        foreach wire [[$top findNet $net_name] getSWires] {
+        foreach wire [[$top_block findNet $net_name] getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] eq "TopMetal2"} {
                     continue

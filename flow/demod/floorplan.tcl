@@ -45,7 +45,7 @@ set channel_left [expr {$core_margin_x + $lane_width}]
 set channel_right [expr {$channel_left + $channel_width}]
 set_io_pin_constraint -region left:$spine_bottom-$spine_top -pin_names [get_ports s_axis*]
 set_io_pin_constraint -region right:$spine_bottom-$spine_top -pin_names [get_ports m_axis*]
-set_io_pin_constraint -region top:$channel_left-$channel_right -pin_names [get_ports $channel_ports]
+set_io_pin_constraint -region top:[expr {$channel_left + 1}]-[expr {$channel_right - 1}] -pin_names [get_ports $channel_ports]
 set_io_pin_constraint -region top:1-[expr {$core_margin_x - 1}] -pin_names [get_ports scan_in*]
 set_io_pin_constraint -region top:[expr {$die_width - $core_margin_x + 1}]-[expr {$die_width - 1}] -pin_names [get_ports scan_out*]
 place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks

@@ -59,5 +59,5 @@ foreach group $pin_groups {
     lassign $group from to patterns
     set_io_pin_constraint -region top:$from-$to -pin_names [get_ports $patterns]
 }
-place_pin -pin_name clk -layer $pin_layer -location [list $middle $die_height] -pin_size {0.4 2.0}
+place_pin -pin_name clk -layer $pin_layer -location [list $middle [expr {$die_height - 1.0}]] -pin_size {0.4 2.0}
 place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2.4

@@ -18,6 +18,14 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# A hardened block's instances keep their ports alone, since the later stages read no parameters on them.
+foreach module $synth_blackboxes {
+    set listing [tee -q -s result.string dump t:$module]
+    foreach name [lsort -unique [regexp -all -inline {parameter \\\w+} $listing]] {
+        setparam -unset [string range $name 11 end] t:$module
+    }
+}
+
 # GENERIC SYNTHESIS
 # Adders take a parallel prefix carry in place of the default ripple, which the 7.51 ns period can't carry.
 set generic_args [list -extra-map +/choices/$synth_adders.v]

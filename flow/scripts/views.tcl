@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set views $stage_dir/views
+set timing_views 1
 open_stage $stage_dir/7_place.odb
 
 # ABSTRACT
@@ -9,5 +10,9 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # TIMING MODEL
+# Before the clock tree is built the clock net is ideal, so it gets no wire.
+if {![info exists clock_tree_built]} {
+    set_wire_rc -clock -resistance 0 -capacitance 0
+}
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_$::env(VIEW) $views/${design}_$::env(VIEW).lib

@@ -19,7 +19,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# Timing views are written with an ideal clock port, since write_timing_model adds the driver's delay to every arc.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk]
+}
 set_load 0.020 [all_outputs]
 
 # PORT GROUPS

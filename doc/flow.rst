@@ -1,0 +1,130 @@
+Implementation flow
+===================
+
+The block is built in two levels. The lane ``demod_lane`` is hardened once
+and placed four times, and the top ``demod`` places the four lanes around its
+spine. Both levels run the same stages, each in its own tool session, and
+each stage writes a database that the next one reads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Work
+   * - Synthesis
+     - ``1_synth.v``
+     - Yosys with the slang reader, flat, parallel prefix adders, ABC against
+       the 7.51 ns period. The top reads the lane as a black box.
+   * - Floorplan
+     - ``2_floorplan.odb``
+     - Die and core, tracks, routing layers, macros, halos, pins, and checks
+       of the constraints and of macro legality.
+   * - Scan swap
+     - ``3_scan.odb``
+     - Every flop becomes its scan twin. This runs before the grid, which the
+       swap can't follow on this kit.
+   * - Grid
+     - ``4_grid.odb``
+     - Supply nets, the power grid, and checks that every supply pin is
+       connected.
+   * - Global placement
+     - ``5_gplace.odb``
+     - Port buffers and timing driven placement.
+   * - Scan stitch
+     - ``6_stitch.odb``
+     - Chains by clock and by location, and buffers on the scan controls.
+   * - Placement
+     - ``7_place.odb``
+     - Electrical repair, legalisation, setup repair and the placement
+       reports.
+
+Make runs each stage again only when the content of one of its inputs has
+changed. ``make lane-place`` and ``make top-place`` build either level, and
+``make`` builds both. The top reads the lane's abstract and timing views,
+which ``make lane-views`` writes, one session for each corner.
+
+Production cells
+----------------
+
+Synthesis and repair leave out the weakest and the strongest drive of each
+function that comes in three or more drives. The strongest buffer and
+inverter serve the clock tree alone, and the delay cells serve hold repair
+alone. The 8x buffer stays available to logic, since the spine's broadcast
+nets run across half the die. Scan flops enter by the scan swap, never by
+mapping.
+
+Lane port budgets
+-----------------
+
+The lane's ports lie on its north edge, which faces the spine. The lane keeps
+a port register beside the edge for each input and output, and the top drives
+and captures each port from a register in the spine. The farthest such pair
+is the sample bus, which leaves the skid buffer at the west edge and reaches
+the sample pins of lanes 1 and 3 about 2.4 mm away. The report beats travel a
+similar distance to the aligner at the east edge. The top therefore gets 60%
+of the period for each port and the lane keeps 40%, of which its port
+registers need less than a third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the lane
+     - Inside the lane
+     - Reason
+   * - Sample, report and table inputs
+     - 4.51 ns
+     - 3.00 ns
+     - up to 2.4 mm of buffered route in the spine
+   * - Lane outputs
+     - 4.51 ns
+     - 3.00 ns
+     - the same routes towards the dispatcher and the aligner
+   * - ``cfg_threshold``
+     - 2.25 ns
+     - 5.26 ns
+     - a static register that the lane compares without a port register
+   * - ``rst_n``
+     - 3.00 ns
+     - 4.51 ns
+     - the lane's own reset tree reaches about 3,600 flops
+   * - Scan ports, shift mode
+     - 15.0 ns
+     - 25.0 ns
+     - the tester's 10 ns and the routes down the top's margins
+
+Every port has a minimum delay of zero, so the lane closes hold as if the
+top's register sat beside the pin. At placement the top delivered every lane
+input within 2.73 ns, the latest being ``rpt_ready``, and ``cfg_threshold``
+within 1.93 ns. The lane's reset tree took 1.9 ns.
+
+Scan
+----
+
+The swap replaces each flop by its scan twin. After global placement the
+stitch orders each clock's flops along a serpentine of 20 um bands and cuts
+the order into that clock's chains. The lane has four ``clk`` chains. The top
+has three ``clk`` chains and one ``pclk`` chain. A chain never ends on a flop
+whose output feeds one flop's data pin alone, which covers every
+synchroniser's first stage.
+
+Checks
+------
+
+Each stage stops on its own faults. The floorplan stops on a constraint that
+names nothing, on an endpoint that no constraint reaches, and on a macro that
+leaves the core, overlaps another or lies off the manufacturing grid. The
+grid stops on a supply pin that no supply net reaches and on a grid that is
+not in one piece. ``make ci-flow`` runs the lane through global placement and
+so meets all of them.
+
+The floorplan check holds the placed lane to the floorplan of the
+specification and the flow's settings to the scan and routing rules. It
+reports the utilisation against the target of 52% and fails above 65%, and
+it checks the macros' places and orientations, the halos, the pin edge, the
+routing layers, the four scan chains, and the nets over the top's channel
+between lanes 0 and 1 against its derated vertical tracks.

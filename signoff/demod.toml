@@ -1,0 +1,81 @@
+include = "signoff/demod.limits.toml"
+design = "designs/demod.json"
+
+[files]
+synth = "build/demod/1_synth.v"
+odb = "build/demod/final.odb"
+gds = "build/demod/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "demod_lane"
+lef = "build/demod_lane/views/demod_lane.lef"
+gds = "build/demod_lane/final.gds"
+lib = { slow = "build/demod_lane/views/demod_lane_slow.lib", fast = "build/demod_lane/views/demod_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/demod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/demod.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's four chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle"]
+stages = 3
+reason = "the APB request toggle enters clk through three stages, one more than the reset block, so the block always comes first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge_toggle"]
+stages = 3
+reason = "the acknowledge toggle returns to pclk through three stages, one more than the reset block"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_bridge.u_core_running_sync.stage*"]
+stages = 2
+reason = "the APB side blocks its half while the core reset is asserted, through two stages of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_registers.u_apb_running_sync.stage*"]
+stages = 2
+reason = "the core side blocks its half while the APB reset is asserted, through two stages of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+reason = "the request's address and data are held in pclk and taken in clk only once the request toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_error"]
+reason = "the response is held in clk and taken in pclk only once the acknowledge toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchroniser in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts"
