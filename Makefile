@@ -73,7 +73,7 @@ $(1)-place: $(BUILD)/$(2)/7_place.odb
 endef
 
 # LANE
-LANE_VIEWS := $(BUILD)/demod_lane/views/demod_lane.lef $(BUILD)/demod_lane/views/demod_lane_slow.lib $(BUILD)/demod_lane/views/demod_lane_fast.lib
+LANE_VIEWS := $(addprefix $(BUILD)/demod_lane/views/demod_lane,.lef _slow.lib _typ.lib _fast.lib)
 $(eval $(call level,lane,demod_lane,))
 
 # Each timing view is written in a session of its own, with one corner loaded.
@@ -83,7 +83,7 @@ $(BUILD)/demod_lane/views.inputs: FORCE $(BUILD)/demod_lane/7_place.odb
 $(LANE_VIEWS) &: $(BUILD)/demod_lane/views.inputs
 	@echo "demod_lane: views"
 	@mkdir -p $(BUILD)/demod_lane/views
-	@for view in lef slow fast; do \
+	@for view in lef slow typ fast; do \
 		corner=$${view/lef/slow}; \
 		DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane VIEW=$$view CORNERS=$$corner $(OPENROAD) flow/scripts/views.tcl \
 			> $(BUILD)/demod_lane/views/$$view.log 2>&1 || { tail -30 $(BUILD)/demod_lane/views/$$view.log; exit 1; }; \

@@ -6,6 +6,29 @@ synth = "build/demod/1_synth.v"
 odb = "build/demod/final.odb"
 gds = "build/demod/final.gds"
 
+# The scan chains stay timed in mission mode, and the stream and APB budgets carry over to the shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -16,7 +39,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "demod_lane"
 lef = "build/demod_lane/views/demod_lane.lef"
 gds = "build/demod_lane/final.gds"
-lib = { slow = "build/demod_lane/views/demod_lane_slow.lib", fast = "build/demod_lane/views/demod_lane_fast.lib" }
+lib = { slow = "build/demod_lane/views/demod_lane_slow.lib", typical = "build/demod_lane/views/demod_lane_typ.lib", fast = "build/demod_lane/views/demod_lane_fast.lib" }
 
 [[mode]]
 name = "func"

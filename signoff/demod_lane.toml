@@ -6,6 +6,54 @@ synth = "build/demod_lane/1_synth.v"
 odb = "build/demod_lane/final.odb"
 gds = "build/demod_lane/final.gds"
 
+# Port budgets of the flow's own derivation: 60% of the period outside the lane, 30% for the static THRESHOLD,
+# 40% for the reset that leaves the top's synchroniser.
+[[timing.port]]
+name = "cfg_threshold*"
+modes = ["func"]
+input_ns = [0.0, 2.253]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.004]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.506]
+output_ns = [0.0, 4.506]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

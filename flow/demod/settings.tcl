@@ -25,7 +25,7 @@ set channel_layers {Metal2 Metal4 TopMetal1}
 
 # VIEWS
 set block_lefs {build/demod_lane/views/demod_lane.lef}
-set block_libs {slow build/demod_lane/views/demod_lane_slow.lib fast build/demod_lane/views/demod_lane_fast.lib}
+set block_libs {slow build/demod_lane/views/demod_lane_slow.lib typ build/demod_lane/views/demod_lane_typ.lib fast build/demod_lane/views/demod_lane_fast.lib}
 set max_supply_layer TopMetal2
 
 # PLACEMENT

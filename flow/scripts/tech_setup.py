@@ -17,12 +17,15 @@ cell_lef = os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 srams = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 # LIBERTY BY CORNER
+# The flow times slow and fast. The typical views serve the lane's view at that corner.
 # The SRAMs ship no fast view at -40C; their -55C view is the nearest and is used at the fast corner.
 libs = {
     "slow": [os.path.join(cell_lib, "sg13g2_stdcell_slow_1p08V_125C.lib")]
     + [os.path.join(sram_lib, f"{name}_slow_1p08V_125C.lib") for name in srams],
     "fast": [os.path.join(cell_lib, "sg13g2_stdcell_fast_1p32V_m40C.lib")]
     + [os.path.join(sram_lib, f"{name}_fast_1p32V_m55C.lib") for name in srams],
+    "typ": [os.path.join(cell_lib, "sg13g2_stdcell_typ_1p20V_25C.lib")]
+    + [os.path.join(sram_lib, f"{name}_typ_1p20V_25C.lib") for name in srams],
 }
 for corner, files in libs.items():
     for path in files:
@@ -109,6 +112,7 @@ with open(os.path.join(out, "clock_cells"), "w") as handle:
 with open(os.path.join(out, "kit.tcl"), "w") as handle:
     handle.write(f"set kit(slow) {{{' '.join(libs['slow'])}}}\n")
     handle.write(f"set kit(fast) {{{' '.join(libs['fast'])}}}\n")
+    handle.write(f"set kit(typ) {{{' '.join(libs['typ'])}}}\n")
     handle.write(f"set kit(cell_lef) {cell_lef}\n")
     handle.write(f"set kit(sram_lef) {{{' '.join(os.path.join(pdk, 'sg13g2_sram', 'lef', name + '.lef') for name in srams)}}}\n")
     handle.write(f"set kit(srams) {{{' '.join(srams)}}}\n")
