@@ -19,7 +19,6 @@ module demod_butterfly #(
   output [31:0]              r3_second
 );
 
-  localparam [1:0] POST_ROUND15   = 2'd0;
   localparam [1:0] POST_ROUND13   = 2'd1;
   localparam [1:0] POST_BUTTERFLY = 2'd2;
 
@@ -112,7 +111,7 @@ module demod_butterfly #(
   end
 
   // ROUNDING
-  function [15:0] saturate;
+  function automatic [15:0] saturate;
     input signed [35:0] value;
     begin
       if (value > 36'sd32767)
@@ -124,23 +123,34 @@ module demod_butterfly #(
     end
   endfunction
 
-  function [15:0] round_first;
+  // The three roundings share one adder: the butterfly adds a*2**15 + 2**15
+  // and drops 16 bits, the others add half of the dropped weight.
+  function automatic [15:0] round_first;
     input [1:0]         post;
     input signed [32:0] product;
     input signed [15:0] addend;
-    reg signed [35:0]   wide;
+    reg signed [35:0]   offset;
+    reg signed [35:0]   total;
     begin
-      wide = {{3{product[32]}}, product};
       if (post == POST_BUTTERFLY)
-        round_first = saturate(($signed({{5{addend[15]}}, addend, 15'd0}) + wide + 36'sd32768) >>> 16);
+        offset = $signed({{4{addend[15]}}, addend, 16'd0}) >>> 1;
       else if (post == POST_ROUND13)
-        round_first = saturate((wide + 36'sd4096) >>> 13);
+        offset = 36'sd4096;
       else
-        round_first = saturate((wide + 36'sd16384) >>> 15);
+        offset = 36'sd16384;
+      if (post == POST_BUTTERFLY)
+        offset = offset + 36'sd32768;
+      total = offset + $signed({{3{product[32]}}, product});
+      if (post == POST_BUTTERFLY)
+        round_first = saturate(total >>> 16);
+      else if (post == POST_ROUND13)
+        round_first = saturate(total >>> 13);
+      else
+        round_first = saturate(total >>> 15);
     end
   endfunction
 
-  function [15:0] round_second;
+  function automatic [15:0] round_second;
     input signed [32:0] product;
     input signed [15:0] addend;
     begin

@@ -55,7 +55,7 @@ module demod_fit #(
   end
 
   // CANDIDATE CONSTANTS
-  function [15:0] gain;
+  function automatic [15:0] gain;
     input [3:0] fraction;
     begin
       case (fraction)
@@ -70,7 +70,7 @@ module demod_fit #(
 
   // Kernel offsets |c - 4 - 8i| of the two bins in accumulation step p, as
   // register indices (offset / 2) for candidate c = 2q + side.
-  function [7:0] offsets;
+  function automatic [7:0] offsets;
     input [2:0] group;
     input [1:0] step;
     input       side;
@@ -97,20 +97,26 @@ module demod_fit #(
     end
   endfunction
 
-  // Per butterfly: correlation accumulator, two candidate registers that
-  // alternate, and the scaled amplitude.
-  reg signed [34:0] sum_real [0:1];
-  reg signed [34:0] sum_imag [0:1];
+  // Per butterfly: the correlation accumulator in carry-save form, two
+  // candidate correlations that alternate, and the scaled amplitude. The
+  // accumulator loop is one adder level; the carry is resolved on rounding.
+  reg        [34:0] sum_real [0:1];
+  reg        [34:0] carry_real [0:1];
+  reg        [34:0] sum_imag [0:1];
+  reg        [34:0] carry_imag [0:1];
   reg               sum_final [0:1];
   reg        [2:0]  sum_group [0:1];
   reg        [31:0] correlation [0:3];
   reg        [31:0] scaled [0:1];
 
-  function [15:0] round17;
-    input signed [34:0] value;
+  function automatic [15:0] round17;
+    input [34:0] sum;
+    input [34:0] carry;
+    reg   [34:0] value;
     reg   signed [35:0] shifted;
     begin
-      shifted = ($signed({value[34], value}) + 36'sd65536) >>> 17;
+      value   = sum + carry + 35'd65536;
+      shifted = $signed({value[34], value}) >>> 17;
       if (shifted > 36'sd32767)
         round17 = 16'h7FFF;
       else if (shifted < -36'sd32768)
@@ -121,8 +127,8 @@ module demod_fit #(
   endfunction
 
   wire [TAG_WIDTH-1:0] r2_tag  [0:1];
-  wire [32:0]          r2_real [0:1];
-  wire [32:0]          r2_imag [0:1];
+  wire [34:0]          r2_real [0:1];
+  wire [34:0]          r2_imag [0:1];
   wire [TAG_WIDTH-1:0] r3_tag  [0:1];
   wire [31:0]          r3_first [0:1];
   wire [TAG_WIDTH-1:0] op      [0:1];
@@ -130,10 +136,10 @@ module demod_fit #(
 
   assign r2_tag[0]   = r2_tag0;
   assign r2_tag[1]   = r2_tag1;
-  assign r2_real[0]  = r2_real0;
-  assign r2_real[1]  = r2_real1;
-  assign r2_imag[0]  = r2_imag0;
-  assign r2_imag[1]  = r2_imag1;
+  assign r2_real[0]  = {{2{r2_real0[32]}}, r2_real0};
+  assign r2_real[1]  = {{2{r2_real1[32]}}, r2_real1};
+  assign r2_imag[0]  = {{2{r2_imag0[32]}}, r2_imag0};
+  assign r2_imag[1]  = {{2{r2_imag1[32]}}, r2_imag1};
   assign r3_tag[0]   = r3_tag0;
   assign r3_tag[1]   = r3_tag1;
   assign r3_first[0] = r3_first0;
@@ -148,22 +154,27 @@ module demod_fit #(
       wire [1:0] r2_step = r2_tag[side][4:3];
 
       // ACCUMULATION
+      wire [34:0] fold_real  = (r2_step == 2'd0) ? 35'd0 : sum_real[side];
+      wire [34:0] fold_imag  = (r2_step == 2'd0) ? 35'd0 : sum_imag[side];
+      wire [34:0] chain_real = (r2_step == 2'd0) ? 35'd0 : carry_real[side];
+      wire [34:0] chain_imag = (r2_step == 2'd0) ? 35'd0 : carry_imag[side];
+      wire [34:0] majority_real = (fold_real & chain_real) | (fold_real & r2_real[side]) | (chain_real & r2_real[side]);
+      wire [34:0] majority_imag = (fold_imag & chain_imag) | (fold_imag & r2_imag[side]) | (chain_imag & r2_imag[side]);
+
       always @(posedge clk) begin
         sum_final[side] <= 1'b0;
         if (r2_kind == KIND_FIT_SUM) begin
-          if (r2_step == 2'd0) begin
-            sum_real[side] <= {{2{r2_real[side][32]}}, r2_real[side]};
-            sum_imag[side] <= {{2{r2_imag[side][32]}}, r2_imag[side]};
-          end else begin
-            sum_real[side] <= sum_real[side] + {{2{r2_real[side][32]}}, r2_real[side]};
-            sum_imag[side] <= sum_imag[side] + {{2{r2_imag[side][32]}}, r2_imag[side]};
-          end
-          sum_final[side] <= (r2_step == 2'd2);
-          sum_group[side] <= r2_tag[side][2:0];
+          sum_real[side]   <= fold_real ^ chain_real ^ r2_real[side];
+          carry_real[side] <= {majority_real[33:0], 1'b0};
+          sum_imag[side]   <= fold_imag ^ chain_imag ^ r2_imag[side];
+          carry_imag[side] <= {majority_imag[33:0], 1'b0};
+          sum_final[side]  <= (r2_step == 2'd2);
+          sum_group[side]  <= r2_tag[side][2:0];
         end
 
         if (sum_final[side])
-          correlation[2*side + sum_group[side][0]] <= {round17(sum_imag[side]), round17(sum_real[side])};
+          correlation[2*side + sum_group[side][0]] <= {round17(sum_imag[side], carry_imag[side]),
+                                                       round17(sum_real[side], carry_real[side])};
 
         if (r3_tag[side][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_GAIN)
           scaled[side] <= r3_first[side];
@@ -202,23 +213,31 @@ module demod_fit #(
 
   // MATCH
   // Both butterflies report the match of one candidate pair in the same
-  // cycle; the even candidate is the lower fraction and wins a tie.
-  reg signed [32:0] best_match;
+  // cycle. The pair is decided first, the even candidate being the lower
+  // fraction and winning a tie, and the running best a cycle later.
+  reg signed [34:0] pair_match;
+  reg        [3:0]  pair_candidate;
+  reg        [31:0] pair_amplitude;
+  reg               pair_valid;
+  reg               pair_first;
+  reg signed [34:0] best_match;
   reg        [3:0]  best_candidate;
   reg        [31:0] best_amplitude;
 
   wire match0 = (r2_tag0[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_MATCH);
   wire match1 = (r2_tag1[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_MATCH);
-  wire signed [32:0] value0 = r2_real0;
-  wire signed [32:0] value1 = r2_real1;
-  wire        take_odd  = match1 & (value1 > value0);
-  wire signed [32:0] pair_match     = take_odd ? value1 : value0;
-  wire        [3:0]  pair_candidate = take_odd ? {r2_tag1[2:0], 1'b1} : {r2_tag0[2:0], 1'b0};
-  wire        [31:0] pair_amplitude = take_odd ? scaled[1] : scaled[0];
-  wire        first_pair = (r2_tag0[2:0] == 3'd0);
+  wire signed [34:0] value0 = r2_real[0];
+  wire signed [34:0] value1 = r2_real[1];
+  wire take_odd = match1 & (value1 > value0);
 
   always @(posedge clk) begin
-    if (match0 & (first_pair | (pair_match > best_match))) begin
+    pair_valid     <= match0;
+    pair_first     <= (r2_tag0[2:0] == 3'd0);
+    pair_match     <= take_odd ? value1 : value0;
+    pair_candidate <= take_odd ? {r2_tag1[2:0], 1'b1} : {r2_tag0[2:0], 1'b0};
+    pair_amplitude <= take_odd ? scaled[1] : scaled[0];
+
+    if (pair_valid & (pair_first | (pair_match > best_match))) begin
       best_match     <= pair_match;
       best_candidate <= pair_candidate;
       best_amplitude <= pair_amplitude;

@@ -182,7 +182,7 @@ module demod_ingest (
 
   // SAMPLE PATH
   // The largest positive input rounds to 16384, which is clamped.
-  function [15:0] scale;
+  function automatic [15:0] scale;
     input [23:0] value;
     reg   [24:0] rounded;
     begin

@@ -42,9 +42,20 @@ module demod_lane #(
   localparam [2:0] TABLE_KERNEL        = 3'd6;
 
   // CONTROL
+  // An abort stops the sample handshake and the phases at once. The flush
+  // of the pipelines follows a cycle later, which keeps the abort input off
+  // several hundred flops; a burst started in that cycle is not yet in them.
   wire idle;
   wire start = smp_start & idle;
   wire abort = smp_abort & ~idle;
+  reg  flush;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flush <= 1'b0;
+    else
+      flush <= abort;
+  end
 
   wire        ingest_request;
   wire [7:0]  ingest_address;
@@ -131,6 +142,7 @@ module demod_lane #(
     .rst_n              (rst_n),
     .start              (start),
     .abort              (abort),
+    .flush              (flush),
     .ingest_finished    (ingest_finished),
     .report_done        (report_done),
     .port_enable        (tbl_en),
@@ -256,12 +268,12 @@ module demod_lane #(
   );
 
   // SUBTRACTION RESULT
+  // Each bank subtracts the shape from its own read data, so the read data
+  // never crosses the lane; only the shape is sent to all four banks.
   wire [9:0]  apply_bin  = r3_tag[0][16:7];
   wire [1:0]  apply_bank = {apply_bin[0], ^apply_bin[9:2]};
-  wire [31:0] apply_old  = bank_data[apply_bank];
-  wire [31:0] apply_new;
 
-  function [15:0] difference;
+  function automatic [15:0] difference;
     input [15:0] minuend;
     input [15:0] subtrahend;
     reg   [16:0] wide;
@@ -274,54 +286,47 @@ module demod_lane #(
     end
   endfunction
 
-  assign apply_new = {difference(apply_old[31:16], r3_first[0][31:16]),
-                      difference(apply_old[15:0], r3_first[0][15:0])};
-
   // BANK WRITES
   // Each bank takes at most one of these in a cycle: the transform result of
   // its own butterfly, an ingest product of either butterfly, or a subtraction.
-  integer bank;
-  integer side;
-  reg     transform_first;
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_enable <= 4'd0;
-    end else if (abort) begin
-      write_enable <= 4'd0;
-    end else begin
-      for (bank = 0; bank < 4; bank = bank + 1) begin
-        write_enable[bank] <= 1'b0;
-        if (r3_tag[bank / 2][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_TRANSFORM)
-          write_enable[bank] <= 1'b1;
-        for (side = 0; side < 2; side = side + 1) begin
-          if ((r3_tag[side][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_INGEST) &
-              (r3_tag[side][8] == bank[1]) & (^r3_tag[side][7:0] == bank[0]))
-            write_enable[bank] <= 1'b1;
-        end
-        if ((r3_tag[0][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_SUB_APPLY) & (apply_bank == bank[1:0]))
-          write_enable[bank] <= 1'b1;
-      end
-    end
-  end
+  wire [3:0] kind3_0 = r3_tag[0][TAG_WIDTH-1:TAG_WIDTH-4];
+  wire [3:0] kind3_1 = r3_tag[1][TAG_WIDTH-1:TAG_WIDTH-4];
 
-  always @(posedge clk) begin
-    for (bank = 0; bank < 4; bank = bank + 1) begin
-      transform_first = (r3_tag[bank / 2][16] == bank[0]);
-      if (r3_tag[bank / 2][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_TRANSFORM) begin
-        write_address[bank] <= transform_first ? r3_tag[bank / 2][15:8] : r3_tag[bank / 2][7:0];
-        write_data[bank]    <= transform_first ? r3_first[bank / 2] : r3_second[bank / 2];
-      end else if (r3_tag[0][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_SUB_APPLY) begin
-        write_address[bank] <= {apply_bin[1], apply_bin[9:3]};
-        write_data[bank]    <= apply_new;
-      end else if ((r3_tag[1][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_INGEST) & (r3_tag[1][8] == bank[1])) begin
-        write_address[bank] <= {r3_tag[1][9], r3_tag[1][7:1]};
-        write_data[bank]    <= r3_first[1];
-      end else begin
-        write_address[bank] <= {r3_tag[0][9], r3_tag[0][7:1]};
-        write_data[bank]    <= r3_first[0];
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_write
+      wire [TAG_WIDTH-1:0] own_tag    = r3_tag[w / 2];
+      wire                 transform  = (own_tag[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_TRANSFORM);
+      wire                 first      = (own_tag[16] == w[0]);
+      wire                 ingest0    = (kind3_0 == KIND_INGEST) & (r3_tag[0][8] == w[1]) & (^r3_tag[0][7:0] == w[0]);
+      wire                 ingest1    = (kind3_1 == KIND_INGEST) & (r3_tag[1][8] == w[1]) & (^r3_tag[1][7:0] == w[0]);
+      wire                 subtract   = (kind3_0 == KIND_SUB_APPLY) & (apply_bank == w);
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          write_enable[w] <= 1'b0;
+        else
+          write_enable[w] <= ~flush & (transform | ingest0 | ingest1 | subtract);
+      end
+
+      always @(posedge clk) begin
+        if (transform) begin
+          write_address[w] <= first ? own_tag[15:8] : own_tag[7:0];
+          write_data[w]    <= first ? r3_first[w / 2] : r3_second[w / 2];
+        end else if (subtract) begin
+          write_address[w] <= {apply_bin[1], apply_bin[9:3]};
+          write_data[w]    <= {difference(bank_data[w][31:16], r3_first[0][31:16]),
+                               difference(bank_data[w][15:0], r3_first[0][15:0])};
+        end else if (ingest1) begin
+          write_address[w] <= {r3_tag[1][9], r3_tag[1][7:1]};
+          write_data[w]    <= r3_first[1];
+        end else begin
+          write_address[w] <= {r3_tag[0][9], r3_tag[0][7:1]};
+          write_data[w]    <= r3_first[0];
+        end
       end
     end
-  end
+  endgenerate
 
   // BUTTERFLIES
   wire [TAG_WIDTH-1:0] tag_next [0:1];
@@ -339,7 +344,6 @@ module demod_lane #(
     .ingest_issue         (issue_valid & ~issue_butterfly),
     .ingest_position      (issue_position),
     .ingest_sample        (issue_sample),
-    .own_r0_tag           (r0_tag[0]),
     .own_r0_operand       (r0_operand[0]),
     .own_r3_tag           (r3_tag[0]),
     .own_r3_first         (r3_first[0]),
@@ -365,7 +369,7 @@ module demod_lane #(
   ) u_butterfly0 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .clear        (abort),
+    .clear        (flush),
     .tag_next     (tag_next[0]),
     .post_next    (post_next[0]),
     .operand_next (operand_next[0]),
@@ -380,56 +384,75 @@ module demod_lane #(
     .r3_second    (r3_second[0])
   );
 
-  demod_operands #(
-    .INDEX     (1),
-    .TAG_WIDTH (TAG_WIDTH)
-  ) u_operands1 (
-    .clk                  (clk),
-    .sequence_op          (op[1]),
-    .sequence_index       (op_index[1]),
-    .ingest_issue         (issue_valid & issue_butterfly),
-    .ingest_position      (issue_position),
-    .ingest_sample        (issue_sample),
-    .own_r0_tag           (r0_tag[1]),
-    .own_r0_operand       (r0_operand[1]),
-    .own_r3_tag           (r3_tag[1]),
-    .own_r3_first         (r3_first[1]),
-    .partner_r3_tag       (r3_tag[0]),
-    .partner_r3_first     (r3_first[0]),
-    .bank_even            (bank_data[2]),
-    .bank_odd             (bank_data[3]),
-    .twiddle_cosine       (twiddle_cosine),
-    .twiddle_sine         (twiddle_sine),
-    .twiddle_sine_negated (twiddle_sine_negated),
-    .twiddle_to_loop      ((table_kind == TABLE_STEP) & table_extra[0]),
-    .kernel_value         (kernel_value),
-    .fit_operand          (fit_operand[1]),
-    .peak_amplitude       (fit_amplitude),
-    .tag_next             (tag_next[1]),
-    .post_next            (post_next[1]),
-    .operand_next         (operand_next[1]),
-    .addend_next          (addend_next[1])
-  );
+  // The second butterfly is left out when BUTTERFLIES is 1. That build is
+  // kept for sizing only: the schedule assumes two butterflies, so a lane
+  // with one does not produce correct results.
+  generate
+    if (BUTTERFLIES == 2) begin : g_second
+    demod_operands #(
+      .INDEX     (1),
+      .TAG_WIDTH (TAG_WIDTH)
+    ) u_operands1 (
+      .clk                  (clk),
+      .sequence_op          (op[1]),
+      .sequence_index       (op_index[1]),
+      .ingest_issue         (issue_valid & issue_butterfly),
+      .ingest_position      (issue_position),
+      .ingest_sample        (issue_sample),
+      .own_r0_operand       (r0_operand[1]),
+      .own_r3_tag           (r3_tag[1]),
+      .own_r3_first         (r3_first[1]),
+      .partner_r3_tag       (r3_tag[0]),
+      .partner_r3_first     (r3_first[0]),
+      .bank_even            (bank_data[2]),
+      .bank_odd             (bank_data[3]),
+      .twiddle_cosine       (twiddle_cosine),
+      .twiddle_sine         (twiddle_sine),
+      .twiddle_sine_negated (twiddle_sine_negated),
+      .twiddle_to_loop      ((table_kind == TABLE_STEP) & table_extra[0]),
+      .kernel_value         (kernel_value),
+      .fit_operand          (fit_operand[1]),
+      .peak_amplitude       (fit_amplitude),
+      .tag_next             (tag_next[1]),
+      .post_next            (post_next[1]),
+      .operand_next         (operand_next[1]),
+      .addend_next          (addend_next[1])
+    );
 
-  demod_butterfly #(
-    .TAG_WIDTH (TAG_WIDTH)
-  ) u_butterfly1 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (abort),
-    .tag_next     (tag_next[1]),
-    .post_next    (post_next[1]),
-    .operand_next (operand_next[1]),
-    .addend_next  (addend_next[1]),
-    .r0_tag       (r0_tag[1]),
-    .r0_operand   (r0_operand[1]),
-    .r2_tag       (r2_tag[1]),
-    .r2_real      (r2_real[1]),
-    .r2_imag      (r2_imag[1]),
-    .r3_tag       (r3_tag[1]),
-    .r3_first     (r3_first[1]),
-    .r3_second    (r3_second[1])
-  );
+    demod_butterfly #(
+      .TAG_WIDTH (TAG_WIDTH)
+    ) u_butterfly1 (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .clear        (flush),
+      .tag_next     (tag_next[1]),
+      .post_next    (post_next[1]),
+      .operand_next (operand_next[1]),
+      .addend_next  (addend_next[1]),
+      .r0_tag       (r0_tag[1]),
+      .r0_operand   (r0_operand[1]),
+      .r2_tag       (r2_tag[1]),
+      .r2_real      (r2_real[1]),
+      .r2_imag      (r2_imag[1]),
+      .r3_tag       (r3_tag[1]),
+      .r3_first     (r3_first[1]),
+      .r3_second    (r3_second[1])
+    );
+    end else begin : g_single
+      assign r0_tag[1]     = {TAG_WIDTH{1'b0}};
+      assign r0_operand[1] = 128'd0;
+      assign r2_tag[1]     = {TAG_WIDTH{1'b0}};
+      assign r2_real[1]    = 33'd0;
+      assign r2_imag[1]    = 33'd0;
+      assign r3_tag[1]     = {TAG_WIDTH{1'b0}};
+      assign r3_first[1]   = 32'd0;
+      assign r3_second[1]  = 32'd0;
+      assign tag_next[1]     = {TAG_WIDTH{1'b0}};
+      assign post_next[1]    = 2'd0;
+      assign operand_next[1] = 128'd0;
+      assign addend_next[1]  = 32'd0;
+    end
+  endgenerate
 
   // PEAK LOOP
   demod_scan #(
@@ -474,7 +497,7 @@ module demod_lane #(
   demod_report u_report (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (abort),
+    .clear          (flush),
     .start          (start),
     .offset         (smp_offset),
     .phase          (smp_phase),

@@ -9,7 +9,6 @@ module demod_operands #(
   input                      ingest_issue,
   input      [7:0]           ingest_position,
   input      [31:0]          ingest_sample,
-  input      [TAG_WIDTH-1:0] own_r0_tag,
   input      [127:0]         own_r0_operand,
   input      [TAG_WIDTH-1:0] own_r3_tag,
   input      [31:0]          own_r3_first,
@@ -47,7 +46,6 @@ module demod_operands #(
 
   wire [3:0] sequence_kind = sequence_op[TAG_WIDTH-1:TAG_WIDTH-4];
   wire [3:0] own_r3_kind   = own_r3_tag[TAG_WIDTH-1:TAG_WIDTH-4];
-  wire [3:0] own_r0_kind   = own_r0_tag[TAG_WIDTH-1:TAG_WIDTH-4];
   wire [1:0] own_r3_pass   = own_r3_tag[9:8];
 
   wire loop_issue  = (own_r3_kind == KIND_INGEST) & (own_r3_pass != 2'd3);

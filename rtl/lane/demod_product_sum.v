@@ -14,8 +14,8 @@ module demod_product_sum (
   localparam [32:0] SIGN_CORRECTION = 33'h1_5556_0000;
 
   wire [32:0] row [0:52];
-  wire [17:0] multiplier0 = {b0, 1'b0};
-  wire [17:0] multiplier1 = {b1, 1'b0};
+  wire [16:0] multiplier0 = {b0, 1'b0};
+  wire [16:0] multiplier1 = {b1, 1'b0};
   wire [15:0] negate0;
   wire [15:0] negate1;
 

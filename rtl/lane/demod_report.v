@@ -26,37 +26,59 @@ module demod_report (
 
   reg [15:0] applied_offset;
   reg [15:0] applied_phase;
-  reg        strong;
+  reg        above_threshold;
   reg [15:0] next_offset;
   reg [15:0] next_phase;
+  reg [31:0] threshold_held;
   reg [44:0] entry [0:7];    // frequency in 44:32, amplitude in 31:0
+  reg [44:0] head;
   reg        valid;
+  reg        advance;        // the list moves on the cycle after a beat is taken
   reg        last;
   reg [2:0]  beat;
 
   wire taken = valid & report_ready;
-  wire shift = fit_done | taken;
   wire [12:0] frequency = {peak_bin, 3'd0} + {9'd0, candidate} - 13'd4;
 
   // CONTEXT
   always @(posedge clk) begin
+    threshold_held <= threshold;
     if (start) begin
       applied_offset <= offset;
       applied_phase  <= phase;
     end
     if (peak_found & (pass == 3'd0))
-      strong <= (peak_magnitude >= threshold);
-    if (fit_done & (pass == 3'd0)) begin
-      next_offset <= strong ? applied_offset + {10'd0, candidate, 2'd0} - 16'd16 : applied_offset;
-      next_phase  <= applied_phase + {applied_offset[7:0], 8'd0};
+      above_threshold <= (peak_magnitude >= threshold_held);
+  end
+
+  // The beat on the port is a copy of the head entry, so the ready input
+  // loads only that copy. The list moves a cycle after a beat is taken, so a
+  // second beat taken at once finds the next entry one place further on.
+  // The port copies are reset so that no output is unknown before the first report.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_offset <= 16'd0;
+      next_phase  <= 16'd0;
+      head        <= 45'd0;
+      advance     <= 1'b0;
+    end else begin
+      if (fit_done & (pass == 3'd0)) begin
+        next_offset <= above_threshold ? applied_offset + {10'd0, candidate, 2'd0} - 16'd16 : applied_offset;
+        next_phase  <= applied_phase + {applied_offset[7:0], 8'd0};
+      end
+      advance <= taken;
+      if (report_start)
+        head <= entry[0];
+      else if (taken)
+        head <= advance ? entry[2] : entry[1];
     end
   end
 
   // PEAK LIST
-  // Each fit pushes its peak at the tail; each beat taken pops the head.
+  // Each fit pushes its peak at the tail, and each beat taken pops the head.
   integer i;
   always @(posedge clk) begin
-    if (shift) begin
+    if (fit_done | advance) begin
       for (i = 0; i < 7; i = i + 1)
         entry[i] <= entry[i + 1];
       entry[7] <= {frequency, amplitude};
@@ -85,7 +107,7 @@ module demod_report (
   end
 
   assign report_valid  = valid;
-  assign report_data   = {5'd0, beat, 3'd0, entry[0][44:32], 8'd0, entry[0][31:0]};
+  assign report_data   = {5'd0, beat, 3'd0, head[44:32], 8'd0, head[31:0]};
   assign report_last   = last;
   assign report_done   = taken & (beat == 3'd7);
   assign report_offset = next_offset;

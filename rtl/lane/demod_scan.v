@@ -20,7 +20,7 @@ module demod_scan #(
   wire [7:0] word = r2_tag0[7:0];
   wire       word_parity = ^word[6:0];
 
-  function [9:0] bin_of;
+  function automatic [9:0] bin_of;
     input [7:0] address;
     input       parity;
     input [1:0] bank;

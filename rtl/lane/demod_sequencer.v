@@ -6,6 +6,7 @@ module demod_sequencer #(
   input                      rst_n,
   input                      start,
   input                      abort,
+  input                      flush,
   input                      ingest_finished,
   input                      report_done,
   input                      port_enable,
@@ -49,7 +50,6 @@ module demod_sequencer #(
   output     [2:0]           pass
 );
 
-  localparam [3:0] KIND_NONE      = 4'd0;
   localparam [3:0] KIND_TRANSFORM = 4'd2;
   localparam [3:0] KIND_SCAN      = 4'd3;
   localparam [3:0] KIND_GATHER    = 4'd4;
@@ -59,7 +59,6 @@ module demod_sequencer #(
   localparam [3:0] KIND_SUB_SHAPE = 4'd8;
   localparam [3:0] KIND_SUB_APPLY = 4'd9;
 
-  localparam [2:0] TABLE_NONE       = 3'd0;
   localparam [2:0] TABLE_TRANSFORM  = 3'd5;
   localparam [2:0] TABLE_KERNEL     = 3'd6;
   localparam [2:0] TABLE_SUB_KERNEL = 3'd7;
@@ -81,10 +80,10 @@ module demod_sequencer #(
   localparam [11:0] GATHER_FIRST      = 12'd264;
   localparam [11:0] FIT_FIRST         = 12'd270;
   localparam [11:0] FIT_LAST          = 12'd305;
-  localparam [11:0] FIT_RESULT        = 12'd310;
-  localparam [11:0] SUB_FIRST         = 12'd308;
-  localparam [11:0] SUB_LAST          = 12'd339;
-  localparam [11:0] PASS_LAST         = 12'd348;
+  localparam [11:0] FIT_RESULT        = 12'd311;
+  localparam [11:0] SUB_FIRST         = 12'd309;
+  localparam [11:0] SUB_LAST          = 12'd340;
+  localparam [11:0] PASS_LAST         = 12'd349;
 
   reg [2:0]  phase;
   reg [11:0] step;
@@ -93,66 +92,71 @@ module demod_sequencer #(
   reg        idle_flag;
 
   // PHASES
+  // An abort overrides only the phase. The counters run on, since every
+  // phase that uses them starts them again.
+  wire drain_done     = (phase == PHASE_DRAIN) & (step == DRAIN_LAST);
+  wire transform_done = (phase == PHASE_TRANSFORM) & (step == TRANSFORM_LAST);
+  wire pass_done      = (phase == PHASE_PASS) & (step == PASS_LAST);
+  wire loop_done      = pass_done & (pass_count == 3'd7);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase        <= PHASE_IDLE;
+      phase     <= PHASE_IDLE;
+      idle_flag <= 1'b1;
+    end else if (abort) begin
+      phase     <= PHASE_IDLE;
+      idle_flag <= 1'b1;
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          if (start) begin
+            phase     <= PHASE_INGEST;
+            idle_flag <= 1'b0;
+          end
+        end
+        PHASE_INGEST: begin
+          if (ingest_finished)
+            phase <= PHASE_DRAIN;
+        end
+        PHASE_DRAIN: begin
+          if (drain_done)
+            phase <= PHASE_TRANSFORM;
+        end
+        PHASE_TRANSFORM: begin
+          if (transform_done)
+            phase <= PHASE_PASS;
+        end
+        PHASE_PASS: begin
+          if (loop_done)
+            phase <= PHASE_REPORT;
+        end
+        PHASE_REPORT: begin
+          if (report_done) begin
+            phase     <= PHASE_IDLE;
+            idle_flag <= 1'b1;
+          end
+        end
+        default: phase <= PHASE_IDLE;
+      endcase
+    end
+  end
+
+  // STEP COUNTERS
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       step         <= 12'd0;
       pass_count   <= 3'd0;
       report_pulse <= 1'b0;
-      idle_flag    <= 1'b1;
     end else begin
-      report_pulse <= 1'b0;
-      if (abort) begin
-        phase     <= PHASE_IDLE;
-        idle_flag <= 1'b1;
-      end else begin
-        case (phase)
-          PHASE_IDLE: begin
-            if (start) begin
-              phase     <= PHASE_INGEST;
-              idle_flag <= 1'b0;
-            end
-          end
-          PHASE_INGEST: begin
-            step <= 12'd0;
-            if (ingest_finished)
-              phase <= PHASE_DRAIN;
-          end
-          PHASE_DRAIN: begin
-            step <= step + 12'd1;
-            if (step == DRAIN_LAST) begin
-              phase <= PHASE_TRANSFORM;
-              step  <= 12'd0;
-            end
-          end
-          PHASE_TRANSFORM: begin
-            step <= step + 12'd1;
-            if (step == TRANSFORM_LAST) begin
-              phase      <= PHASE_PASS;
-              step       <= 12'd0;
-              pass_count <= 3'd0;
-            end
-          end
-          PHASE_PASS: begin
-            step <= step + 12'd1;
-            if (step == PASS_LAST) begin
-              step       <= 12'd0;
-              pass_count <= pass_count + 3'd1;
-              if (pass_count == 3'd7) begin
-                phase        <= PHASE_REPORT;
-                report_pulse <= 1'b1;
-              end
-            end
-          end
-          PHASE_REPORT: begin
-            if (report_done) begin
-              phase     <= PHASE_IDLE;
-              idle_flag <= 1'b1;
-            end
-          end
-          default: phase <= PHASE_IDLE;
-        endcase
-      end
+      report_pulse <= loop_done & ~abort;
+      if ((phase == PHASE_INGEST) | drain_done | transform_done | pass_done)
+        step <= 12'd0;
+      else
+        step <= step + 12'd1;
+      if (transform_done)
+        pass_count <= 3'd0;
+      else if (pass_done)
+        pass_count <= pass_count + 3'd1;
     end
   end
 
@@ -206,7 +210,7 @@ module demod_sequencer #(
       read_enable <= 4'd0;
       token0[1]   <= {TAG_WIDTH{1'b0}};
       token1[1]   <= {TAG_WIDTH{1'b0}};
-    end else if (abort) begin
+    end else if (flush) begin
       read_enable <= 4'd0;
       token0[1]   <= {TAG_WIDTH{1'b0}};
       token1[1]   <= {TAG_WIDTH{1'b0}};
@@ -252,7 +256,7 @@ module demod_sequencer #(
       token0[3] <= {TAG_WIDTH{1'b0}};
       token1[2] <= {TAG_WIDTH{1'b0}};
       token1[3] <= {TAG_WIDTH{1'b0}};
-    end else if (abort) begin
+    end else if (flush) begin
       token0[2] <= {TAG_WIDTH{1'b0}};
       token0[3] <= {TAG_WIDTH{1'b0}};
       token1[2] <= {TAG_WIDTH{1'b0}};
@@ -278,7 +282,7 @@ module demod_sequencer #(
       fit_run   <= 1'b0;
       fit_group <= 3'd0;
       fit_slot  <= 3'd0;
-    end else if (abort) begin
+    end else if (flush) begin
       fit_run <= 1'b0;
     end else if (in_pass & (step == FIT_FIRST)) begin
       fit_run   <= 1'b1;
@@ -310,7 +314,7 @@ module demod_sequencer #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sub_run <= 1'b0;
-    end else if (abort) begin
+    end else if (flush) begin
       sub_run <= 1'b0;
     end else if (in_pass & (step == SUB_FIRST)) begin
       sub_run <= 1'b1;
@@ -341,7 +345,7 @@ module demod_sequencer #(
       direct0 <= {TAG_WIDTH{1'b0}};
       direct1 <= {TAG_WIDTH{1'b0}};
       shape   <= 1'b0;
-    end else if (abort) begin
+    end else if (flush) begin
       direct0 <= {TAG_WIDTH{1'b0}};
       direct1 <= {TAG_WIDTH{1'b0}};
       shape   <= 1'b0;
@@ -357,7 +361,7 @@ module demod_sequencer #(
     shape_index <= sub_index;
   end
 
-  wire signed [8:0] shape_offset   = $signed({5'd0, fit_candidate}) - 9'sd4 - ($signed(shape_index) <<< 3);
+  wire signed [8:0] shape_offset   = $signed({5'd0, fit_candidate}) - 9'sd4 - $signed({shape_index, 3'd0});
   wire        [8:0] shape_distance = shape_offset[8] ? -shape_offset : shape_offset;
 
   assign op0 = token0[3] | direct0;
@@ -382,7 +386,7 @@ module demod_sequencer #(
   reg        access_write;
   reg [7:0]  access_address;
   reg [31:0] access_data;
-  reg [9:0]  access_token [1:3];   // kind, quadrant, fold, diagonal, extra
+  reg [9:0]  access_token [1:3];   // kind, quadrant, fold, diagonal
   reg [3:0]  access_extra [1:3];
   reg        port_read [1:3];
 
@@ -401,20 +405,20 @@ module demod_sequencer #(
       access_write    <= 1'b0;
       access_token[1] <= 10'd0;
       port_read[1]    <= 1'b0;
-      if (ingest_request & ~abort) begin
+      if (ingest_request) begin
         access_enable   <= 1'b1;
         access_token[1] <= {ingest_kind, ingest_quadrant, ingest_fold, ingest_diagonal, 3'd0};
       end else if ((phase == PHASE_IDLE) & port_enable) begin
         access_enable <= 1'b1;
         access_write  <= port_write;
         port_read[1]  <= ~port_write;
-      end else if (in_transform & ~abort) begin
+      end else if (in_transform) begin
         access_enable   <= 1'b1;
         access_token[1] <= {TABLE_TRANSFORM, twiddle[9:8], twiddle_angle > 8'd128, twiddle_angle == 8'd128, 3'd0};
-      end else if (in_kernel & ~abort) begin
+      end else if (in_kernel) begin
         access_enable   <= 1'b1;
         access_token[1] <= {TABLE_KERNEL, 7'd0};
-      end else if (shape_read & ~abort) begin
+      end else if (shape_read) begin
         access_enable   <= 1'b1;
         access_token[1] <= {TABLE_SUB_KERNEL, 7'd0};
       end
