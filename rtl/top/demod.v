@@ -48,6 +48,7 @@ wire         test_enable;
 wire [5:0]   timestamp;
 wire         head_valid;
 wire         head_ready;
+wire         first_allowed;
 wire [47:0]  head_data;
 wire [7:0]   head_tag;
 wire         head_last;
@@ -140,6 +141,7 @@ demod_sample_buffer u_sample_buffer (
   .s_axis_tdata  (s_axis_tdata),
   .s_axis_tuser  (s_axis_tuser),
   .s_axis_tlast  (s_axis_tlast),
+  .first_allowed (first_allowed),
   .timestamp     (timestamp),
   .head_valid    (head_valid),
   .head_ready    (head_ready),
@@ -157,6 +159,9 @@ demod_dispatcher u_dispatcher (
   .clk               (clk),
   .rst_n             (core_rst_n),
   .enable            (enable),
+  .port_valid        (s_axis_tvalid),
+  .port_tag          (s_axis_tuser),
+  .first_allowed     (first_allowed),
   .timestamp         (timestamp),
   .head_valid        (head_valid),
   .head_ready        (head_ready),

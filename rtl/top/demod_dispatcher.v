@@ -4,6 +4,11 @@ module demod_dispatcher (
   input  wire        rst_n,
   input  wire        enable,
 
+  // SAMPLE PORT
+  input  wire        port_valid,
+  input  wire [7:0]  port_tag,
+  output wire        first_allowed,
+
   // HEAD OF SAMPLE BUFFER
   input  wire [5:0]  timestamp,
   input  wire        head_valid,
@@ -54,6 +59,7 @@ reg        sample_final;
 reg  [5:0] sample_stamp;
 
 wire       tag_bad;
+wire       port_tag_bad;
 wire       head_start;
 wire       head_drop;
 wire       stream_take;
@@ -74,12 +80,20 @@ assign free_lane = lane_free[0] ? 2'd0 :
 
 assign burst_lane_mask = 4'b0001 << burst_lane;
 
+// FIRST SAMPLE CHECKS
+// The first sample is judged at the port while the buffer is empty, so a burst
+// that may not start is never accepted. A bad tag is only judged while
+// enabled, so such a burst waits like any other.
+assign port_tag_bad = port_tag[7:5] != 3'd0;
+assign first_allowed = (state == HEAD) && port_valid && enable && (port_tag_bad || (!context_in_flight && (lane_free != 4'd0)));
+
 // HEAD CHECKS
-// A bad tag is only judged while enabled, so such a burst waits like any other.
+// Only the dispatcher takes lanes or sets in-flight flags, so what was judged
+// at the port still holds when the sample reaches the head.
 assign tag_bad = head_tag[7:5] != 3'd0;
-assign context_index = head_tag[4:0];
-assign head_start = (state == HEAD) && head_valid && enable && !tag_bad && !context_in_flight && !context_hold && (lane_free != 4'd0);
-assign head_drop = (state == HEAD) && head_valid && enable && tag_bad;
+assign context_index = head_valid ? head_tag[4:0] : port_tag[4:0];
+assign head_start = (state == HEAD) && head_valid && !tag_bad && !context_hold;
+assign head_drop = (state == HEAD) && head_valid && tag_bad;
 
 // LENGTH CHECKS
 // A bad sample is only acted on once the sample register has drained, so the
@@ -190,6 +204,8 @@ always @(posedge clk or negedge rst_n) begin
   end else begin
     final_sample_in_time : assert (!burst_done || burst_elapsed < 6'd16)
       else $error("last sample reached the lane %0d cycles after its acceptance", burst_elapsed);
+    start_lane_free : assert (!head_start || (lane_free != 4'd0 && !context_in_flight))
+      else $error("burst started with no free lane or with its channel in flight");
     no_valid_on_start : assert ((smp_start & smp_valid) == 4'd0)
       else $error("sample offered to a lane in its start cycle");
   end
