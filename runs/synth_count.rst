@@ -1,0 +1,42 @@
+Cell counts at first synthesis
+==============================
+
+The counts below come from ``make synth-count`` on the RTL of commit
+``69365ee``. Yosys maps the flat design to the kit's production cells against
+the 7.51 ns period at the slow corner. The counts leave out the buffers that
+ABC adds, which the floorplan removes before placement repair, and the tie
+cells. The flops are still plain flops, since scan flops enter after the
+floorplan. The count at ``BUTTERFLIES`` = 1 comes from a scratch copy of the
+lane whose default was changed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Flops
+     - ABC buffers
+     - Macros
+     - Cell area (um2)
+   * - Lane, ``BUTTERFLIES`` = 2
+     - 27,680
+     - 3,905
+     - 1,649
+     - 5
+     - 439,998
+   * - Lane, ``BUTTERFLIES`` = 1
+     - 14,448
+     - 2,583
+     - 786
+     - 3
+     - 255,736
+   * - Top without lanes
+     - 5,834
+     - 1,971
+     - 474
+     - 4 lanes
+     - 144,474
+
+The planned sizes are 33,000 cells for the lane and 25,000 for the top, so
+the lane stands at 84% of its plan and the top at 23%. With one butterfly the
+lane keeps two banks and the table, and holds about half the cells.
