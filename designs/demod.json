@@ -60,15 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_apb +seed=3",
-      "+test=reset_sweep +seed=4",
-      "+test=apb +seed=5",
-      "+test=bad +seed=6",
-      "+test=backpressure +seed=7",
-      "+test=users +seed=8",
-      "+test=disable +seed=9"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=apb",
+      "+test=bad",
+      "+test=backpressure",
+      "+test=users",
+      "+test=disable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,7 +49,15 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=apb",
+      "+test=bad",
+      "+test=backpressure",
+      "+test=users",
+      "+test=disable"
     ]
   },
   "spec": "doc/spec.rst",
