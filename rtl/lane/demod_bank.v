@@ -56,4 +56,10 @@ module demod_bank (
 
   assign read_data = capture;
 
+  // ASSERTIONS
+  always @(posedge clk) begin
+    one_port_per_address : assert (!(read_enable && write_enable && (read_address == write_address)))
+      else $error("bank read and write of word %0d in one cycle", read_address);
+  end
+
 endmodule

@@ -93,6 +93,7 @@ module demod_lane #(
   wire                 peak_found;
   wire                 fit_done;
   wire [2:0]           pass;
+  wire                 scan_read;
   wire [9:0]           peak_bin;
   wire [31:0]          peak_magnitude;
   wire [3:0]           fit_candidate;
@@ -183,7 +184,8 @@ module demod_lane #(
     .report_start       (report_start),
     .peak_found         (peak_found),
     .fit_done           (fit_done),
-    .pass               (pass)
+    .pass               (pass),
+    .scan_read          (scan_read)
   );
 
   // TABLE
@@ -521,5 +523,15 @@ module demod_lane #(
 
   assign smp_idle = idle;
   assign scan_out = 4'd0;
+
+  // ASSERTIONS
+  // Every subtraction write must land before the next scan reads the banks.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      scan_after_writes : assert (!(scan_read && (write_enable != 4'd0)))
+        else $error("scan read while a bank write is pending");
+    end
+  end
 
 endmodule

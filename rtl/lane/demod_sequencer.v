@@ -47,7 +47,8 @@ module demod_sequencer #(
   output                     report_start,
   output                     peak_found,
   output                     fit_done,
-  output     [2:0]           pass
+  output     [2:0]           pass,
+  output reg                 scan_read        // banks read for the scan this cycle
 );
 
   localparam [3:0] KIND_TRANSFORM = 4'd2;
@@ -235,6 +236,13 @@ module demod_sequencer #(
         read_enable <= 4'b0001 << {apply_bin[0], ^apply_bin[9:2]};
       end
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scan_read <= 1'b0;
+    else
+      scan_read <= in_scan & ~flush & ~in_transform;
   end
 
   always @(posedge clk) begin
