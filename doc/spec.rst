@@ -69,6 +69,10 @@ With ``q = k[9:8]`` and ``u = k[7:0]``:
   ``256 - u`` (the constant for ``u`` = 128).
 - ``q`` = 0: ``(c0, s0)``; 1: ``(-s0, c0)``; 2: ``(-c0, -s0)``; 3: ``(s0, -c0)``.
 
+The folding negates table values, so every twiddle half-word must lie
+within -32,767 .. 32,767. A table that holds -32,768 there is outside this
+specification.
+
 Dechirp and pre-twiddle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
