@@ -33,7 +33,8 @@ Stages
        connected.
    * - Global placement
      - ``5_gplace.odb``
-     - Port buffers and timing driven placement.
+     - Port buffers, timing driven placement, and tie cells of eight loads at
+       most beside their loads.
    * - Scan stitch
      - ``6_stitch.odb``
      - Chains by clock and by location, and buffers on the scan controls.
@@ -113,6 +114,11 @@ has three ``clk`` chains and one ``pclk`` chain. A chain never ends on a flop
 whose output feeds one flop's data pin alone, which covers every
 synchroniser's first stage.
 
+The flow reads the mission mode's constraints with the scan controls left
+free, so that placement repairs the shift enable's tree and later hold repair
+sees the shift paths. Sign-off holds them by case analysis in each mode, and
+the lane's timing views are written with them held low.
+
 Checks
 ------
 
@@ -125,7 +131,8 @@ so meets all of them.
 
 The floorplan check holds the placed lane to the floorplan of the
 specification and the flow's settings to the scan and routing rules. It
-reports the utilisation against the target of 52% and fails above 65%, and
+reports the utilisation against the target of 52% and fails above 70%, where
+the cells would fill the free rows beyond the placer's target density, and
 it checks the macros' places and orientations, the halos, the pin edge, the
 routing layers, the four scan chains, and the nets over the top's channel
 between lanes 0 and 1 against its derated vertical tracks.

@@ -49,6 +49,11 @@ sdc = ["flow/sdc/demod.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/demod.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses whose bits 1:0 the interface ignores"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -57,13 +62,13 @@ reason = "scan flops are swapped in after the floorplan and the top's four chain
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request_toggle"]
+from = ["request_toggle"]
 stages = 3
 reason = "the APB request toggle enters clk through three stages, one more than the reset block, so the block always comes first"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.acknowledge_toggle"]
+from = ["acknowledge_toggle"]
 stages = 3
 reason = "the acknowledge toggle returns to pclk through three stages, one more than the reset block"
 
@@ -83,13 +88,18 @@ reason = "the core side blocks its half while the APB reset is asserted, through
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+from = ["held_address", "held_write", "held_write_data"]
 reason = "the request's address and data are held in pclk and taken in clk only once the request toggle has passed its synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.response_data", "u_registers.response_error"]
+from = ["response_data", "response_error"]
 reason = "the response is held in clk and taken in pclk only once the acknowledge toggle has passed its synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.rpt_data"]
+reason = "the peak beat's zero fields are tied inside the lane, so its view gives those bits no clock"
 
 [[crossing]]
 scheme = "reset"

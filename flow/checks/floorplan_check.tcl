@@ -42,6 +42,8 @@ puts [format "utilisation: %.1f%% of the core (cells %.0f um2, macros %.0f um2, 
     $utilisation $cell_area $macro_area $core_area $utilisation_target $utilisation_limit]
 if {$utilisation > $utilisation_limit} {
     fault [format "utilisation %.1f%% is over the limit of %.1f%%" $utilisation $utilisation_limit]
+} elseif {$utilisation > $utilisation_target} {
+    puts [format "WARN utilisation %.1f%% is %.1f points over the target of %.1f%%" $utilisation [expr {$utilisation - $utilisation_target}] $utilisation_target]
 }
 
 # MACROS

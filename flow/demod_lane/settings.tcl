@@ -23,7 +23,8 @@ set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set threads 8
 set place_density 0.62
 set utilisation_target 52.0
-set utilisation_limit 65.0
+# At 70% of the core the cells fill 62% of the rows that the macros leave, the placer's target density.
+set utilisation_limit 70.0
 
 # SCAN
 set scan_chains {

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Cell counts and standard cell area from Yosys statistics, without the buffers that mapping adds and without ties.
 
 import json
 import re

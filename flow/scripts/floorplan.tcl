@@ -37,8 +37,21 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # SYNTHESIS BUFFERS
-# Synthesis buffers go, since placement repair sizes and buffers against real wires.
-remove_buffers
+# Synthesis buffers go, since placement repair sizes and buffers against real wires. Those that drive a port stay,
+# so that no two ports share a net.
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+        lappend synthesis_buffers [$inst getName]
+    }
+}
+if {[llength $synthesis_buffers] > 0} {
+    remove_buffers {*}$synthesis_buffers
+}
 
 # Places a macro with its outline's lower left corner at x y, exactly, and fixes it there.
 proc place_outline {name x y orientation} {

@@ -3,6 +3,7 @@ set design $::env(DESIGN)
 set stage_dir $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/$design/settings.tcl
 set_thread_count $threads
+set scan_controls_free 1
 
 # LIBERTY
 # A view of one corner is written with only that corner loaded, so its arcs can't take another corner's delays.
@@ -21,6 +22,8 @@ foreach corner $corners {
         }
     }
 }
+
+# CONSTRAINTS
 # Every stage reads the constraints this way, so a name that matches nothing stops the stage.
 proc read_constraints {sdc} {
     rename ::sta::sta_warn ::sta::sta_warn_plain
@@ -69,6 +72,7 @@ proc check_constraints {} {
     }
 }
 
+# STAGE DATABASE
 # Each stage after the floorplan opens the previous database with its constraints and wire models.
 proc open_stage {odb} {
     global design layer_adjustment

@@ -151,14 +151,21 @@ if {[dict size $domains] > 0} {
 }
 
 # SCAN PORT BUFFERS
-# Placement's port buffering skips inputs under case analysis, so the scan controls get theirs here, beside the pin.
-foreach port {scan_en scan_mode} {
-    set bterm [$block findBTerm $port]
+# Placement's port buffering skipped the scan inputs, which had no loads yet or sit under case analysis. Each gets
+# its buffer here, beside its pin, unless a buffer already takes the port alone.
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(scan_en|scan_mode|scan_in\[\d+\])$} [$bterm getName]]} {
+        continue
+    }
     set net [$bterm getNet]
     set loads [$net getITerms]
     if {[llength $loads] == 0} {
         continue
     }
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set port [string map {\[ _ \] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${port}_buffer"]
     set buffered [odb::dbNet_create $block "${port}_buffered"]
     foreach iterm $loads {
@@ -167,8 +174,9 @@ foreach port {scan_en scan_mode} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
+    set core [$block getCoreArea]
     set pin [$bterm getBBox]
-    $buffer setLocation [$pin xMin] [expr {min([$pin yMin], [[$block getCoreArea] yMax] - 3780)}]
+    $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 4000))}] [expr {max([$core yMin], min([$pin yMin], [$core yMax] - 3780))}]
     $buffer setPlacementStatus PLACED
 }
 global_connect

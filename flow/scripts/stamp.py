@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes the content hashes of a stage's inputs, and leaves the file untouched while they stay the same.
 
 import hashlib
 import sys

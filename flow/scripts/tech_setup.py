@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Kit views and production cell lists for both levels, written to the kit folder.
 
 import os
 import re

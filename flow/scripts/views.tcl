@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set views $stage_dir/views
 set timing_views 1
+set scan_controls_free 0
 open_stage $stage_dir/7_place.odb
 
 # ABSTRACT

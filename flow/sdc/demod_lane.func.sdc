@@ -8,9 +8,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Mission mode holds the scan controls low, so the scan muxes pass functional data and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves the scan controls free, so that placement repairs the shift enable's tree and hold repair
+# sees the shift paths.
+if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
+    # Mission mode holds the scan controls low, so the scan muxes pass functional data.
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -32,7 +36,7 @@ set report_inputs [get_ports rpt_ready]
 set table_inputs [get_ports {tbl_en tbl_we tbl_addr* tbl_wdata*}]
 set static_inputs [get_ports cfg_threshold*]
 set core_outputs [get_ports {smp_ready smp_idle rpt_valid rpt_data* rpt_last rpt_offset* rpt_phase* tbl_rdata*}]
-set scan_inputs [get_ports scan_in*]
+set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
 set scan_outputs [get_ports scan_out*]
 
 # PORT BUDGETS
@@ -57,7 +61,7 @@ set_input_delay {*}$outside -min 0.0 $static_inputs
 set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# Scan ports are idle in mission mode but stay timed, as in the shift mode.
+# Scan ports are idle in mission mode but stay timed, as the flow leaves the controls free.
 set_input_delay {*}$outside -max 4.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 4.0 $scan_outputs
