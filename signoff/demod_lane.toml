@@ -73,6 +73,11 @@ what = "unread_input"
 names = ["scan_mode", "smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[3]", "smp_data[4]", "smp_data[5]", "smp_data[6]", "smp_data[7]", "smp_data[24]", "smp_data[25]", "smp_data[26]", "smp_data[27]", "smp_data[28]", "smp_data[29]", "smp_data[30]", "smp_data[31]"]
 reason = "input scaling adds 256 and drops nine bits, so the low eight bits of I and Q never reach the result, and the lane has no clock gate for scan_mode to open"
 
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[32]", "rpt_data[33]", "rpt_data[34]", "rpt_data[35]", "rpt_data[36]", "rpt_data[37]", "rpt_data[38]", "rpt_data[39]", "rpt_data[53]", "rpt_data[54]", "rpt_data[55]", "rpt_data[59]", "rpt_data[60]", "rpt_data[61]", "rpt_data[62]", "rpt_data[63]"]
+reason = "the peak beat's bits 63:59, 55:53 and 39:32 are zero by the interface"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -38,8 +38,8 @@ foreach tie [$block getInsts] {
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
         set group [lrange $loads $first [expr {$first + 7}]]
         set name "[$tie getName]_[expr {$first / 8}]"
-        set copy [odb::dbInst_create $block [$tie getMaster] $name]
-        set copy_net [odb::dbNet_create $block $name]
+        set copy [odb::dbInst_create $block [$tie getMaster] ${name}_tie]
+        set copy_net [odb::dbNet_create $block ${name}_constant]
         set x 0
         set y 0
         foreach load $group {
