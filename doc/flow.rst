@@ -100,8 +100,8 @@ registers need less than a third.
 
 Every port has a minimum delay of zero, so the lane closes hold as if the
 top's register sat beside the pin. At placement the top delivered every lane
-input within 2.52 ns, the latest being ``rpt_ready``, and ``cfg_threshold``
-within 1.77 ns. It captured every lane output with at least 1.78 ns to spare,
+input within 2.74 ns, the latest being ``rpt_ready``, and ``cfg_threshold``
+within 2.10 ns. It captured every lane output with at least 1.86 ns to spare,
 and the lane's reset tree took 1.9 ns.
 
 Scan
