@@ -2,7 +2,7 @@ Cell counts at first synthesis
 ==============================
 
 The counts below come from ``make synth-count`` on the RTL of commit
-``69365ee``. Yosys maps the flat design to the kit's production cells against
+``935936b``. Yosys maps the flat design to the kit's production cells against
 the 7.51 ns period at the slow corner. The counts leave out the buffers that
 ABC adds, which the floorplan removes before placement repair, and the tie
 cells. The flops are still plain flops, since scan flops enter after the
@@ -19,17 +19,17 @@ lane whose default was changed there.
      - Macros
      - Cell area (um2)
    * - Lane, ``BUTTERFLIES`` = 2
-     - 27,680
+     - 27,867
      - 3,905
-     - 1,649
+     - 1,681
      - 5
-     - 439,998
+     - 441,758
    * - Lane, ``BUTTERFLIES`` = 1
-     - 14,448
+     - 14,501
      - 2,583
-     - 786
+     - 793
      - 3
-     - 255,736
+     - 255,872
    * - Top without lanes
      - 5,834
      - 1,971
