@@ -119,3 +119,17 @@ ci-flow: $(BUILD)/demod_lane/5_gplace.odb
 check-floorplan: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
 	DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane TOP_SETTINGS=flow/demod/settings.tcl TOP_ODB=$(BUILD)/demod/4_grid.odb \
 		$(OPENROAD) flow/checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/demod_lane/floorplan_check.log
+
+# TEST
+# What CI runs on every landing: the model's tests, the function checks of both levels with mutants and coverage,
+# the lane through placement with the floorplan check, and the early constraint runs of both placed levels.
+.PHONY: test
+test:
+	python3 tests/test_model.py
+	signoff validate signoff/demod_lane.toml
+	signoff validate signoff/demod.toml
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/demod_lane.toml --only lock,design,bench -j 8
+	$(MAKE) ci-flow check-floorplan top-place
+	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
+	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
