@@ -4,7 +4,7 @@ import sys
 import numpy as np
 
 import demod_model as model
-from constants import TABLE
+from constants import TABLE, from_word16, to_word16
 
 FULL_SCALE = 2 ** 23 - 1
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -50,9 +50,10 @@ def offset_units(freq):
 # CASE FILES
 
 class Case:
-    def __init__(self, name, threshold=DEFAULT_THRESHOLD):
+    def __init__(self, name, threshold=DEFAULT_THRESHOLD, table=None):
         self.name = name
         self.threshold = threshold
+        self.table = table
         self.contexts = [0] * 32
         self.bursts = []
 
@@ -63,7 +64,11 @@ class Case:
         self.bursts.append((channel, samples[0], samples[1]))
 
     def write(self, directory):
-        reports, final_contexts = model.run_block(self.bursts, self.contexts, self.threshold)
+        tables = None
+        if self.table is not None:
+            tables = model.Tables(self.table)
+            write_lines(os.path.join(directory, self.name + "_table.hex"), ["%08x" % word for word in self.table])
+        reports, final_contexts = model.run_block(self.bursts, self.contexts, self.threshold, tables)
 
         context_lines = ["%08x" % word for word in self.contexts]
         context_lines.append("%08x" % self.threshold)
@@ -229,7 +234,42 @@ def short_case():
     return case
 
 
-CASES = [workload_case, adjacent_case, farnear_case, fullscale_case, eight_case, short_case]
+# SATURATION
+
+def clamp16(value):
+    return max(-32767, min(32767, int(value)))
+
+
+def saturating_table():
+    """Twiddles turned by 45 degrees and grown by up to 1.41, and a kernel of +1 over the fit's offsets and -1 beyond."""
+    words = list(TABLE)
+    for j in range(128):
+        c = from_word16(TABLE[j])
+        s = from_word16(TABLE[j] >> 16)
+        words[j] = to_word16(clamp16(c - s)) | (to_word16(clamp16(c + s)) << 16)
+    for w in range(192, 256):
+        halves = [32767 if 2 * (w - 192) + half <= 20 else -32767 for half in range(2)]
+        words[w] = to_word16(halves[0]) | (to_word16(halves[1]) << 16)
+    return words
+
+
+def saturate_case():
+    rng = np.random.default_rng(707)
+    case = Case("saturate", threshold=0, table=saturating_table())
+    channels = [20, 21, 22, 23, 24, 25]
+    for number, channel in enumerate(channels):
+        case.set_context(channel, offset_units(rng.uniform(-1.0, 1.0)), int(rng.integers(0, 65536)))
+        if number % 3 == 1:
+            samples = mix(rng, [(rng.uniform(0.0, 1024.0), 0.8), (rng.uniform(0.0, 1024.0), 0.5)], 0.05)
+        elif number % 3 == 2:
+            samples = corners(noise(rng, 1.0))
+        else:
+            samples = corners(uplink(rng.uniform(0.0, 1024.0), 1.0, rng.uniform(0.0, 2.0 * np.pi)))
+        case.add(channel, samples)
+    return case
+
+
+CASES = [workload_case, adjacent_case, farnear_case, fullscale_case, eight_case, short_case, saturate_case]
 
 
 def main(directory):

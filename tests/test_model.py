@@ -3,6 +3,7 @@ import os
 import re
 import sys
 import unittest
+import unittest.mock
 
 import numpy as np
 
@@ -530,6 +531,87 @@ class CaseFileTest(unittest.TestCase):
     def test_total_size(self):
         size = sum(os.path.getsize(os.path.join(CASES, name)) for name in os.listdir(CASES))
         self.assertLess(size, 3 * 1024 * 1024)
+
+
+# SATURATING TABLE
+
+class SaturateCaseTest(unittest.TestCase):
+    def case_inputs(self):
+        context_words = read_words("saturate_ctx.hex")
+        inputs = read_words("saturate_in.hex")
+        bursts = []
+        for b in range(inputs[0]):
+            words = inputs[1 + 264 * b:265 + 264 * b]
+            samples = np.array(words[1:257], dtype=np.int64)
+            sample_i = ((samples & 0xFFFFFF) ^ 0x800000) - 0x800000
+            sample_q = (((samples >> 24) & 0xFFFFFF) ^ 0x800000) - 0x800000
+            bursts.append(((words[0] >> 32) & 0xFF, sample_i, sample_q))
+        return context_words, inputs, bursts
+
+    def test_table(self):
+        words = read_words("saturate_table.hex")
+        self.assertEqual(words, gen_cases.saturating_table())
+        halves = [signed16(word >> shift) for word in words[:128] + words[192:] for shift in (0, 16)]
+        self.assertNotIn(-32768, halves)
+        grown = [math.hypot(signed16(word), signed16(word >> 16)) for word in words[:128]]
+        self.assertGreater(min(grown), 32767.0)
+        self.assertEqual(words[128:192], constants.TABLE[128:192])
+
+    def test_files_match_model(self):
+        tables = model.Tables(read_words("saturate_table.hex"))
+        context_words, inputs, bursts = self.case_inputs()
+        expected = read_words("saturate_exp.hex")
+        self.assertGreaterEqual(len(bursts), 5)
+        self.assertEqual(len(set(tag for tag, _, _ in bursts)), len(bursts))
+        reports, _ = model.run_block(bursts, context_words[:32], context_words[32], tables)
+        for b, report in enumerate(reports):
+            block = expected[10 * b:10 * b + 10]
+            self.assertEqual(block[:8], report.beats, b)
+            self.assertEqual(block[8], model.context_word(report.new_offset, report.new_phase))
+            self.assertEqual(block[9], model.context_word(report.offset, report.phase))
+            self.assertEqual(inputs[1 + 264 * b] & 0xFFFFFFFF, (report.offset << 16) | report.phase)
+
+    def test_saturates_both_ways(self):
+        counts = {}
+        plain_sat16 = model.sat16
+        plain_butterfly = model.butterfly
+
+        def tally(point, raw):
+            raw = np.asarray(raw, dtype=np.int64)
+            counts[(point, 1)] = counts.get((point, 1), 0) + int(np.count_nonzero(raw > 32767))
+            counts[(point, -1)] = counts.get((point, -1), 0) + int(np.count_nonzero(raw < -32768))
+
+        def counting_sat16(value, point="other"):
+            tally(point, value)
+            return plain_sat16(value, point)
+
+        # Sub-transforms 1 and 3 run on the second butterfly, so their sums are counted apart.
+        def counting_butterfly(ai, aq, bi, bq, c, s):
+            ti = bi * c + bq * s
+            tq = bq * c - bi * s
+            for a, t in ((ai, ti), (aq, tq)):
+                upper = (a * (1 << 15) + t + (1 << 15)) >> 16
+                lower = (a * (1 << 15) - t + (1 << 15)) >> 16
+                tally("upper", upper)
+                tally("lower", lower)
+                tally("upper_odd", upper[[1, 3]])
+                tally("lower_odd", lower[[1, 3]])
+            return plain_butterfly(ai, aq, bi, bq, c, s)
+
+        tables = model.Tables(read_words("saturate_table.hex"))
+        context_words, _, bursts = self.case_inputs()
+        with unittest.mock.patch.object(model, "sat16", counting_sat16), \
+                unittest.mock.patch.object(model, "butterfly", counting_butterfly):
+            model.run_block(bursts, context_words[:32], context_words[32], tables)
+
+        for point in ["upper", "lower", "upper_odd", "lower_odd", "pretwiddle", "subtract_rot", "subtract_x", "fit_rotc", "fit_c", "fit_a"]:
+            for sign in (1, -1):
+                self.assertGreater(counts.get((point, sign), 0), 0, (point, sign))
+
+        # Inputs clamped to 16,384 cannot clip the dechirp while no twiddle holds -32768.
+        self.assertEqual(counts.get(("dechirp", 1), 0) + counts.get(("dechirp", -1), 0), 0)
+        # With no kernel word at -32768, D cannot clip either.
+        self.assertEqual(counts.get(("subtract_d", 1), 0) + counts.get(("subtract_d", -1), 0), 0)
 
 
 def main():
