@@ -349,3 +349,9 @@ Each reset is asserted asynchronously and must be held at least 160 ns
 
 The integration notes ask that ``rst_n`` be applied together with the frame
 tracker's reset, or after ``IDLE``, so that no report is cut.
+
+With ``scan_mode`` high and ``scan_en`` low, ``rst_n`` and ``presetn`` act on
+their domains directly, without the synchronisers' two-cycle release, and the
+registers other than ``CONTEXT`` are served as in mission mode. The clock gates
+are open in this mode, so the ``CONTEXT`` entries lose their values, and the
+block is reset in mission mode after a test.

@@ -20,6 +20,7 @@ module demod_tb;
   localparam int ABORT_WINDOW = 32;        // the same after a bad burst stops its lane
   localparam int DISPATCH_WAIT = 16;
   localparam int APB_TIMEOUT = 400;
+  localparam int TAIL_SAMPLES = 8;         // last samples of a burst that may follow a pause
   localparam logic [31:0] THRESHOLD_RESET = 32'h0100_0000;
 
   localparam logic [11:0] A_CTRL = 12'h000;
@@ -78,6 +79,7 @@ module demod_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
+  logic scan_mode = 1'b0;
   wire [19:0] scan_out;
   int source_id = -1;                      // burst and sample that the stream carries
   int source_index = 0;
@@ -105,7 +107,7 @@ module demod_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(20'h0),
     .scan_out(scan_out)
   );
@@ -172,6 +174,7 @@ module demod_tb;
     int last_at;                           // sample carrying tlast, -1 for none
     int gap_pct;
     int pre_gap;
+    int tail_gap;                          // longest pause before each of the last samples
   } burst_t;
 
   typedef struct {
@@ -222,6 +225,7 @@ module demod_tb;
   longint stream_quiet_since = 0;
   longint last_dispatch_cyc = -1;
   int reports_done = 0;
+  logic [3:0] lanes_reported = '0;
   int core_resets = 0;
   int apb_resets = 0;
   int hold_count = 0;
@@ -484,7 +488,7 @@ module demod_tb;
           reports[i].last_cyc = cyc;
           reports[i].due = cyc + LATENCY;
         end
-      if (b.gap_pct == 0 && cyc - rate_from_cyc > RATE_SPAN)
+      if (b.gap_pct == 0 && b.tail_gap == 0 && cyc - rate_from_cyc > RATE_SPAN)
         fail($sformatf("burst %0d took %0d cycles from sample %0d to sample 255 with the source never waiting, limit %0d",
                        id, cyc - rate_from_cyc, RATE_FROM, RATE_SPAN));
     end
@@ -543,6 +547,7 @@ module demod_tb;
       int lane = int'(snap_m_data[33:32]);
       int latency = int'(cyc - r.last_cyc);
       lane_seen(r.id, lane);
+      lanes_reported[lane] = 1'b1;
       expected = {8'hA5, sequence_model, 3'b000, r.chan[4:0], 6'b000000, snap_m_data[33:32], r.applied};
       if (snap_m_data !== expected)
         fail($sformatf("header of burst %0d (case %s burst %0d): expected %h got %h",
@@ -608,13 +613,19 @@ module demod_tb;
   function automatic int queue_burst(int kind, int burst, int tag, int length, int last_at,
                                      int second, int gap_pct, int pre_gap);
     bursts.push_back('{kind: kind, burst: burst, second: second, tag: tag, length: length,
-                       last_at: last_at, gap_pct: gap_pct, pre_gap: pre_gap});
+                       last_at: last_at, gap_pct: gap_pct, pre_gap: pre_gap, tail_gap: 0});
     source_queue.push_back(bursts.size() - 1);
     return bursts.size() - 1;
   endfunction
 
   function automatic int queue_good(int burst, int tag, int gap_pct);
     return queue_burst(GOOD, burst, tag < 0 ? burst_tag(burst) : tag, SAMPLES, SAMPLES - 1, burst, gap_pct, 0);
+  endfunction
+
+  function automatic int queue_tail(int burst, int gap_pct, int tail_gap);
+    int id = queue_good(burst, -1, gap_pct);
+    bursts[id].tail_gap = tail_gap;
+    return id;
   endfunction
 
   task automatic send_burst(int id);
@@ -634,6 +645,17 @@ module demod_tb;
         clk_tick();
         if (core_resets != resets)
           return;
+      end
+
+      // Pauses among the last samples bring them out of step with the lane's fixed
+      // intake slots, which a source that never waits does not do.
+      if (b.tail_gap > 0 && i >= SAMPLES - TAIL_SAMPLES && i < SAMPLES && $urandom_range(1) == 1) begin
+        source_valid = 1'b0;
+        repeat ($urandom_range(b.tail_gap, 1)) begin
+          clk_tick();
+          if (core_resets != resets)
+            return;
+        end
       end
       source_valid = 1'b1;
       source_id = id;
@@ -981,6 +1003,18 @@ module demod_tb;
     end
   endtask
 
+  task automatic load_case_table(string name);
+    string path = {"tests/cases/", name, "_table.hex"};
+    need_file(path);
+    foreach (table_words[w])
+      table_words[w] = '1;
+    $readmemh(path, table_words);
+    if (table_words[255] == '1) begin
+      fail($sformatf("%s malformed: all 256 words must be present", path));
+      finish_run();
+    end
+  endtask
+
   task automatic load_case(string name);
     string base = {"tests/cases/", name};
     case_name = name;
@@ -1161,7 +1195,7 @@ module demod_tb;
     sink_stall_per_mille = 2;
     set_enable(1'b1);
     for (int b = 0; b < burst_count; b++)
-      void'(queue_good(b, -1, 0));
+      void'(queue_tail(b, 0, b % 2 == 1 ? 12 : 0));
     wait_drain(burst_count * 12000 + 20000);
     sink_low_pct = 0;
     sink_stall_per_mille = 0;
@@ -1187,11 +1221,40 @@ module demod_tb;
       if (n == 0)
         set_enable(1'b1);
       for (int b = 0; b < burst_count; b++)
-        void'(queue_good(b, -1, 3));
+        void'(queue_tail(b, 3, 12));
       total += burst_count;
       wait_drain(burst_count * 6000 + 12000);
       check_contexts();
     end
+
+    // Saturating table
+    // Its twiddles exceed unit magnitude and its kernel is +1 over the fit's offsets and
+    // -1 beyond, so the pre-twiddle, the butterflies, the fit and the subtraction clip in
+    // both directions. Six bursts queued together put one on every lane.
+    set_enable(1'b0);
+    poll_idle(400);
+    load_case_table("saturate");
+    dut_load_table();
+    check_table_sample();
+    load_case("saturate");
+    setup_case();
+    set_enable(1'b1);
+    lanes_reported = '0;
+    for (int b = 0; b < burst_count; b++)
+      void'(queue_tail(b, 0, 12));
+    total += burst_count;
+    wait_drain(burst_count * 6000 + 12000);
+    check_contexts();
+    if (lanes_reported != 4'b1111)
+      fail($sformatf("saturating case reached lanes %b only", lanes_reported));
+
+    // Standard table again
+    set_enable(1'b0);
+    poll_idle(400);
+    load_table();
+    dut_load_table();
+    check_table_sample();
+
     if (reports_done != total)
       fail($sformatf("%0d reports for %0d bursts", reports_done, total));
     final_checks();
@@ -1568,6 +1631,76 @@ module demod_tb;
     id_a = queue_good(0, chan_a, 0);
     wait_drain(12000);
     final_checks();
+    scan_resets();
+  endtask
+
+  // RESETS IN SCAN MODE
+  // Scan mode opens the context entries' clock gates, so their values are lost and the
+  // check ends with both resets in mission mode.
+  task automatic scan_resets();
+    logic [31:0] data;
+    bit err;
+    bit done;
+    longint start_cyc;
+    longint end_cyc;
+    logic [31:0] kept = 32'h5A5A_0F0F;
+    int drop_id;
+    int waited = 0;
+
+    // Raw resets high
+    reg_write(A_THRESHOLD, kept);
+    clk_tick();
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    reg_expect(A_THRESHOLD, kept, "THRESHOLD after scan_mode rose");
+    reg_write(A_THRESHOLD, ~kept);
+    reg_expect(A_THRESHOLD, ~kept, "THRESHOLD written in scan mode");
+    set_enable(1'b1);
+    reg_expect(A_CTRL, 32'h1, "CTRL in scan mode");
+    reg_expect(A_LATENCY, LATENCY, "LATENCY in scan mode");
+
+    // A bad tag keeps s_axis_tready high while the rest of its burst is dropped
+    drop_id = queue_burst(BAD_TAG, 0, 200, 4*SAMPLES, -1, 0, 0, 0);
+    while (!(source_id == drop_id && source_index >= 64)) begin
+      clk_tick();
+      waited++;
+      if (waited > 2000) begin
+        fail("bad burst not taken in scan mode");
+        finish_run();
+      end
+    end
+    reg_expect(A_BAD_BURSTS, 32'h1, "BAD_BURSTS while a bad burst is dropped in scan mode");
+    if (s_axis_tready !== 1'b1 || !source_busy)
+      fail("s_axis_tready low while a bad burst was dropped in scan mode");
+
+    // rst_n alone, cutting the bad burst
+    fork
+      pulse_reset(CORE);
+      begin
+        #(40.0 + $urandom_range(60));
+        apb_xfer(1'b1, A_THRESHOLD, kept, data, err, done, start_cyc, end_cyc);
+        if (!done || !err)
+          fail("APB write during rst_n in scan mode completed without pslverr");
+      end
+    join
+    reg_expect(A_THRESHOLD, THRESHOLD_RESET, "THRESHOLD, first access after rst_n in scan mode");
+    reg_expect(A_CTRL, 32'h0, "CTRL after rst_n in scan mode");
+    reg_expect(A_SEQUENCE, 32'h0, "SEQUENCE after rst_n in scan mode");
+    reg_expect(A_REFUSED, 32'h0, "REFUSED after rst_n in scan mode");
+    reg_expect(A_STATUS, 32'h1, "STATUS after rst_n in scan mode");
+
+    // presetn alone
+    reg_write(A_THRESHOLD, kept);
+    pulse_reset(APB);
+    reg_expect(A_THRESHOLD, kept, "THRESHOLD, first access after presetn in scan mode");
+
+    // Back to mission mode
+    clk_tick();
+    scan_mode = 1'b0;
+    pulse_reset(BOTH);
+    reg_expect(A_THRESHOLD, THRESHOLD_RESET, "THRESHOLD after both resets following scan mode");
+    reg_expect(A_STATUS, 32'h1, "STATUS after both resets following scan mode");
+    check_contexts();
   endtask
 
   // RESET OF THE APB SIDE
