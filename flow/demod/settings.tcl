@@ -9,7 +9,7 @@ set core_width 3379.2
 set core_height 2060.1
 set core_margin_x 24.96
 set core_margin_y 30.24
-set channel_width 40.32
+set channel_width 39.84
 set spine_height 200.34
 set pin_layers {Metal2 Metal4}
 

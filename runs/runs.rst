@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. Setup and hold
+are at the slow and fast corners with 5% OCV and 225 ps setup uncertainty.
+Before the clock tree the clocks are ideal and hold is not repaired, so the
+hold figure there only shows how much repair the tree stage faces. Overflow
+and DRC count come from global and detailed routing, which these runs did
+not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - First synthesis
+     - 69365ee
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - lane 439,998 um2 cells, top 144,474 um2 (``synth_count.rst``)
+   * - Placement
+     - 935936b
+     - lane
+     - placement
+     - +0.148
+     - 0
+     - -0.696
+     - not run
+     - not run
+     - 538,069 um2 cells, 64.4% of 1,509,574 um2 (``placement.rst``)
+   * - Placement
+     - 935936b
+     - top
+     - placement
+     - +0.102
+     - 0
+     - -0.383
+     - not run
+     - not run
+     - 7,794 spine cells, lanes as blocks (``placement.rst``)
+   * - Placement, channel 39.84 um
+     - this record's commit
+     - top
+     - placement
+     - +0.118
+     - 0
+     - not read
+     - not run
+     - not run
+     - 7,794 spine cells (``placement.rst``)
