@@ -390,8 +390,32 @@ clock after the assertion, so each reset's minimum length is 160 ns (eight
 Sizing
 ------
 
-The cell counts at first synthesis (without ABC buffers) and the choice of
-``BUTTERFLIES`` are recorded in ``runs/``.
+The first synthesis of the full RTL (commit ``935936b``, counted without
+ABC buffers and tie cells) gives the counts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Flops
+   * - Lane, ``BUTTERFLIES`` = 2
+     - 27,867
+     - 3,905
+   * - Lane, ``BUTTERFLIES`` = 1
+     - 14,501
+     - 2,583
+   * - Top without lanes
+     - 5,834
+     - 1,971
+
+The value 1 comes nearer the planned 16,500 cells a lane, but it cannot meet
+the latency of 5,700 cycles (at least 6,944) nor the interval of 1,408 cycles,
+and this RTL's schedule computes correct results only with two butterflies.
+We therefore keep ``BUTTERFLIES`` = 2. The lane stands at 84% of the 33,000
+cells that the limits allow, and its size comes mostly from the registers
+around the eight multipliers, which need an enable multiplexer each because
+the kit has no enable flop.
 
 Floorplan
 ---------
