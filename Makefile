@@ -133,3 +133,4 @@ test:
 	$(MAKE) ci-flow check-floorplan top-place
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
+include flow/backend.mk

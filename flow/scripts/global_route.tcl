@@ -1,0 +1,49 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/reports.tcl
+set clock_tree_built 1
+open_stage $stage_dir/8_cts.odb
+set reports $stage_dir/reports
+file mkdir $reports
+
+# ROUTING LAYERS
+# The near banks and their Metal4 supply pins close Metal2 to Metal4 over 1,400 um of the core's width, so every
+# net between the strip and the datapath band climbs through the centre column. The column needs more of its
+# tracks than the usual adjustments of 0.65 and 0.5 on Metal2 and Metal3 leave, which overflowed there by 2,500.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} {Metal2 0.25 Metal3 0.3 Metal4 0.05 Metal5 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $reports/9_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 9_groute_first
+
+# TIMING REPAIR
+# The routed wires replace the placement's estimate, and nets that detour round the banks come out far longer
+# than placement saw them. Repair buffers every wire over 400 um and may rebuffer setup paths here. The cells
+# it touches are legalised and their nets routed again.
+set_placement_padding -global -left 1 -right 1
+set_dont_use $kit(dont_use,place)
+global_route -start_incremental
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+unset_dont_use $kit(dont_use,place)
+set_dont_use $kit(dont_use,hold)
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set_dont_use $kit(dont_use,place)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_groute.congestion_repair.rpt
+
+# ANTENNAS
+# Diodes go beside the gates of long nets, and the nets they touch are routed again.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $reports/9_groute.antennas
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 9_groute
+write_db $stage_dir/9_groute.odb
