@@ -1,0 +1,193 @@
+Back end of the lane
+====================
+
+The lane was taken from its placed database through the clock tree, global
+and detailed routing, fill, extraction and GDS with the stage scripts
+``cts.tcl``, ``global_route.tcl``, ``detail_route.tcl``, ``fill.tcl``,
+``final.tcl`` and ``gds.py`` at eight threads. The placed database came from
+the flow of commit ``02ade17``, with 36,269 instances at 66% of the core and
+placed setup slack of +0.155 ns.
+
+.. image:: demod_lane.png
+
+The planned floorplan does not route. A second floorplan, with the table
+moved off the centre column, routes clean but misses setup by 3.4 ns once
+extracted. The figures of both follow.
+
+Clock tree
+----------
+
+The tree builder balances the registers alone. The SRAMs' clock pins leave
+the clock net while it runs, and each SRAM then gets a buffer of its own on
+the tree net whose arrival brings it nearest 0.5 ns ahead of the registers'
+mean at the slow corner. Leaves drive eight registers at most (the kit's
+fanout limit), buffers stand 100 um apart, and the constraints are read
+again with the tree built before repair.
+
+.. list-table:: After the tree, planned floorplan (placement estimate)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Register latency, least / mean / largest
+     - 1.493 / 1.621 / 1.647 ns
+     - 0.655 / 0.713 / 0.733 ns
+   * - Banks ahead of the registers' mean
+     - 0.449 to 0.566 ns
+     - 0.201 to 0.254 ns
+   * - Table ahead of the registers' mean
+     - 0.431 ns
+     - 0.192 ns
+   * - Setup before / after repair
+     - -0.047 / +0.083 ns
+     - +1.656 / +1.660 ns
+   * - Hold before / after repair
+     - -0.360 / +0.161 ns
+     - -0.135 / +0.073 ns
+
+Hold repair added 318 delay cells, most of them on the SRAMs' inputs, whose
+hold time is up to 0.8 ns at the slow corner. The tree holds 797 buffers and
+129 dummy loads, 12 to 13 buffers deep.
+
+Global route, planned floorplan
+-------------------------------
+
+The near banks are 703 um wide each and their Metal4 supply pins and
+obstructions leave no vertical track over them, so together they close
+Metal2 to Metal4 across 1,405 um of the 1,650 um core. The table sits on
+their top edges and covers the whole 245 um centre column, so no vertical
+track joins the control strip to the datapath band. 412 nets have pins on
+both sides. Global routing could only overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments (Metal2, Metal3, Metal4, Metal5)
+     - Overflow
+   * - 0.65, 0.5, 0.15, 0.15
+     - not converged after 9 minutes, stopped
+   * - 0.5, 0.4, 0.15, 0.15
+     - 9,272, nearly all over the banks and the table
+
+Global route, second floorplan
+------------------------------
+
+Raising the table by 16 rows left 4,867 overflows at 0.65 and 2,553 at 0.3.
+Moving the table east onto the east near bank (20 um from its west edge,
+still mirrored and low in the strip) opens the centre column to the strip.
+Its overflow was 2,544 at the adjustments of 0.65 and 0.5, and none at 0.25,
+0.3, 0.05 and 0.1, which ``global_route.tcl`` now sets.
+
+.. list-table:: Second floorplan, slow corner setup and fast corner hold
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS
+     - Failing
+     - Hold (fast)
+     - Register latency spread (slow)
+   * - After the tree and repair
+     - +0.092 / 0 ns
+     - 0
+     - +0.079 ns
+     - 0.154 ns
+   * - Global route, before repair
+     - -2.678 / -67.96 ns
+     - 241
+     - -0.122 ns
+     - 0.504 ns
+   * - Repair by sizing alone
+     - -1.349 / -16.10 ns
+     - 56
+     - -0.028 ns
+     - 0.476 ns
+   * - Repair with buffering (1,738 buffers on 1,039 wires over 400 um)
+     - -0.510 / -1.99 ns
+     - 50
+     - -0.107 ns
+     - 0.437 ns
+   * - Extracted, after detailed routing
+     - -3.373 / -582.2 ns
+     - 1,786
+     - -0.168 ns
+     - 0.558 ns
+
+Nets between the strip and the band detour through the centre column. One
+whose pins lie 370 um apart carried 0.31 pF after extraction, about 1.8 mm of
+wire. The clock tree's branches detour the same way, which spreads the
+registers' latency. Antenna repair at global route put in
+58 jumpers and 29 diodes and left none.
+
+Detailed route, fill and final
+------------------------------
+
+Detailed routing took 14.5 minutes. It ended with no violation, found 14
+antenna violations, added 17 diodes, routed again to no violation, and
+``check_antennas`` then found none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 2507936 um.
+    Total number of vias = 291971.
+    [INFO ANT-0002] Found 0 net violations.
+
+Fill placed 61,805 plain filler cells. The final database holds 35,353 cells
+besides fill, 607,270 um2 of cells and 1,041,820 um2 with the macros, 69%
+of the core. The GDS carries 304 labelled ports and 500 pin shapes.
+
+Setup at extraction is far worse than at global route. The flow's wire
+model takes each layer's capacitance from the technology LEF, about
+0.09 fF/um on Metal2, against 0.17 fF/um in the OpenROAD flow's correlated
+values for this kit, so every estimate from placement to global route was
+optimistic.
+
+Sign-off
+--------
+
+``signoff run signoff/demod_lane.toml --only timing,placement,macros,grid,routing,antenna``
+on the second floorplan's database and GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, macros, grid, antenna, corners
+     - pass (reported as failures only because their pending rows remain)
+   * - sdc, constrained, exceptions
+     - pass
+   * - routing
+     - one short, VDD to VSS on Metal4 at (993.3, 703.1) um, where the
+       table's supply pins meet the east near bank's
+   * - slack
+     - setup -3.967 ns at the slow corner, 507 endpoints; hold -0.126 ns at
+       the fast corner, 21 endpoints (scan shift paths in ``rpt_data``)
+   * - clocks
+     - one clock pin at 276.8 ps of slew at the typical corner (limit 150)
+   * - electrical
+     - 11 pins over the slew limit, the table's ``A_DOUT`` over 64 fF
+   * - parasitics
+     - the five SRAM clock nets have partial parasitics
+
+DRC and LVS were not run.
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Floorplan to placement
+     - 2 minutes
+   * - Clock tree with repair
+     - 46 s
+   * - Global route with repair and antennas
+     - 4 minutes 45 s
+   * - Detailed route with one antenna round
+     - 14 minutes 35 s
+   * - Fill / final views and extraction / GDS
+     - 6 s / 31 s / 5 s
+   * - Sign-off, six groups
+     - about 2 minutes
