@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Findings R1 to R10 come from the
-first round, S1 to S4 from the second. The table keeps the failing case, the
+first round, S1 to S4 from the second. L1 was found later by a run of the
+lane's back end and is open until the plan is reviewed again. The table keeps the failing case, the
 fix and the test or run that covers it. A cover marked "planned" is not yet
 run.
 
@@ -123,3 +124,15 @@ run.
        worst phases, not from one sidelobe. It is 6 dB with eight users and
        15 dB with two users at least 6 bins apart.
      - model's eight-user and two-user tests
+   * - L1
+     - The two near banks (703 um each) close Metal2 to Metal4 across 1,405 um
+       of the 1,650 um lane, and the table covers the 245 um centre column
+       between them. No vertical track joins the control strip to the
+       datapath bands, and 412 nets cross. Global route overflowed by 9,272.
+     - high
+     - Open. Moving the table onto the east near bank opens the column and
+       routes clean, but the detours cost 3.4 ns of setup once extracted and
+       the table then touches the bank's supply pins. The floorplan needs a
+       vertical passage sized for the crossing nets, or registers where they
+       cross, and a second review.
+     - lane global route (``runs/lane_backend.rst``)

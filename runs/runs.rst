@@ -61,3 +61,23 @@ not reach.
      - not run
      - not run
      - 7,794 spine cells (``placement.rst``)
+   * - Back end, planned floorplan
+     - 02ade17
+     - lane
+     - global route
+     - +0.083 after the tree
+     - 0
+     - +0.073 (fast)
+     - 9,272
+     - not run
+     - 69% of the core (``lane_backend.rst``)
+   * - Back end, table on the east bank (scratch floorplan)
+     - 02ade17
+     - lane
+     - GDS, six sign-off groups
+     - -3.967 (sign-off, extracted)
+     - -582.2 (flow, extracted)
+     - -0.126 (fast, sign-off)
+     - 0
+     - 0 router violations, 1 short
+     - 1,041,820 um2, 69% of the core (``lane_backend.rst``)

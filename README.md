@@ -13,8 +13,9 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 ![Placed lane](runs/demod_lane_place.png)
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplans at full size. Clock tree, routing, GDS and the sign-off run of
-each level are still open.
+floorplans at full size. The lane's back end (clock tree to GDS) runs, but
+the planned lane floorplan does not route (finding L1 of the review table),
+so routing, GDS and the sign-off run of each level are still open.
 
 ## Targets and results
 
@@ -30,13 +31,15 @@ commit `89dbebf` (bench), as recorded in `runs/`.
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 30 of 30 and 20 of 20 mutants caught | met |
 | Core setup at placement, lane | WNS no worse than -0.38 ns | +0.148 ns, TNS 0 | met |
 | Core setup at placement, top | WNS no worse than -0.38 ns | +0.118 ns, TNS 0 | met |
-| Core setup and hold, signed off | 7.51 ns at slow, hold at fast | not run | open |
+| Core setup and hold, signed off | 7.51 ns at slow, hold at fast | lane on a scratch floorplan: setup -3.967 ns, hold -0.126 ns (extracted) | open |
+| Lane global route | no overflow | 9,272 on the planned floorplan | open |
 | Lane utilisation at RTL freeze | 52% | 64.4% | open |
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
 | Static IR drop | 1.5% a level, 3% in all | not run | open |
 | Pre-route against extracted slack | mean within 3%, none beyond 8% | not run | open |
 | Stage margins | met on the final run | not written | open |
-| DRC, LVS, antennas | clean | not run | open |
+| Routing, antennas | clean | lane on a scratch floorplan: 0 router violations, 0 antennas, 1 supply short | open |
+| DRC, LVS | clean | not run | open |
 
 ## Closed and open
 
@@ -51,7 +54,15 @@ Closed:
   level and mode, the floorplan check and early sign-off runs in CI.
 
 Open:
-- Clock tree, routing, fill, GDS, views and the sign-off run at both levels.
+- The lane floorplan: the near banks and the table wall the control strip
+  off from the datapath bands (L1). With the table moved, the lane routes
+  clean but misses setup by about 3.4 ns after extraction.
+- The pre-route wire model takes the technology LEF's capacitance (about
+  0.09 fF/um on Metal2), about half the extracted value, so every slack
+  before routing, the placed figures above included, is optimistic. Fitting
+  per-layer R and C to extraction is open.
+- Hold repair after routing, the top's back end, views from a routed lane,
+  and the sign-off run at both levels.
 - Lane utilisation (64.4% against 52%), which RTL freeze settles by sizing
   the outline.
 - `BUTTERFLIES` = 1 synthesises (14,501 cells against 27,867 at 2) but does
