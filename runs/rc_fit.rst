@@ -1,0 +1,271 @@
+Pre-route wire model fit
+========================
+
+The flow estimated wires from placement to global route with the
+technology LEF's values, about 0.09 fF/um on every routing layer, while
+extraction of the routed lane gives twice that. The flow now takes per-layer
+values fitted to OpenRCX extraction of the routed lane.
+
+Method
+------
+
+The fit uses the routed lane of the second floorplan from the record "Back
+end of the lane", its final database and the SPEF that the final stage
+extracted with the kit's OpenRCX rules (``IHP_rcx_patterns.rules``, the same
+file as the OpenROAD flow's platform rules). No further extraction was
+needed for the fit.
+
+``rc_fit.tcl`` walks each signal and clock net's wire in the database and
+writes, for each net, its routed length on each layer and its vias on each
+cut layer. The totals, 2,507,937 um and 291,971 vias, match the detailed
+router's. ``rc_fit.py`` reads each net's total capacitance from the SPEF
+(ground and coupling, without pin capacitance) and the sum of its resistors,
+and fits both by least squares without an intercept, signal and clock nets
+apart. Nets shorter than 10 um are left out. That leaves 25,444 signal nets
+and 809 clock nets::
+
+    RC_FIT_DB=final.odb RC_FIT_TABLE=lengths.csv openroad -no_init -exit flow/scripts/rc_fit.tcl
+    python3 flow/scripts/rc_fit.py final.spef lengths.csv 10 200
+
+Fitted values
+-------------
+
+.. list-table:: Signal nets, per layer
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - C fitted (fF/um)
+     - C from LEF (fF/um)
+     - R fitted (ohm/um)
+     - R from LEF (ohm/um)
+   * - Metal2
+     - 24.3%
+     - 0.1745
+     - 0.0930
+     - 0.441
+     - 0.515
+   * - Metal3
+     - 43.4%
+     - 0.1788
+     - 0.0920
+     - 0.441
+     - 0.515
+   * - Metal4
+     - 10.7%
+     - 0.1766
+     - 0.0918
+     - 0.437
+     - 0.515
+   * - Metal5
+     - 21.7%
+     - 0.1767
+     - 0.0888
+     - 0.439
+     - 0.515
+
+No signal or clock wire runs on Metal1 or TopMetal1. The vias fit at 20.1
+ohm on each of Via1 to Via4, the LEF's 20 ohm, so the flow keeps the LEF's
+via values. The resistance fit is exact because OpenRCX takes a fixed
+resistance per unit length on each layer and the LEF's resistance for each
+via.
+
+The four layers carry nearly the same capacitance, and a single value of
+0.1801 fF/um fits the signal nets as well as the four. The clock nets fit
+0.161, 0.190, 0.218 and 0.174 fF/um on Metal2 to Metal5, but 0.1787 fF/um as
+a single value, the same as the signal nets within 1%. Their per-layer
+values rest on 809 nets, mostly on Metal2 and Metal3, and the layers'
+values serve both kinds of net, so the flow sets the signal fit on each
+layer.
+
+Estimate at placement
+---------------------
+
+The placement estimate has no vias, and wire resistance alone understates a
+net's resistance many times on short nets. Vias count most on short
+nets, where a net's resistance is small beside its driver's:
+
+.. list-table:: Signal nets by routed length
+   :header-rows: 1
+
+   * - Routed length
+     - Nets
+     - C (fF/um)
+     - R with vias (ohm/um)
+     - Vias per 100 um
+   * - 10 to 50 um
+     - 14,391
+     - 0.180
+     - 5.87
+     - 27.1
+   * - 50 to 200 um
+     - 7,279
+     - 0.179
+     - 3.20
+     - 13.7
+   * - 200 to 500 um
+     - 3,619
+     - 0.183
+     - 1.40
+     - 4.8
+   * - over 500 um
+     - 155
+     - 0.167
+     - 1.15
+     - 3.5
+
+The single wire values therefore take the capacitance over all nets and the
+resistance, vias included, over nets of 200 um and more, where wire
+resistance changes delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire model
+     - R (ohm/um)
+     - C (fF/um)
+     - Before (LEF, averaged over the layers named)
+   * - ``set_wire_rc -signal``
+     - 1.375
+     - 0.1801
+     - 0.515 and 0.092, Metal2 to Metal4
+   * - ``set_wire_rc -clock``
+     - 1.094
+     - 0.1787
+     - 0.515 and 0.090, Metal4 and Metal5
+
+Residuals
+---------
+
+The error of a net is the estimate less the extracted value, over the
+extracted value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fit
+     - Nets
+     - Mean
+     - Spread (one sigma)
+     - 5% to 95%
+     - Error of the sum
+   * - Signal C, per layer
+     - 25,444
+     - +1.1%
+     - 18.5%
+     - -22.3% to +35.9%
+     - -1.7%
+   * - Signal C, single value
+     - 25,444
+     - +3.0%
+     - 18.9%
+     - -21.1% to +38.8%
+     - 0
+   * - Signal R, per layer and via
+     - 25,444
+     - 0.0%
+     - 0.3%
+     - -0.3% to +0.2%
+     - 0.0%
+   * - Signal R, single value, nets of 200 um and more
+     - 3,774
+     - +8.6%
+     - 34.7%
+     - -46.4% to +65.2%
+     - 0
+   * - Clock C, per layer
+     - 809
+     - +3.1%
+     - 15.2%
+     - -15.1% to +31.6%
+     - +0.8%
+   * - Clock R, per layer and via
+     - 809
+     - 0.0%
+     - 0.2%
+     - -0.2% to +0.3%
+     - 0.0%
+   * - Clock R, single value, nets of 200 um and more
+     - 74
+     - -11.2%
+     - 30.1%
+     - -45.6% to +46.5%
+     - 0
+
+The spread of the capacitance comes from coupling, which depends on a net's
+neighbours and which no model of length alone can see.
+
+The fit is against routed length. The placement estimate measures a
+Steiner tree between the pins, which is shorter wherever the router detours,
+as the nets between the control strip and the datapath band do. That ratio
+is not part of the fit.
+
+Other rules and the sign-off corner
+-----------------------------------
+
+The kit also carries OpenRCX rules derived from Magic, nominal and two
+corners. On the same layout they give 0.53 fF/um on signal nets at nominal
+and 0.59 fF/um at the maximum corner, with most of it as coupling, and a
+slow setup slack of -17.35 ns against -3.37 ns from the kit's rules.
+Sign-off found -3.97 ns on this layout, so it does not extract with the
+Magic rules. By its own description, sign-off's slow corner sits about 11%
+above the nominal rules that the flow extracts with and that this fit
+follows. The flow's values carry no such margin.
+
+Placed timing
+-------------
+
+Both levels were placed from the same commit with the old and the new wire
+model. Slack is setup at the slow corner with the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Model
+     - WNS
+     - TNS
+     - Failing endpoints
+     - Cell area
+   * - Lane
+     - LEF
+     - +0.148 ns
+     - 0
+     - 0
+     - 972,624 um2, 64%
+   * - Lane
+     - Fitted
+     - -0.408 ns
+     - -1.488 ns
+     - 13
+     - 991,554 um2, 66%
+   * - Top
+     - LEF
+     - +0.118 ns
+     - 0
+     - 0
+     - 6,400,864 um2, 92%
+   * - Top
+     - Fitted
+     - -0.507 ns
+     - -4.750 ns
+     - 23
+     - 6,408,356 um2, 92%
+
+With the LEF model the lane's worst path was the shift enable's tree from
+``scan_en`` to ``u_report.entry[1][124]``, and the top's ran from
+``s_axis_tuser[3]`` to ``response_data[11]``.
+
+With the fitted model the lane's worst path runs from
+``g_second.u_butterfly1.imag_sum1[2]`` to ``imag2[31]`` in the same
+butterfly, 33 cells along an adder's carry chain, eight of them buffers from
+placement repair, and arrives at 7.337 ns against 6.929 ns required. The other
+failing lane endpoints are ``imag2[29]`` to ``imag2[32]``, ``r2_real[32]``
+of the same butterfly and ``apply_operand[3]`` to ``apply_operand[10]`` of
+``g_second.u_operands1``. The top's worst path runs from
+``s_axis_tuser[4]``, 3.0 ns after the clock, through 15 cells, seven of them
+buffers, to ``response_data[4]``, and arrives at 7.433 ns against
+6.925 ns required.
+
+Repair at placement could not close these paths with the fitted model. The
+placed slack with the LEF model was about 0.5 ns optimistic at both levels.
