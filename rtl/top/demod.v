@@ -49,6 +49,7 @@ wire [5:0]   timestamp;
 wire         head_valid;
 wire         head_ready;
 wire         first_allowed;
+wire         port_in_flight;
 wire [47:0]  head_data;
 wire [7:0]   head_tag;
 wire         head_last;
@@ -173,6 +174,7 @@ demod_dispatcher u_dispatcher (
   .context_hold      (context_access),
   .context_value     (context_value),
   .context_in_flight (dispatch_in_flight),
+  .port_in_flight    (port_in_flight),
   .flight_set        (flight_set),
   .flight_clear      (flight_clear),
   .burst_channel     (burst_channel),
@@ -197,10 +199,12 @@ demod_context_table u_context_table (
   .rst_n               (core_rst_n),
   .test_enable         (test_enable),
   .dispatch_index      (dispatch_index),
+  .port_index          (s_axis_tuser[4:0]),
   .register_index      (register_index),
   .register_access     (context_access),
   .read_value          (context_value),
   .dispatch_in_flight  (dispatch_in_flight),
+  .port_in_flight      (port_in_flight),
   .register_in_flight  (register_in_flight),
   .flight_set          (flight_set),
   .flight_clear        (flight_clear),

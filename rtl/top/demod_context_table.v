@@ -6,12 +6,14 @@ module demod_context_table (
 
   // READ PORT
   input  wire [4:0]  dispatch_index,
+  input  wire [4:0]  port_index,         // tag waiting at s_axis
   input  wire [4:0]  register_index,
   input  wire        register_access,
   output wire [31:0] read_value,
 
   // IN-FLIGHT FLAGS
   output wire        dispatch_in_flight,
+  output wire        port_in_flight,
   output wire        register_in_flight,
   input  wire        flight_set,
   input  wire        flight_clear,
@@ -77,6 +79,7 @@ assign read_value = read_index[0] ? read_sixteenth[63:32] : read_sixteenth[31:0]
 
 // IN-FLIGHT FLAGS
 assign dispatch_in_flight = in_flight[dispatch_index];
+assign port_in_flight = in_flight[port_index];
 assign register_in_flight = in_flight[register_index];
 assign set_mask = flight_set ? (32'd1 << dispatch_index) : 32'd0;
 assign clear_mask = (flight_clear ? (32'd1 << flight_clear_index) : 32'd0) |

@@ -23,6 +23,7 @@ module demod_dispatcher (
   input  wire        context_hold,
   input  wire [31:0] context_value,
   input  wire        context_in_flight,
+  input  wire        port_in_flight,
   output wire        flight_set,
   output wire        flight_clear,
   output reg  [4:0]  burst_channel,
@@ -85,13 +86,13 @@ assign burst_lane_mask = 4'b0001 << burst_lane;
 // that may not start is never accepted. A bad tag is only judged while
 // enabled, so such a burst waits like any other.
 assign port_tag_bad = port_tag[7:5] != 3'd0;
-assign first_allowed = (state == HEAD) && port_valid && enable && (port_tag_bad || (!context_in_flight && (lane_free != 4'd0)));
+assign first_allowed = (state == HEAD) && port_valid && enable && (port_tag_bad || (!port_in_flight && (lane_free != 4'd0)));
 
 // HEAD CHECKS
 // Only the dispatcher takes lanes or sets in-flight flags, so what was judged
 // at the port still holds when the sample reaches the head.
 assign tag_bad = head_tag[7:5] != 3'd0;
-assign context_index = head_valid ? head_tag[4:0] : port_tag[4:0];
+assign context_index = head_tag[4:0];
 assign head_start = (state == HEAD) && head_valid && !tag_bad && !context_hold;
 assign head_drop = (state == HEAD) && head_valid && tag_bad;
 
