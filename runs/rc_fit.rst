@@ -269,3 +269,9 @@ buffers, to ``response_data[4]``, and arrives at 7.433 ns against
 
 Repair at placement could not close these paths with the fitted model. The
 placed slack with the LEF model was about 0.5 ns optimistic at both levels.
+
+The top's path was then cut at its cause. The tag waiting at ``s_axis``
+now selects only its channel's in-flight bit, and the 32-entry context read
+multiplexer serves the head sample alone. The top placed again at
++0.060 ns with the fitted model, TNS 0. The lane's adder remains 28 ps
+short of the placed target of -0.38 ns.

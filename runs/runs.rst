@@ -81,3 +81,23 @@ not reach.
      - 0
      - 0 router violations, 1 short
      - 1,041,820 um2, 69% of the core (``lane_backend.rst``)
+   * - Placement, fitted wire model
+     - a9da84c
+     - lane
+     - placement
+     - -0.408
+     - -1.488
+     - not read
+     - not run
+     - not run
+     - 66% of the core (``rc_fit.rst``)
+   * - Placement, fitted wire model, in-flight flag off the read port
+     - the commit after a9da84c
+     - top
+     - placement
+     - +0.060
+     - 0
+     - not read
+     - not run
+     - not run
+     - 7,794 spine cells before repair (``rc_fit.rst``)

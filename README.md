@@ -19,9 +19,10 @@ so routing, GDS and the sign-off run of each level are still open.
 
 ## Targets and results
 
-Figures come from the lane's RTL of commit `935936b` (placement), the top's
-floorplan of the commit that added this table (channel of 39.84 um), and
-commit `89dbebf` (bench), as recorded in `runs/`.
+Placement figures come from commit `a9da84c` for the lane and the commit
+that follows it for the top, both with the wire model fitted to extraction
+(`runs/rc_fit.rst`). Bench figures come from the same commits. Every figure
+is recorded in `runs/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -29,8 +30,8 @@ commit `89dbebf` (bench), as recorded in `runs/`.
 | Report latency | at most 5,700 cycles | 5,000 cycles, every report (bench) | met |
 | Lane schedule | at most 5,632 cycles a symbol | latency 4,869 cycles after the last sample, ingest 576 | met |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 30 of 30 and 20 of 20 mutants caught | met |
-| Core setup at placement, lane | WNS no worse than -0.38 ns | +0.148 ns, TNS 0 | met |
-| Core setup at placement, top | WNS no worse than -0.38 ns | +0.118 ns, TNS 0 | met |
+| Core setup at placement, lane | WNS no worse than -0.38 ns | -0.408 ns, TNS -1.488 ns (fitted wire model) | open (28 ps short) |
+| Core setup at placement, top | WNS no worse than -0.38 ns | +0.060 ns, TNS 0 (fitted wire model) | met |
 | Core setup and hold, signed off | 7.51 ns at slow, hold at fast | lane on a scratch floorplan: setup -3.967 ns, hold -0.126 ns (extracted) | open |
 | Lane global route | no overflow | 9,272 on the planned floorplan | open |
 | Lane utilisation at RTL freeze | 52% | 64.4% | open |
@@ -57,10 +58,12 @@ Open:
 - The lane floorplan: the near banks and the table wall the control strip
   off from the datapath bands (L1). With the table moved, the lane routes
   clean but misses setup by about 3.4 ns after extraction.
-- The pre-route wire model takes the technology LEF's capacitance (about
-  0.09 fF/um on Metal2), about half the extracted value, so every slack
-  before routing, the placed figures above included, is optimistic. Fitting
-  per-layer R and C to extraction is open.
+- The pre-route wire model is now fitted to OpenRCX extraction of a routed
+  lane (about 0.177 fF/um and 0.44 ohm/um a layer, `runs/rc_fit.rst`). It
+  had taken the technology LEF's capacitance, half the extracted value. With
+  it the lane misses the placed target by 28 ps (-0.408 ns on an adder of
+  the second butterfly). The stage margins that rest on this fit are not
+  written yet.
 - Hold repair after routing, the top's back end, views from a routed lane,
   and the sign-off run at both levels.
 - Lane utilisation (64.4% against 52%), which RTL freeze settles by sizing
