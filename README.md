@@ -34,7 +34,7 @@ is recorded in `runs/`.
 | Core setup at placement, top | WNS no worse than -0.38 ns | +0.060 ns, TNS 0 (fitted wire model) | met |
 | Core setup and hold, signed off | 7.51 ns at slow, hold at fast | lane on a scratch floorplan: setup -3.967 ns, hold -0.126 ns (extracted) | open |
 | Lane global route | no overflow | 9,272 on the planned floorplan | open |
-| Lane utilisation at RTL freeze | 52% | 64.4% | open |
+| Lane utilisation at RTL freeze | 52% | 64.4% (66% after repair with the fitted wire model) | open |
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
 | Static IR drop | 1.5% a level, 3% in all | not run | open |
 | Pre-route against extracted slack | mean within 3%, none beyond 8% | not run | open |
