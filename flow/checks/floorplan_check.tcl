@@ -60,7 +60,7 @@ if {[llength $banks] != 4 || $table eq ""} {
     fault "the lane holds [llength $banks] banks and [expr {$table ne ""}] tables"
 } else {
     set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-    set strip_bottom [[$table getBBox] yMin]
+    set strip_bottom [[[lindex $banks 0] getBBox] yMax]
     foreach inst $banks orientation {R0 MX R0 MX} side {west west east east} row {near far near far} {
         set box [$inst getBBox]
         set name [$inst getName]
@@ -71,23 +71,35 @@ if {[llength $banks] != 4 || $table eq ""} {
             fault "$name is not in the $side half"
         }
         if {$row eq "near" && [$box yMax] != $strip_bottom} {
-            fault "$name does not meet the table at the strip's lower edge"
+            fault "$name does not end at the strip's lower edge"
         }
         if {$row eq "far" && [$box yMin] != [$core yMin]} {
             fault "$name is not on the south edge of the core"
         }
     }
+    set strip [um [expr {[$core yMax] - $strip_bottom}]]
+    if {abs($strip - $strip_height) > 4.0} {
+        fault [format "the control strip is %.1f um, not %.1f" $strip $strip_height]
+    }
+
+    # The table sits in the strip over the east near bank, parted from it by its halo, and leaves the
+    # centre column open between the strip and the bands.
     set box [$table getBBox]
+    set east_bank [[lindex $banks 2] getBBox]
+    set west_bank [[lindex $banks 0] getBBox]
+    puts [format "control strip: %.1f um, table %s at (%.1f, %.1f)" $strip [$table getOrient] [um [$box xMin]] [um [$box yMin]]]
     if {[$table getOrient] ne "MX"} {
         fault "the table is [$table getOrient], not MX"
     }
-    if {abs(([$box xMin] + [$box xMax]) / 2 - $middle) > [ord::microns_to_dbu 1.0]} {
-        fault "the table is not centred"
+    if {[$box yMin] - $strip_bottom < [ord::microns_to_dbu $macro_halo]} {
+        fault [format "the table stands %.2f um above the near banks, under the halo of %.1f um" \
+            [um [expr {[$box yMin] - $strip_bottom}]] $macro_halo]
     }
-    set strip [um [expr {[$core yMax] - $strip_bottom}]]
-    puts [format "control strip: %.1f um, table %s at (%.1f, %.1f)" $strip [$table getOrient] [um [$box xMin]] [um [$box yMin]]]
-    if {abs($strip - $strip_height) > 4.0} {
-        fault [format "the control strip is %.1f um, not %.1f" $strip $strip_height]
+    if {[$box xMin] < [$east_bank xMin] || [$box xMax] > [$east_bank xMax] || [$box yMax] > [$core yMax]} {
+        fault "the table does not lie over the east near bank inside the strip"
+    }
+    if {[$box xMin] < [$west_bank xMax] + [ord::microns_to_dbu $column_width]} {
+        fault "the table overhangs the centre column"
     }
     set band [um [expr {[[[lindex $banks 0] getBBox] yMin] - [[[lindex $banks 1] getBBox] yMax]}]]
     set column [um [expr {[[[lindex $banks 2] getBBox] xMin] - [[[lindex $banks 0] getBBox] xMax]}]]

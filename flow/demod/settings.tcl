@@ -5,8 +5,8 @@ set synth_blackboxes {demod_lane}
 
 # FLOORPLAN
 set site CoreSite
-set core_width 3379.2
-set core_height 2060.1
+set core_width 3838.56
+set core_height 2362.5
 set core_margin_x 24.96
 set core_margin_y 30.24
 set channel_width 39.84

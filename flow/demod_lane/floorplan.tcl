@@ -14,7 +14,7 @@ if {[llength $banks] != 4 || [llength $tables] != 1} {
 set banks [lsort -dictionary $banks]
 set table [lindex $tables 0]
 
-# The strip's lower edge lies on a row boundary, so the table and the near banks meet on a row edge.
+# The strip's lower edge lies on a row boundary, the near banks' top edge.
 set row_height 3.78
 set core_left $core_margin_x
 set core_right [expr {$core_margin_x + $core_width}]
@@ -24,8 +24,6 @@ set strip_bottom [expr {$core_margin_y + round(($core_height - $strip_height) / 
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
-set table_master [[$block findInst $table] getMaster]
-set table_width [ord::dbu_to_microns [$table_master getWidth]]
 
 # BANKS
 # Near banks (0 and 2) sit under the strip, R0 with pins south. Far banks (1 and 3) sit on the south edge,
@@ -38,9 +36,12 @@ place_outline [lindex $banks 2] $east_x $near_y R0
 place_outline [lindex $banks 3] $east_x $core_margin_y MX
 
 # TABLE
-# Centred and low in the strip, MX with pins north, against the near banks' pinless edges.
-set table_x [expr {$core_left + round(($core_width - $table_width) / 2 / 0.48) * 0.48}]
-place_outline $table $table_x $strip_bottom MX
+# MX with pins north, low in the strip over the east near bank, so that the centre column stays open from the
+# strip down to the datapath bands. A halo's height of rows parts it from the bank, whose Metal4 supply pins
+# would otherwise touch the table's opposite ones.
+set table_x [expr {round(($east_x + 2 * $macro_halo) / 0.48) * 0.48}]
+set table_y [expr {$strip_bottom + ceil($macro_halo / $row_height) * $row_height}]
+place_outline $table $table_x $table_y MX
 
 # HALOS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -5,8 +5,8 @@ set synth_blackboxes {}
 
 # FLOORPLAN
 set site CoreSite
-set core_width 1650.24
-set core_height 914.76
+set core_width 1880.16
+set core_height 1065.96
 set core_margin_x 9.6
 set core_margin_y 7.56
 set strip_height 220.0
