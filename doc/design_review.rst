@@ -5,7 +5,8 @@ The plan was reviewed twice before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Findings R1 to R10 come from the
 first round, S1 to S4 from the second. L1 was found later by a run of the
-lane's back end and is open until the plan is reviewed again. The table keeps the failing case, the
+lane's back end. Its fix changes the plan's lane floorplan and has not been
+through a review round. The table keeps the failing case, the
 fix and the test or run that covers it. A cover marked "planned" is not yet
 run.
 
@@ -79,9 +80,9 @@ run.
      - The table macro in a 180 um strip with pins south leaves no room for
        its pins, the port registers and the clock entry.
      - medium
-     - 220 um strip, table mirrored (pins north) and low against the banks'
-       pinless edges.
-     - lane global route at the table's pin edge (planned), floorplan check
+     - 220 um strip, table mirrored (pins north) and low in the strip, over
+       the east near bank since the fix of L1.
+     - lane global route at the table's pin edge, floorplan check
    * - R10
      - 127 north-edge nets down a 40 um channel with about 114 derated
        tracks.
@@ -130,9 +131,9 @@ run.
        between them. No vertical track joins the control strip to the
        datapath bands, and 412 nets cross. Global route overflowed by 9,272.
      - high
-     - Open. Moving the table onto the east near bank opens the column and
-       routes clean, but the detours cost 3.4 ns of setup once extracted and
-       the table then touches the bank's supply pins. The floorplan needs a
-       vertical passage sized for the crossing nets, or registers where they
-       cross, and a second review.
+     - Fixed in the floorplan. The lane core is now 1,880 x 1,066 um, sized
+       for 52%, which widens the centre column to 474 um. The table sits
+       over the east near bank, one halo above it, so its supply pins stay
+       clear of the bank's and the column stays open from the strip to the
+       bands. Global route then ends with no overflow.
      - lane global route (``runs/lane_backend.rst``)

@@ -420,23 +420,29 @@ the kit has no enable flop.
 Floorplan
 ---------
 
-The lane core is about 1,650 x 915 um, drawn R0 with its port edge north:
+The lane core is 1,880.16 x 1,065.96 um, drawn R0 with its port edge north.
+Its area is sized so that cells and macros fill 52% of it once the clock
+tree is built:
 
 - A 220 um control strip along the port edge holds the sequencer, ingest,
-  report buffer, port registers and the table macro. The table is centred,
-  mirrored (MX, pins north) and sits low in the strip against the near
-  banks' pinless edges.
+  report buffer and port registers. The table macro sits low in the strip
+  over the east near bank, mirrored (MX, pins north), 20 um in from the
+  bank's west edge and one halo (three rows) above it, so that its supply
+  pins stay clear of the bank's.
 - Below the strip, the west half holds banks 0 and 1 with butterfly 0 in a
   band between them, and the east half banks 2 and 3 with butterfly 1. The
   near banks are R0 (pins south) and the far banks MX (pins north), so both
   face the band.
-- A centre column of about 200 um between the halves holds the scan compare
-  and the fit.
+- A centre column of 474 um between the halves holds the scan compare and
+  the fit. The near banks close Metal2 to Metal4 over their width, so every
+  net between the strip and the bands runs down this column, and nothing
+  covers it.
 - Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 straps
   across the macros' Metal4 supply pins, and TopMetal1 straps that carry the
   supply pins.
 
-The top is about 3,430 x 2,120 um (1.62:1). A 200 um spine runs west to east
+The top core is 3,838.56 x 2,362.5 um, and its die about 3,888 x 2,423 um
+(1.60:1). A 200 um spine runs west to east
 through the middle and holds the top logic. Lanes 0 and 1 sit north of it,
 mirrored (MX) so that their port edge faces the spine, and lanes 2 and 3 sit
 south of it in R0. The channels between lanes 0 and 1 and between lanes 2

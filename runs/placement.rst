@@ -1,18 +1,50 @@
 Placement of both levels
 ========================
 
+Outline sized for 52% (commit ``5ffa8a0``)
+-------------------------------------------
+
+The lane core grew to 1,880.16 x 1,065.96 um, so that cells and macros fill
+52% of it once the clock tree is built, and the table moved off the centre
+column onto the east near bank (finding L1). The centre column is now
+474.5 um wide and open from the strip down to both datapath bands. The top
+core follows at 3,838.56 x 2,362.5 um. Both levels were placed with
+``make lane-place check-floorplan top-place`` at eight threads, from the RTL
+of commit ``e2aef07`` and the wire model fitted to extraction.
+
+.. image:: demod_lane_place.png
+
+.. image:: demod_place.png
+
+The floorplan check reads::
+
+    utilisation: 49.2% of the core (cells 551966 um2, macros 434555 um2, core 2004175 um2), target 52.0%, limit 70.0%
+    control strip: 219.2 um, table MX at (1206.7, 865.6)
+    datapath band: 572.8 um, centre column: 474.5 um
+    keep-outs: 0 cells within 10.0 um of a macro
+    scan: 4 chains hold 3905 of 3905 scan flops
+    top channel: 87 nets over 39.8 um, 176 tracks on Metal2 Metal4 TopMetal1, 112.7 after derating
+    floorplan check: clean
+
+The lane places at -0.027 ns (TNS -0.040 ns, three endpoints), within the
+-0.38 ns target. The butterfly adder that missed by 0.408 ns on the old
+outline now misses by 0.01 ns, since its cells no longer crowd beside the
+column. The top places at +0.056 ns on views of the placed lane::
+
+    lane: worst slack max -0.027   tns max -0.040
+    top:  worst slack max 0.056    tns max 0.000
+
+First outline (commit ``935936b``)
+-----------------------------------
+
 Both levels were taken from the RTL of commit ``935936b`` through synthesis,
 floorplan, scan swap, grid, global placement, scan stitch and placement with
 ``make lane-place top-place`` at eight threads. Timing below is at the slow
 corner with ideal clocks, scan flops, clock gates, 5% OCV and 225 ps of
 setup uncertainty.
 
-.. image:: demod_lane_place.png
-
-.. image:: demod_place.png
-
-Lane
-----
+Lane, first outline
+~~~~~~~~~~~~~~~~~~~
 
 The lane follows the planned floorplan. The table sits mirrored in the
 control strip, the near banks face down and the far banks face up towards
@@ -50,8 +82,8 @@ The lane holds 32,273 placed cells against the 16,500 of the plan. About
 costs a mux. The utilisation is therefore 64.4% where the plan asked for
 52%. This stands open until RTL freeze, where the outline is sized for 52%.
 
-Top
----
+Top, first outline
+~~~~~~~~~~~~~~~~~~
 
 The top places its 7,794 spine cells with the four lanes as blocks from the
 lane's placed views (ideal clock, zero insertion). Setup is met by
@@ -67,7 +99,7 @@ carries 87 nets against 112.7 derated vertical tracks, and setup is met by
     tns max 0.000
 
 Not run
--------
+~~~~~~~
 
 Clock tree, hold repair, routing, extraction and sign-off were not part of
 these runs. The hold figures (-0.696 ns at the lane, -0.383 ns at the top)

@@ -61,6 +61,26 @@ not reach.
      - not run
      - not run
      - 7,794 spine cells (``placement.rst``)
+   * - Placement, outline for 52%, table on the east bank
+     - 5ffa8a0
+     - lane
+     - placement
+     - -0.027
+     - -0.040
+     - not read
+     - not run
+     - not run
+     - 551,966 um2 cells, 49.2% of 2,004,175 um2 with the macros (``placement.rst``)
+   * - Placement, outline for 52%
+     - 5ffa8a0
+     - top
+     - placement
+     - +0.056
+     - 0
+     - not read
+     - not run
+     - not run
+     - spine cells, lanes as blocks (``placement.rst``)
    * - Back end, planned floorplan
      - 02ade17
      - lane
