@@ -76,17 +76,22 @@ endef
 LANE_VIEWS := $(addprefix $(BUILD)/demod_lane/views/demod_lane,.lef _slow.lib _typ.lib _fast.lib)
 $(eval $(call level,lane,demod_lane,))
 
-# Each timing view is written in a session of its own, with one corner loaded.
-$(BUILD)/demod_lane/views.inputs: FORCE $(BUILD)/demod_lane/7_place.odb
-	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(BUILD)/demod_lane/7_place.odb
+# Each timing view is written in a session of its own, with one corner loaded. The views come from the routed and
+# extracted lane. CI, which stops at placement, sets LANE_VIEWS_FROM=7_place to place the top on views of the
+# placed lane, with an ideal clock.
+LANE_VIEWS_FROM := final
+LANE_VIEW_INPUTS := $(BUILD)/demod_lane/$(LANE_VIEWS_FROM).odb $(if $(filter final,$(LANE_VIEWS_FROM)),$(BUILD)/demod_lane/final.spef)
+$(BUILD)/demod_lane/views.inputs: FORCE $(LANE_VIEW_INPUTS)
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(LANE_VIEW_INPUTS)
 
 $(LANE_VIEWS) &: $(BUILD)/demod_lane/views.inputs
-	@echo "demod_lane: views"
+	@echo "demod_lane: views from $(LANE_VIEWS_FROM)"
 	@mkdir -p $(BUILD)/demod_lane/views
 	@for view in lef slow typ fast; do \
 		corner=$${view/lef/slow}; \
-		DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane VIEW=$$view CORNERS=$$corner $(OPENROAD) flow/scripts/views.tcl \
-			> $(BUILD)/demod_lane/views/$$view.log 2>&1 || { tail -30 $(BUILD)/demod_lane/views/$$view.log; exit 1; }; \
+		DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane VIEW=$$view CORNERS=$$corner VIEW_STAGE=$(LANE_VIEWS_FROM) \
+			$(OPENROAD) flow/scripts/views.tcl > $(BUILD)/demod_lane/views/$$view.log 2>&1 \
+			|| { tail -30 $(BUILD)/demod_lane/views/$$view.log; exit 1; }; \
 	done
 
 .PHONY: lane-views
@@ -130,7 +135,7 @@ test:
 	signoff validate signoff/demod.toml
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/demod_lane.toml --only lock,design,bench -j 8
-	$(MAKE) ci-flow check-floorplan top-place
+	$(MAKE) ci-flow check-floorplan top-place LANE_VIEWS_FROM=7_place
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
 include flow/backend.mk

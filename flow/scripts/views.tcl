@@ -2,7 +2,11 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set views $stage_dir/views
 set timing_views 1
 set scan_controls_free 0
-open_stage $stage_dir/7_place.odb
+set view_stage $::env(VIEW_STAGE)
+if {$view_stage eq "final"} {
+    set clock_tree_built 1
+}
+open_stage $stage_dir/$view_stage.odb
 
 # ABSTRACT
 if {$::env(VIEW) eq "lef"} {
@@ -11,9 +15,12 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # TIMING MODEL
-# Before the clock tree is built the clock net is ideal, so it gets no wire.
-if {![info exists clock_tree_built]} {
+# The routed lane's view reads its extracted wires. Before the clock tree is built the clock net is ideal, so it
+# gets no wire.
+if {$view_stage eq "final"} {
+    read_spef -corner $::env(CORNERS) $stage_dir/final.spef
+} else {
     set_wire_rc -clock -resistance 0 -capacitance 0
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$::env(VIEW) $views/${design}_$::env(VIEW).lib

@@ -1,0 +1,93 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/reports.tcl
+set clock_tree_built 1
+open_stage $stage_dir/10_droute.odb
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+file mkdir $reports
+
+# EXTRACTION
+# The routed wires are extracted with the kit's rules, as the final stage does, and both corners read them.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc extract_routed {spef} {
+    global rules
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+extract_routed $stage_dir/10_droute.spef
+report_stage 11_eco_before
+
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: extracted setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+    puts "eco: nothing to repair"
+    write_db $stage_dir/11_eco.odb
+    exit
+}
+
+# INSTANCES BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# Hold first with delay cells and a small margin, then setup by sizing and swapping alone, so that the repair
+# adds no long new wires to a routed block.
+global_route -start_incremental
+set_dont_use $kit(dont_use,hold)
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+set_dont_use $kit(dont_use,place)
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires, so that the router joins it again.
+set touched {}
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
+unset_dont_use sg13g2_antennanp
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/11_eco.antennas
+global_connect
+if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+}
+puts "eco: [detailed_route_num_drvs] violations left"
+
+# REPORTS
+extract_routed $stage_dir/11_eco.spef
+report_stage 11_eco
+write_db $stage_dir/11_eco.odb
