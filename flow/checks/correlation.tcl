@@ -1,0 +1,122 @@
+set ::env(CORNERS) slow
+set stage $::env(STAGE)
+if {$stage in {cts groute final}} {
+    set clock_tree_built 1
+}
+source $::env(FLOW_DIR)/scripts/load.tcl
+set_thread_count 2
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# A driver that reaches a load without parasitics means that the SPEF does not match the database. Spare SRAM
+# outputs, the tree's dummy loads and unread ports reach none.
+proc check_annotation {} {
+    global design stage
+    with_output_to_variable annotation {
+        report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        error "$design $stage: no annotation count in the parasitic report"
+    }
+    set section ""
+    set unannotated 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+            continue
+        }
+        if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            incr unannotated
+            continue
+        }
+        foreach vertex [$pin vertices] {
+            set edges [$vertex out_edge_iterator]
+            while {[$edges has_next]} {
+                if {[[$edges next] role] eq "wire"} {
+                    incr unannotated
+                    break
+                }
+            }
+            $edges finish
+        }
+    }
+    if {$unannotated > 0} {
+        error "$design $stage: $unannotated drivers reach loads without parasitics"
+    }
+}
+
+set database [setting STAGE_DATABASE [dict get {
+    synth 1_synth.v place 7_place.odb cts 8_cts.odb groute 9_groute.odb final final.odb
+} $stage]]
+if {[file pathtype $database] eq "relative" && ![file exists $database]} {
+    set database $stage_dir/$database
+}
+set output [setting OUTPUT build/timingchecks/$design/$stage.slack]
+if {![file exists $database]} {
+    error "$design $stage: $database is missing"
+}
+file mkdir [file dirname $output]
+
+# STAGE ESTIMATE
+# Synthesis is timed on its netlist with ideal clocks and no wires, placement on the placer's estimate, the later
+# stages with the tree propagated and the global route's or the extraction's wires.
+switch $stage {
+    synth {
+        read_lef $kit(tech_lef,$design)
+        read_lef $kit(cell_lef)
+        foreach lef [concat $kit(sram_lef) $block_lefs] {
+            read_lef $lef
+        }
+        read_verilog $database
+        link_design $design
+        read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
+    }
+    place -
+    cts {
+        open_stage $database
+        estimate_parasitics -placement
+    }
+    groute {
+        open_stage $database
+        estimate_parasitics -global_routing
+    }
+    final {
+        set spef [setting STAGE_SPEF $stage_dir/final.spef]
+        if {![file exists $spef]} {
+            error "$design $stage: $spef is missing"
+        }
+        open_stage $database
+        read_spef $spef
+        check_annotation
+    }
+}
+
+# ENDPOINTS
+# Setup slack of every constrained endpoint at the slow corner, worst first.
+set rows {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || abs($slack) > 1e20} {
+        continue
+    }
+    lappend rows [list $slack [get_full_name $pin]]
+}
+if {![llength $rows]} {
+    error "$design $stage: no constrained endpoints"
+}
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set handle [open $output w]
+puts $handle [format "# %s %s %s worst %.4f endpoints %d" $design $stage $database $worst [llength $rows]]
+foreach row [lsort -real -index 0 $rows] {
+    puts $handle [format "%.4f %s" {*}$row]
+}
+close $handle
+puts [format "%s %s: worst setup slack %.3f ns over %d endpoints, written to %s" $design $stage $worst [llength $rows] $output]

@@ -1,0 +1,288 @@
+Timing checks on the layout
+===========================
+
+Four checks look at the routed layout beyond what each stage reports. They
+are flat timing of the top with its four lanes, the global route's estimate
+against extraction, the setup margin that each stage must show, and the
+lane's utilisation with the top's channels. The make targets
+``check-flat-timing``, ``check-correlation``, ``check-stage-margins`` and
+``check-utilisation`` run them, and ``check-timing-cases`` feeds each check
+inputs that it must refuse. Every session runs at two threads.
+
+Inputs
+------
+
+No routed top exists yet, so the checks ran on the inputs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - Lane, every stage
+     - The second floorplan of the record "Back end of the lane", from its
+       synthesis netlist to its final database and OpenRCX SPEF (35,353
+       cells, extracted setup -3.373 ns)
+   * - Top netlist and SPEF
+     - A stand-in made from the top's placed database for these checks
+       alone. It has a clock tree built without balancing against the lanes'
+       latency, no timing repair and no routing, and its SPEF is the
+       placement estimate with the fitted wire model
+   * - Top database for the channels
+     - The top's placed database
+
+The stand-in's figures describe an unrepaired, unrouted top and say nothing
+of the top that the flow will build. The lane's figures are the lane's own.
+The overrides were these::
+
+    make check-flat-timing CHECK_LEVELS=demod_lane CHECK_DIR_demod_lane=LANE_RUN \
+        FLAT_TOP_NETLIST=STAND_IN.v FLAT_TOP_SPEF=STAND_IN.spef UTIL_TOP_ODB=TOP_PLACED.odb
+
+Flat timing
+-----------
+
+Each session loads the Liberty of one corner, links the top's netlist and the
+lane's flat, reads the top's SPEF and the lane's under each of ``u_lane0`` to
+``u_lane3``, and then reads the mode's constraints with the tree built. The
+func mode holds ``scan_mode`` and ``scan_en`` low. A session fails on setup
+below zero at the slow corner, on hold below zero at the fast corner, and on
+any driver that reaches a load without parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Judged
+     - WNS
+     - TNS
+     - Failing
+     - Worst in a lane
+     - Worst in the top
+     - Result
+   * - func, slow
+     - setup
+     - -3.373 ns
+     - -1,475.760 ns
+     - 2,248
+     - -3.373 ns, each copy
+     - -1.851 ns
+     - FAIL
+   * - func, fast
+     - hold
+     - -0.465 ns
+     - -150.573 ns
+     - 931
+     - -0.465 ns, ``u_lane0``
+     - -0.428 ns
+     - FAIL
+   * - shift, slow
+     - setup
+     - +24.587 ns
+     - 0
+     - 0
+     - +24.587 ns, ``u_lane1``
+     - +25.008 ns
+     - PASS
+   * - shift, fast
+     - hold
+     - -0.465 ns
+     - -91.885 ns
+     - 691
+     - -0.465 ns, ``u_lane0``
+     - -0.428 ns
+     - FAIL
+
+Inside each lane copy the worst setup path is the lane's own and reads
+-3.373 ns, the figure that the lane reports alone. The hold failures lie on
+the spine's paths into the lanes, such as ``smp_data[46]`` to
+``u_lane0/u_ingest.raw[46]``. The stand-in's tree clocks the spine's
+registers about 0.9 ns before the lanes' registers at the fast corner, and
+nothing repairs hold there.
+
+Each lane copy has five partly annotated drivers and 665 names in the SPEF
+that the netlist lacks. The tree stage named each SRAM's clock buffer like
+its net, and the SPEF reader takes that net's nodes for pins of the buffer,
+so the wires to the antenna diodes on those nets are lost. The check prints
+both counts but does not fail on them.
+
+Global route against extraction
+-------------------------------
+
+The lane's global route database was timed again with the fitted wire model
+and compared with the extracted final database on the 500 worst extracted
+setup endpoints at the slow corner in func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - WNS, global route and extracted
+     - -3.643 ns and -3.373 ns
+     -
+   * - Mean difference, estimate less extracted
+     - -0.282 ns
+     - 0.225 ns
+   * - Mean magnitude of the difference
+     - 0.302 ns
+     -
+   * - Largest difference
+     - -0.836 ns, ``g_second.u_butterfly1.r2_real[32]``
+     - 0.601 ns
+   * - Endpoints optimistic, pessimistic, beyond 0.601 ns
+     - 41, 459, 84
+     -
+
+The check fails. The global route estimate with the fitted wire model is
+pessimistic by more than the limit, most of all on the butterflies' adder
+paths. The stage had reported -0.510 ns, with the technology LEF's wire
+values of that time. The top was not compared.
+
+Stage margins
+-------------
+
+Each stage's database was timed again at the slow corner with the fitted
+wire model and compared with extraction on the same endpoints. The margin is
+the larger of the WNS offset and the 90th percentile of the offset per
+endpoint, rounded up to 10 ps and never below zero. The scan enables, 195 of
+the 500 worst extracted endpoints, do not exist before the scan swap, so at
+synthesis the next worst endpoints took their place. The stages' own reports
+in the table below were written with the technology LEF's wire values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS, timed again
+     - WNS, the stage's report
+     - WNS offset
+     - Mean offset
+     - 90th percentile
+     - Margin
+     - Result
+   * - Synthesis, no wires
+     - -2.921 ns
+     -
+     - +0.453 ns
+     - +2.798 ns
+     - +4.237 ns
+     - +4.24 ns
+     - misses
+   * - Placement
+     - -1.736 ns
+     - +0.196 ns
+     - +1.638 ns
+     - +0.363 ns
+     - +0.981 ns
+     - +1.64 ns
+     - misses
+   * - After the tree
+     - -1.935 ns
+     - +0.092 ns
+     - +1.438 ns
+     - +0.143 ns
+     - +0.741 ns
+     - +1.44 ns
+     - misses
+   * - Global route
+     - -3.643 ns
+     - -0.510 ns
+     - -0.270 ns
+     - -0.282 ns
+     - -0.034 ns
+     - 0.00 ns
+     - misses
+
+The margins are held in the flow's margins table for both levels. Every
+stage of this run misses its margin, as a layout that misses setup by 3.4 ns
+once extracted should, and the check fails. The worst extracted path, to
+``r0_operand[243]``, runs through eight buffers on long wires and is 1.64 ns
+worse extracted than at placement. The top takes the lane's margins until a
+routed top has been compared.
+
+Utilisation and channels
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target or limit
+   * - Lane utilisation, placed
+     - 64.3%
+     - target 52%, limit 70%
+   * - Lane utilisation, final
+     - 69.0% (607,265 um2 of cells, 434,555 um2 of macros)
+     - target 52%, limit 70%
+   * - Channel between lanes 0 and 1, placed top
+     - 39.84 um, plain
+     - 40 um
+   * - Channel between lanes 2 and 3, placed top
+     - 39.84 um, plain
+     - 40 um
+
+The check passes. The final lane stands one point under the limit.
+
+Bad inputs
+----------
+
+Each case passes only when its check fails for the reason named. Two cases
+check that a check also passes where it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Check
+     - Outcome
+   * - The shift constraints with 27 ns of setup uncertainty on ``clk``
+     - Flat timing, shift, slow
+     - FAIL, setup WNS -2.188 ns, where the same inputs passed at +24.587 ns
+   * - A SPEF of another design as the top's SPEF
+     - Flat timing, func, slow
+     - FAIL, 8,452 loaded drivers without parasitics
+   * - The same SPEF for the lane's final database
+     - Correlation
+     - Stops, 35,454 drivers without parasitics
+   * - The extracted slack against itself
+     - Correlation
+     - PASS, every difference zero
+   * - Stage figures 0.05 to 0.06 ns above each margin
+     - Stage margins
+     - PASS
+   * - The same with placement at +1.20 ns
+     - Stage margins
+     - FAIL on placement alone
+   * - A spine cell moved into the channel between lanes 0 and 1
+     - Utilisation
+     - FAIL, the channel is not plain
+   * - Lane 3 moved 10 um east
+     - Utilisation
+     - FAIL, the channel between lanes 2 and 3 is 49.84 um
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Sessions
+     - Time
+   * - ``check-flat-timing``
+     - four sta sessions
+     - 210 s
+   * - ``check-correlation``
+     - two openroad sessions
+     - 21 s
+   * - ``check-stage-margins``
+     - four openroad sessions
+     - 24 s
+   * - ``check-utilisation``
+     - one openroad session
+     - 2 s
+   * - ``check-timing-cases``
+     - all cases
+     - 115 s
