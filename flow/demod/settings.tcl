@@ -24,13 +24,18 @@ set channel_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pr
 set channel_layers {Metal2 Metal4 TopMetal1}
 
 # VIEWS
-set block_lefs {build/demod_lane/views/demod_lane.lef}
-set block_libs {slow build/demod_lane/views/demod_lane_slow.lib typ build/demod_lane/views/demod_lane_typ.lib fast build/demod_lane/views/demod_lane_fast.lib}
+# The lane's views are read from the build folder that holds the top, so a build of its own takes its own lane.
+set lane_views [file join [file dirname $::env(STAGE_DIR)] demod_lane views]
+set block_lefs [list $lane_views/demod_lane.lef]
+set block_libs [list slow $lane_views/demod_lane_slow.lib typ $lane_views/demod_lane_typ.lib fast $lane_views/demod_lane_fast.lib]
 set max_supply_layer TopMetal2
 
 # PLACEMENT
 set threads 8
-set place_density 0.7
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+set place_density 0.5
 
 # SCAN
 set scan_chains {
