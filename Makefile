@@ -139,3 +139,4 @@ test:
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
 include flow/backend.mk
+include flow/checks_timing.mk

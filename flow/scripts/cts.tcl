@@ -83,7 +83,9 @@ foreach sram $srams {
     }
     lassign $best score net driver arrival distance
     set name "[string map {. _} [$inst getName]]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    # The buffer and its net take different names: SPEF can't tell an instance's pin from a net's node when both
+    # share one name, and the net then loses its parasitics.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
     set branch_net [odb::dbNet_create $block $name]
     $branch_net setSigType CLOCK
     [$buffer findITerm A] connect $net

@@ -7,18 +7,16 @@ set reports $stage_dir/reports
 file mkdir $reports
 
 # EXTRACTION
-# The routed wires are extracted with the kit's rules, as the final stage does, and both corners read them.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-proc extract_routed {spef} {
-    global rules
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+# Extraction runs in a session of its own on the written database, since it drops the router's patches from the
+# database it works on. Both corners read the kit's nominal wires.
+proc extract_routed {odb spef} {
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
+        > [file rootname $spef].extract.log 2>@1
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
 }
-extract_routed $stage_dir/10_droute.spef
+extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
 report_stage 11_eco_before
 
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -88,6 +86,6 @@ if {![design_is_routed]} {
 puts "eco: [detailed_route_num_drvs] violations left"
 
 # REPORTS
-extract_routed $stage_dir/11_eco.spef
-report_stage 11_eco
 write_db $stage_dir/11_eco.odb
+extract_routed $stage_dir/11_eco.odb $stage_dir/11_eco.spef
+report_stage 11_eco
