@@ -320,7 +320,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and must be held at least 160 ns
-(eight ``pclk`` and 22 ``clk`` cycles) with both clocks running.
+(eight ``pclk`` cycles and over 21 ``clk`` cycles) with both clocks running.
 
 .. list-table::
    :header-rows: 1

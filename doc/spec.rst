@@ -383,7 +383,7 @@ comes first and the cleared toggle is never taken as a new request or a
 late acknowledge. The held address and data are not reset, so a request in
 flight reads stable values. The sequence takes at most three cycles of each
 clock after the assertion, so each reset's minimum length is 160 ns (eight
-``pclk`` cycles, 22 ``clk`` cycles), with both clocks running.
+``pclk`` cycles and over 21 ``clk`` cycles), with both clocks running.
 
 .. _sizing:
 

@@ -1,21 +1,129 @@
 Back end of the lane
 ====================
 
-The lane was taken from its placed database through the clock tree, global
-and detailed routing, fill, extraction and GDS with the stage scripts
-``cts.tcl``, ``global_route.tcl``, ``detail_route.tcl``, ``fill.tcl``,
-``final.tcl`` and ``gds.py`` at eight threads. The placed database came from
-the flow of commit ``02ade17``, with 36,269 instances at 66% of the core and
-placed setup slack of +0.155 ns.
+Outline sized for 52% (commit ``4c04801``)
+-------------------------------------------
+
+The lane on its outline sized for 52% (record "Placement of both levels")
+was taken through the clock tree, global and detailed routing, repair of
+the extracted timing, fill, final views, extraction and GDS with
+``make lane-gds lane-views`` at eight threads. The stage scripts are
+``cts.tcl``, ``global_route.tcl``, ``detail_route.tcl``, ``eco.tcl``,
+``fill.tcl``, ``final.tcl`` and ``gds.py``.
 
 .. image:: demod_lane.png
+
+.. list-table:: Slow corner setup and hold at both corners
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ns)
+     - Failing
+     - Hold slow / fast (ns)
+     - Register latency spread (slow)
+     - Utilisation
+   * - Placement
+     - -0.027 / -0.040
+     - 3
+     - not repaired
+     - ideal clock
+     - 49%
+   * - Clock tree and repair
+     - -0.045 / -0.045
+     - 1
+     - +0.136 / +0.069
+     - 0.210 ns
+     - 52%
+   * - Global route, before repair
+     - -0.829 / -124.5
+     - 638
+     - +0.126 / -0.029
+     - 0.325 ns
+     - 52%
+   * - Global route, after repair
+     - -0.400 / -17.31
+     - 133
+     - +0.133 / +0.046
+     - 0.332 ns
+     - 53%
+   * - Detailed route, extracted
+     - +0.050 / 0
+     - 0
+     - -0.008 / +0.017
+     - 0.331 ns
+     - 53%
+   * - Repair on the extracted lane, final
+     - +0.051 / 0
+     - 0
+     - +0.062 / +0.045
+     - 0.330 ns
+     - 53%
+
+Global route ended with no overflow. The busiest layer was Metal3 at 44% of
+its tracks, and Metal2 at 35%. Repair there put in 1,046 buffers on 790
+nets, 200 more on setup paths and 8 hold buffers, and antenna repair 63
+jumpers and 8 diodes. The banks' clock pins sit 0.45 to 0.57 ns ahead of the
+registers' mean at the slow corner after the tree.
+
+Detailed routing ended with no violation and no antenna. The extracted lane
+then missed hold by 8 ps on one endpoint at the slow corner. The repair
+stage added one hold buffer and routed 9 nets again, to no violation.
+Global route had read setup 0.45 ns worse than extraction, which the
+record "Timing checks" measures over the 500 worst endpoints.
+
+Two faults of the first pass through this flow were found by the sign-off
+run and fixed before the run above. Each SRAM's clock buffer had the same
+name as its net, so the SPEF could not tell the net's nodes from the
+buffer's pins, and the five SRAM clock nets lost their parasitics. The
+buffers are now named apart from their nets. The repair stage also wrote
+its database after extraction, which drops the router's patches, and the
+GDS then broke the minimum-area rule 33,700 times on Metal2 to Metal4.
+Extraction now runs in a session of its own.
+
+The final database holds 35,967 cells besides fill, 625,609 um2 of cells,
+and 52.9% of the core with the macros. Setup met by +0.051 ns in the flow
+and +0.080 ns in sign-off, which reads each corner alone.
+
+Sign-off of this lane
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/demod_lane.toml --only gatesim,logic,layout,decks,timing``
+passed every check (DRC and LVS included) but for the pending rows, which
+still named both levels and were then narrowed to the top. The figures::
+
+    synth_cells=29550 die_area_um2=2.0534e+06 core_area_um2=2.0042e+06 cell_area_um2=6.2561e+05
+    wire_length_um=2.3138e+06 power_mw=69.602 period_ns=7.51 setup_slack_ns=0.079954 hold_slack_ns=0.040557
+
+The whole run is recorded in ``signoff.csv``.
+
+.. list-table:: Run times at eight threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis to placement
+     - 2 minutes 40 s
+   * - Clock tree, global and detailed route
+     - 16 minutes 40 s
+   * - Repair, fill, final views, GDS and the four lane views
+     - 3 minutes 40 s
+   * - Sign-off without the function group
+     - 18 minutes 30 s, DRC 18 of them
+
+First outline (commit ``02ade17``)
+----------------------------------
+
+The lane was taken from its placed database through the clock tree, global
+and detailed routing, fill, extraction and GDS. The placed database came
+from the flow of commit ``02ade17``, with 36,269 instances at 66% of the
+core and placed setup slack of +0.155 ns, on the LEF wire model.
 
 The planned floorplan does not route. A second floorplan, with the table
 moved off the centre column, routes clean but misses setup by 3.4 ns once
 extracted. The figures of both follow.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree builder balances the registers alone. The SRAMs' clock pins leave
 the clock net while it runs, and each SRAM then gets a buffer of its own on
@@ -51,7 +159,7 @@ hold time is up to 0.8 ns at the slow corner. The tree holds 797 buffers and
 129 dummy loads, 12 to 13 buffers deep.
 
 Global route, planned floorplan
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The near banks are 703 um wide each and their Metal4 supply pins and
 obstructions leave no vertical track over them, so together they close
@@ -71,7 +179,7 @@ both sides. Global routing could only overflow:
      - 9,272, nearly all over the banks and the table
 
 Global route, second floorplan
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Raising the table by 16 rows left 4,867 overflows at 0.65 and 2,553 at 0.3.
 Moving the table east onto the east near bank (20 um from its west edge,
@@ -120,7 +228,7 @@ registers' latency. Antenna repair at global route put in
 58 jumpers and 29 diodes and left none.
 
 Detailed route, fill and final
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Detailed routing took 14.5 minutes. It ended with no violation, found 14
 antenna violations, added 17 diodes, routed again to no violation, and
@@ -142,7 +250,7 @@ values for this kit, so every estimate from placement to global route was
 optimistic.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/demod_lane.toml --only timing,placement,macros,grid,routing,antenna``
 on the second floorplan's database and GDS:
@@ -172,7 +280,7 @@ on the second floorplan's database and GDS:
 DRC and LVS were not run.
 
 Run times
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
