@@ -196,3 +196,17 @@ The generators are ``tests/cases/scan_bad/break_chain.py``, which picks a
 flop near the middle of a chain whose data input differs from its scan
 input, and ``tests/cases/xprop_bad/remove_reset.py``. Their outputs go to
 the build folder.
+
+On the signed-off lane
+----------------------
+
+``make check-scan-shift NETLIST=build/demod_lane/final.v`` on the routed
+lane of commit ``4c04801``, whose clock buffers are now named apart from
+their nets, compiled as written and passed::
+
+    scan shift: icarus compile 4 s, simulation 105 s
+    0      scan_in[0]>scan_out[0]    -         clk        976  1041 bits 0 bad 0 X       1043 bits 0 bad 0 X       PASS
+    1      scan_in[1]>scan_out[1]    -         clk        976  1041 bits 0 bad 0 X       1043 bits 0 bad 0 X       PASS
+    2      scan_in[2]>scan_out[2]    -         clk        976  1041 bits 0 bad 0 X       1043 bits 0 bad 0 X       PASS
+    3      scan_in[3]>scan_out[3]    -         clk        977  1041 bits 0 bad 0 X       1042 bits 0 bad 0 X       PASS
+    SCAN SHIFT PASS

@@ -286,3 +286,39 @@ Run times
    * - ``check-timing-cases``
      - all cases
      - 115 s
+
+On the lane sized for 52%
+-------------------------
+
+The checks ran again on the lane of commit ``4c04801``, which signs off
+(record "Back end of the lane"), with ``make check-correlation
+check-stage-margins check-utilisation CHECK_LEVELS=demod_lane``::
+
+    demod_lane global route: extracted WNS 0.051 ns, estimate WNS -0.400 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod_lane global route: estimate less extracted, mean -0.192 ns (limit 0.225), mean magnitude 0.192 ns, largest -0.714 ns at g_second.u_butterfly1.imag2[31]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 0 endpoints optimistic, 500 pessimistic, 0 equal, 2 beyond 0.601 ns
+    demod_lane global route: FAIL
+    lane placed utilisation 49.2% (target 52.0%, limit 70.0%): 33402 cells 551966 um2, macros 434555 um2, core 2004175 um2
+    lane final  utilisation 52.9% (target 52.0%, limit 70.0%): 35967 cells 625609 um2, macros 434555 um2, core 2004175 um2
+    channel u_lane0/u_lane1: 39.84 um wide (limit 40.0 um), 1081.1 um long, plain: 0 cells, 0 macros, 0 fillers
+    channel u_lane2/u_lane3: 39.84 um wide (limit 40.0 um), 1081.1 um long, plain: 0 cells, 0 macros, 0 fillers
+
+Global route reads every one of the 500 endpoints pessimistic. The mean
+stays inside 3% of the period, but two endpoints on the second butterfly's
+final add read more than 8% worse than extraction, so the comparison fails.
+
+The stage margins were derived again from this lane, and replace those of
+the scratch floorplan in ``flow/margins.tcl``::
+
+    stage   WNS      WNS offset  mean offset  90% offset  largest  passed over  margin
+    synth    -2.921   -2.971      +1.404       +2.009      +3.727      334      +2.01
+    place    -0.027   -0.078      +0.030       +0.309      +0.722        0      +0.31
+    cts      -0.045   -0.096      -0.073       +0.086      +0.560        0      +0.09
+    groute   -0.400   -0.450      -0.192       -0.091      -0.040        0      +0.00
+
+Checked on the same run, every stage misses its margin (synthesis -2.921
+against +2.01, placement -0.027 against +0.31, the tree -0.045 against
++0.09, global route -0.400 against 0.00), though the extracted lane meets
+setup by 0.051 ns. The repair after the tree and at global route made up
+the difference on this run. The flow's stages still aim their repair at
++0.05 ns, not at these margins.
