@@ -121,3 +121,33 @@ not reach.
      - not run
      - not run
      - 7,794 spine cells before repair (``rc_fit.rst``)
+   * - Back end, outline for 52%, first pass
+     - f05515c
+     - lane
+     - GDS, sign-off without the function group
+     - +0.050 (extracted)
+     - 0
+     - +0.035
+     - 0
+     - DRC 33,706 minimum-area and 10 Metal2 width or space, from patches dropped before the database was written
+     - 52.9% of the core (``lane_backend.rst``)
+   * - Back end, outline for 52%
+     - 4c04801
+     - lane
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.080 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - 0
+     - 0
+     - 625,609 um2 cells, 52.9% of the core with the macros (``lane_backend.rst``)
+   * - Placement on the routed lane's views
+     - 4c04801
+     - top
+     - placement
+     - +0.086
+     - 0
+     - not read
+     - not run
+     - not run
+     - spine cells, lanes as blocks
