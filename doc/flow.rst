@@ -119,6 +119,46 @@ free, so that placement repairs the shift enable's tree and later hold repair
 sees the shift paths. Sign-off holds them by case analysis in each mode, and
 the lane's timing views are written with them held low.
 
+Back end
+--------
+
+The lane's back end runs one stage a session, as the front end does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - Clock tree
+     - ``cts.tcl``
+     - Builds the tree on the registers alone, then clocks each SRAM from a
+       buffer of its own on the branch that brings it about 0.5 ns ahead of
+       the registers' mean, and repairs setup and hold.
+   * - Global route
+     - ``global_route.tcl``
+     - Routes, repairs long wires, setup and hold on the routed estimate,
+       and puts in antenna diodes.
+   * - Detailed route
+     - ``detail_route.tcl``
+     - Routes, then repairs antennas for up to three rounds.
+   * - Repair
+     - ``eco.tcl``
+     - Extracts the routed lane in a session of its own and repairs hold
+       with delay cells and setup by sizing alone, then routes the touched
+       nets again. With nothing to repair it passes the database on.
+   * - Fill, final
+     - ``fill.tcl``, ``final.tcl``
+     - Plain fillers, then the database, DEF and netlist, and the SPEF.
+   * - GDS, views
+     - ``gds.py``, ``views.tcl``
+     - The GDS with the kit's cell layouts, and the lane's LEF and its
+       slow, typical and fast Liberty, each corner in a session alone.
+
+Extraction drops the router's patches from the database it works on, so no
+stage writes a database after extracting in the same session. The top's
+stages are in ``flow/demod``.
+
 Checks
 ------
 
