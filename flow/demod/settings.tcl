@@ -6,17 +6,20 @@ set synth_blackboxes {demod_lane}
 # FLOORPLAN
 set site CoreSite
 set core_width 3838.56
-set core_height 2362.5
+# The spine is 74 rows tall, not the plan's 200 um. About 800 nets cross its middle west to east, and only
+# Metal3 and Metal5 run that way there, since the lanes close Metal1 to Metal5 over their outlines. At 200 um
+# those layers hold about 640 derated tracks, and global routing did not converge.
+set core_height 2441.88
 set core_margin_x 24.96
 set core_margin_y 30.24
 set channel_width 39.84
-set spine_height 200.34
+set spine_height 279.72
 set pin_layers {Metal2 Metal4}
 
 # ROUTING LAYERS
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
-set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
 
 # CHANNEL
 # The nets that enter over the channel between lanes 0 and 1 and run down it to the spine.

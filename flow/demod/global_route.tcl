@@ -1,0 +1,109 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/reports.tcl
+source $::env(FLOW_DIR)/demod/reports.tcl
+set clock_tree_built 1
+open_stage $stage_dir/8_cts.odb
+set reports $stage_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Places an antenna diode on net as near x y in dbu as the spine's rows allow.
+proc place_diode {name net x y} {
+    global row_bottom row_top
+    set block [ord::get_db_block]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x [expr {max($row_bottom, min($y, $row_top))}]
+    $diode setPlacementStatus PLACED
+}
+
+# ANTENNA CELLS AT THE LANES
+# The lane's abstract states no antenna values, so a net across its edge can break the rule in the GDS while
+# check_antennas passes. Each lane input gets a diode beside its pin, at the pin's end of the net, and each gate
+# that a lane output drives gets one beside it.
+set rows [$block getRows]
+set row_bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+set row_top [expr {[tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]] - [[[lindex $rows 0] getBBox] dy]}]
+set inputs 0
+set loads 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "demod_lane"} {
+        continue
+    }
+    set lane [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [string map {\[ _ \] {}} [[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            place_diode ${lane}_${pin}_antenna $net $x $y
+            incr inputs
+            continue
+        }
+        foreach load [$net getITerms] {
+            set load_inst [$load getInst]
+            if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$load_inst getLocation] x y
+            place_diode ${lane}_${pin}_[$load_inst getName]_antenna $net $x $y
+            incr loads
+        }
+    }
+}
+puts "antenna cells: $inputs at lane inputs, $loads at gates that lane outputs drive"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# ROUTING LAYERS
+# The lanes block Metal1 to Metal5 over their whole outline, so the top routes in the spine, the margins and the
+# channels, and on TopMetal1 between the lanes' supply straps. Metal3 and Metal5 keep more of their tracks than
+# the kit's usual 0.5 and 0.15 leave, since they alone carry the spine's nets west to east. The channel between
+# lanes 0 and 1 carries the 87 nets from the north edge on its Metal2, Metal4 and TopMetal1 tracks.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $reports/9_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 9_groute_first
+report_mission_setup 9_groute_first
+
+# TIMING REPAIR
+# The routed wires replace the placement's estimate. Repair buffers every wire over 600 um and repairs setup in
+# mission mode without rebuffering, as at the clock tree, then hold with the delay cells. The cells it touches
+# are legalised and the whole design routed again: incremental routing lost count of a vertical edge's tracks
+# here (GRT-0229) once the first route had needed extra rounds.
+set_dont_use $kit(dont_use,place)
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_dont_use $kit(dont_use,place)
+set_dont_use $kit(dont_use,hold)
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set_dont_use $kit(dont_use,place)
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $reports/9_groute.congestion_repair.rpt -verbose
+
+# ANTENNAS
+# Diodes go beside the gates of long nets, and the nets they touch are routed again.
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $reports/9_groute.antennas
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage 9_groute
+report_mission_setup 9_groute
+report_lane_clocks 9_groute
+write_db $stage_dir/9_groute.odb
