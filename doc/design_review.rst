@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Findings R1 to R10 come from the
-first round, S1 to S4 from the second. L1 was found later by a run of the
-lane's back end. Its fix changes the plan's lane floorplan and has not been
+first round, S1 to S4 from the second. L1 and L2 were found later by runs of the
+back end. Their fixes change the plan's floorplans and have not been
 through a review round. The table keeps the failing case, the
 fix and the test or run that covers it. A cover marked "planned" is not yet
 run.
@@ -137,3 +137,14 @@ run.
        clear of the bank's and the column stays open from the strip to the
        bands. Global route then ends with no overflow.
      - lane global route (``runs/lane_backend.rst``)
+   * - L2
+     - About 800 nets cross the top's spine from west to east, and the
+       lanes close Metal1 to Metal5 over their outlines, so only Metal3 and
+       Metal5 in the spine carry them. A 200 um spine holds about 640
+       derated tracks on those layers, and the top's global route did not
+       converge.
+     - high
+     - Fixed in the floorplan. The spine is 74 rows (279.72 um) tall and
+       the top core 3,838.56 x 2,441.88 um. Global route then ends with no
+       overflow.
+     - top global route (``runs/top_backend.rst``)

@@ -441,9 +441,10 @@ tree is built:
   across the macros' Metal4 supply pins, and TopMetal1 straps that carry the
   supply pins.
 
-The top core is 3,838.56 x 2,362.5 um, and its die about 3,888 x 2,423 um
-(1.60:1). A 200 um spine runs west to east
-through the middle and holds the top logic. Lanes 0 and 1 sit north of it,
+The top core is 3,838.56 x 2,441.88 um, and its die 3,888.48 x 2,502.36 um
+(1.55:1). A spine of 74 rows (279.72 um) runs west to east through the
+middle and holds the top logic. About 800 nets cross it from west to east
+on Metal3 and Metal5 alone, which a 200 um spine could not carry. Lanes 0 and 1 sit north of it,
 mirrored (MX) so that their port edge faces the spine, and lanes 2 and 3 sit
 south of it in R0. The channels between lanes 0 and 1 and between lanes 2
 and 3 are 40 um and plain. APB, clocks, resets, ``scan_en`` and ``scan_mode``
