@@ -4,11 +4,13 @@ source $::env(FLOW_DIR)/demod/reports.tcl
 open_stage $stage_dir/7_place.odb
 set block [ord::get_db_block]
 
-# Places a clock buffer at x y in um, with its input on net and its output on a new net of its own name.
+# Places a clock buffer at x y in um, with its input on net and its output on a new net named after it. The net
+# takes a suffix, since a SPEF names a net's inner nodes as net:index, which the reader takes for a pin of an
+# instance of the same name, and the net then keeps only part of its parasitics.
 proc clock_buffer {name master net x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
