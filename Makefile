@@ -127,7 +127,8 @@ check-floorplan: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
 
 # TEST
 # What CI runs on every landing: the model's tests, the function checks of both levels with mutants and coverage,
-# the lane through placement with the floorplan check, and the early constraint runs of both placed levels.
+# the lane through placement with the floorplan check, the four-state reset run, and the early constraint runs of
+# both placed levels.
 .PHONY: test
 test:
 	python3 tests/test_model.py
@@ -136,7 +137,56 @@ test:
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/demod_lane.toml --only lock,design,bench -j 8
 	$(MAKE) ci-flow check-floorplan top-place LANE_VIEWS_FROM=7_place
+	$(MAKE) check-xprop
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
 include flow/backend.mk
+include flow/backend_top.mk
 include flow/checks_timing.mk
+include flow/checks_sim.mk
+
+# TOP VIEWS
+# The top's abstract and timing views for the chip, from its routed and extracted database, one corner a session.
+TOP_VIEWS := $(addprefix $(BUILD)/demod/views/demod,.lef _slow.lib _typ.lib _fast.lib)
+$(BUILD)/demod/views.inputs: FORCE $(BUILD)/demod/final.odb $(BUILD)/demod/final.spef $(LANE_VIEWS)
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl \
+		$(BUILD)/demod/final.odb $(BUILD)/demod/final.spef $(LANE_VIEWS)
+
+$(TOP_VIEWS) &: $(BUILD)/demod/views.inputs
+	@echo "demod: views from final"
+	@mkdir -p $(BUILD)/demod/views
+	@for view in lef slow typ fast; do \
+		corner=$${view/lef/slow}; \
+		DESIGN=demod STAGE_DIR=$(BUILD)/demod VIEW=$$view CORNERS=$$corner VIEW_STAGE=final \
+			$(OPENROAD) flow/scripts/views.tcl > $(BUILD)/demod/views/$$view.log 2>&1 \
+			|| { tail -30 $(BUILD)/demod/views/$$view.log; exit 1; }; \
+	done
+
+# HAND-OFF
+# GDS, LEF, Liberty at three corners, netlist, SPEF and both modes' constraints of each level.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod/final.gds
+	@for level in demod_lane demod; do \
+		rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+		cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls $(HANDOFF)/*
+
+# SIGN-OFF
+# Every level from its sources to GDS, a whole run of the sign-off command on each, and the project's own checks.
+# Every step runs, and the target fails at the end if one of them failed.
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	signoff run signoff/demod_lane.toml -j 8 || status=1; \
+	signoff run signoff/demod.toml -j 8 || status=1; \
+	for check in check-floorplan check-utilisation check-flat-timing check-correlation check-stage-margins \
+		check-timing-cases check-scan-shift check-xprop check-sim-bad; do \
+		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status

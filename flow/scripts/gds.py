@@ -1,6 +1,5 @@
 import os
 import re
-import sys
 
 import pya
 
@@ -29,7 +28,7 @@ layout = pya.Layout()
 layout.read(os.path.join(stage_dir, "final.def"), options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: the DEF holds no cell {design}")
+    raise RuntimeError(f"gds: the DEF holds no cell {design}")
 
 # CELL LAYOUTS
 # The LEF abstracts give way to the kit's layouts. Vias that the DEF made stay.
@@ -51,7 +50,7 @@ placeholder = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_cor
 empty = [cell.name for cell in stream.each_cell() if cell.is_empty() and not placeholder.match(cell.name)]
 orphans = [cell.name for cell in stream.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if empty or orphans:
-    sys.exit(f"gds: cells without layout {empty[:20]}, orphan cells {orphans[:20]}")
+    raise RuntimeError(f"gds: cells without layout {empty[:20]}, orphan cells {orphans[:20]}")
 
 # PINS
 # Every port needs its shape on a pin datatype and its label on the text datatype.
@@ -78,7 +77,7 @@ for index in stream.layer_indexes():
         pin_shapes += design_cell.shapes(index).size()
 missing = sorted(ports - labels)
 if missing:
-    sys.exit(f"gds: {len(missing)} ports without a label, such as {missing[:10]}")
+    raise RuntimeError(f"gds: {len(missing)} ports without a label, such as {missing[:10]}")
 print(f"gds: {len(ports)} ports labelled, {pin_shapes} pin shapes, {sum(1 for _ in stream.each_cell())} cells")
 
 stream.write(os.path.join(stage_dir, "final.gds"))

@@ -25,7 +25,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Level | Die (um) | Die area (mm2) | Core (um) | Utilisation |
 |---|---|---|---|---|
 | Lane | 1,899.36 x 1,081.08 | 2.053 | 1,880.16 x 1,065.96 | 52.9% of the core, cells and macros, on the final lane |
-| Top | 3,888.48 x 2,422.98 (1.60:1) | 9.422 | 3,838.56 x 2,362.5 | four lanes, a 200 um spine and two 39.84 um channels |
+| Top | 3,888.48 x 2,502.36 (1.55:1) | 9.730 | 3,838.56 x 2,441.88 | four lanes, a spine of 74 rows (279.72 um) and two 39.84 um channels |
 
 The lane's outline is sized for 52% once the clock tree is built. The final
 lane measures 52.9% (`make check-utilisation`).
@@ -42,7 +42,7 @@ in `runs/`.
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | at most 5,700 cycles | 5,000 cycles, every report (bench) | met |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 30 of 30 and 20 of 20 mutants caught | met |
-| Core setup at placement | WNS no worse than -0.38 ns | lane -0.027 ns, top +0.086 ns | met |
+| Core setup at placement | WNS no worse than -0.38 ns | lane -0.027 ns, top +0.127 ns (commit `469dda4`, spine of 74 rows) | met |
 | Lane, signed off | every check | `SIGNOFF PASS`: setup +0.080 ns, hold +0.041 ns, DRC and LVS clean, IR drop within 1.5% | met |
 | Top, signed off | every check | back end open | open |
 | Lane global route | no overflow | 0 | met |
@@ -95,8 +95,9 @@ Open:
   wraps it where the model does not.
 - The lane's `cfg_threshold` enters a compare with no port register, within
   a 30% port budget.
-- L1's fix changes the plan's lane floorplan and has not been through a
-  review round.
+- The fixes of L1 (lane floorplan) and L2 (the top's spine, 74 rows in
+  place of 200 um) change the plan's floorplans and have not been through
+  a review round.
 
 ## Use
 
