@@ -151,3 +151,23 @@ not reach.
      - not run
      - not run
      - spine cells, lanes as blocks
+   * - Back end, spine of 74 rows, four threads
+     - ad3e85a
+     - top
+     - GDS
+     - -0.792 (mission, extracted)
+     - -9.15
+     - +0.023 (fast)
+     - 0
+     - 0 router violations, 0 antennas
+     - 12,206 spine cells, 61,539 fillers (``top_backend.rst``)
+   * - Back end, spine of 74 rows, on the lane of 4c04801
+     - e275013
+     - top
+     - GDS
+     - -2.637 (mission, extracted)
+     - -99.49
+     - +0.022 (fast)
+     - 0
+     - 0 router violations
+     - from global route on, a 1.1 pF wire on ``scan_in[8]`` to lane 1 and a 1 pF wire in the context table's write path; the same at four threads

@@ -236,3 +236,40 @@ Open
   north-west corner and reach the east lanes over 4 mm, within a 3.0 ns budget.
 - The spine is 79 um taller than the outline of the plan.
 - Sign-off, DRC and LVS were not run on the top.
+
+Run on the signed-off lane (commit ``e275013``)
+-----------------------------------------------
+
+The same scripts were run with ``make handoff`` on the lane of commit
+``4c04801``, the one that signs off, with its views and GDS. Placement came
+out the same as above (+0.127 ns), and the tree left the mission mode at
+-0.800 ns. Global route then left two wires of over 1 pF, one on
+``scan_in[8]`` between the west margin and lane 1, one in the context
+table's write path, and the extracted top misses by far more::
+
+    mission setup slow worst  -2.637 ns  total   -99.488 ns  failing endpoints 88
+    hold  fast worst   0.022 ns  total     0.000 ns  failing endpoints 0
+
+A second run at four threads gave the same netlist, so the thread count is
+not the cause. The sign-off run of this top without DRC
+(``--only function,logic,layout,timing,lvs,levels,goals``) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, bench, coverage, mutants, goals, sdc, constrained, exceptions
+     - pass
+   * - gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, corners, parasitics
+     - pass
+   * - slack
+     - setup -3.061 ns at the slow corner in func mode, 99 of 4,562 endpoints, worst ``scan_in[8]`` to ``u_lane1/scan_in[0]``; hold +0.040 ns
+   * - electrical
+     - 42 pins over the slew limit and 5 over the capacitance limit at the slow corner, on the same wires
+   * - clocks
+     - one clock pin at 189 ps of slew at the typical corner, over 150 ps
+   * - lvs
+     - the lane's GDS was judged before the lane's own whole run had ended; run again
+   * - levels
+     - passes once the lane's whole run has ended

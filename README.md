@@ -13,9 +13,10 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 ![Routed lane](runs/demod_lane.png)
 
 The lane `demod_lane` is **signed off**: a whole run of `signoff` on
-`signoff/demod_lane.toml` ends `SIGNOFF PASS demod_lane: 28 passed`. The
-top `demod` is **not signed off**. It is placed on the lanes' routed views,
-and its back end is still open.
+`signoff/demod_lane.toml` ends `SIGNOFF PASS demod_lane: 29 passed`. The
+top `demod` is **not signed off**. It is routed to GDS with the four signed-off
+lanes, with hold met and no router violation, but it misses setup by
+3.06 ns on two long wires, and its DRC run had not ended at this commit.
 
 ## RTL freeze
 
@@ -33,9 +34,9 @@ lane measures 52.9% (`make check-utilisation`).
 ## Targets and results
 
 Lane figures come from commit `4c04801` (flow) on the frozen RTL, and its
-sign-off figures are in `runs/signoff.csv`. The top's placed figure comes
-from the same commit with the routed lane's views. Every figure is recorded
-in `runs/`.
+sign-off figures are in `runs/signoff.csv`. Top figures come from commit
+`e275013` with the routed lane's views, in sign-off runs that left out DRC.
+Every figure is recorded in `runs/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -44,7 +45,7 @@ in `runs/`.
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 30 of 30 and 20 of 20 mutants caught | met |
 | Core setup at placement | WNS no worse than -0.38 ns | lane -0.027 ns, top +0.127 ns (commit `469dda4`, spine of 74 rows) | met |
 | Lane, signed off | every check | `SIGNOFF PASS`: setup +0.080 ns, hold +0.041 ns, DRC and LVS clean, IR drop within 1.5% | met |
-| Top, signed off | every check | back end open | open |
+| Top, signed off | every check | routed, GDS; setup -3.061 ns (99 endpoints, func, slow), hold +0.040 ns, 42 slew and 5 capacitance misses, one clock pin at 189 ps; routing, antennas, grid, IR, equivalence, crossings, bench and mutants pass; DRC not ended | open |
 | Lane global route | no overflow | 0 | met |
 | Lane utilisation at RTL freeze | 52% | 52.9% final, 49.2% placed | met |
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
@@ -76,8 +77,16 @@ Closed:
   `runs/timing_checks.rst`).
 
 Open:
-- The top's back end: routing, GDS and its sign-off run, and with them the
-  top's scan shift on its final netlist and flat timing.
+- The top's timing. Global route leaves a 1.1 pF wire on `scan_in[8]` to
+  lane 1 and about 1 pF in the context table's write path, so the
+  extracted top misses setup by 3.06 ns with 42 slew misses. A run of the
+  same scripts on the lane of an earlier commit missed by 0.80 ns, on the
+  context entries' clock gates behind `m_axis_tready`, which see the clock
+  about 1 ns before their registers (`runs/top_backend.rst`). A register on
+  the report's context write would take that path off the port.
+- The top's DRC and a second LVS run (the first judged the lane's GDS before
+  the lane's own run had ended), and the top's whole sign-off run.
+- `make signoff` is written but has not been run from a clean checkout.
 - Global route reads setup 0.19 ns worse than extraction on average, and
   two endpoints differ by more than 8% of the period, so the comparison
   fails. The stage margins derived from the same lane are missed at every
