@@ -322,3 +322,24 @@ against +2.01, placement -0.027 against +0.31, the tree -0.045 against
 setup by 0.051 ns. The repair after the tree and at global route made up
 the difference on this run. The flow's stages still aim their repair at
 +0.05 ns, not at these margins.
+
+Flat timing of the routed top
+-----------------------------
+
+``make check-flat-timing`` on the top of commit ``e275013`` (record "Back end
+of the top", run on the signed-off lane), its SPEF and the signed-off lane's
+SPEF under each lane instance. Every driver carries parasitics::
+
+    flat func slow: setup WNS -2.558 ns TNS -97.063 ns failing 83 (hold WNS 0.062 ns TNS 0.000 ns failing 0) FAIL
+    flat func fast: hold WNS -0.026 ns TNS -0.028 ns failing 3 (setup WNS 0.309 ns TNS 0.000 ns failing 0) FAIL
+    flat shift slow: setup WNS 22.932 ns TNS 0.000 ns failing 0 (hold WNS 0.062 ns TNS 0.000 ns failing 0) PASS
+    flat shift fast: hold WNS -0.026 ns TNS -0.028 ns failing 3 (setup WNS 25.799 ns TNS 0.000 ns failing 0) FAIL
+
+Inside each lane, setup (+0.051 ns) and hold (+0.062 ns slow, +0.045 ns
+fast) equal the lane's own figures. The setup miss is the top's, on
+``scan_in[8]`` into lane 1 and on the context table's write path. Flat
+timing also finds three hold misses of up to 26 ps at the fast corner, from
+``s_axis_tdata`` to the sample buffer's skid registers, where the top's
+sign-off run on the lanes' views reads hold +0.040 ns. Flat timing counts
+the lanes' registers into the mean clock arrival that the port budgets
+start from, which moves the ports' reference.

@@ -270,6 +270,6 @@ not the cause. The sign-off run of this top without DRC
    * - clocks
      - one clock pin at 189 ps of slew at the typical corner, over 150 ps
    * - lvs
-     - the lane's GDS was judged before the lane's own whole run had ended; run again
+     - the lane's GDS was judged before the lane's own whole run had ended; a run of its own after it passes
    * - levels
-     - passes once the lane's whole run has ended
+     - a run of its own after the lane's whole run passes

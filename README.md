@@ -16,7 +16,8 @@ The lane `demod_lane` is **signed off**: a whole run of `signoff` on
 `signoff/demod_lane.toml` ends `SIGNOFF PASS demod_lane: 29 passed`. The
 top `demod` is **not signed off**. It is routed to GDS with the four signed-off
 lanes, with hold met and no router violation, but it misses setup by
-3.06 ns on two long wires, and its DRC run had not ended at this commit.
+3.06 ns on two long wires, and its DRC run had not ended at this commit. Flat timing adds three hold
+misses of up to 26 ps on the sample input.
 
 ## RTL freeze
 
@@ -45,7 +46,7 @@ Every figure is recorded in `runs/`.
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 30 of 30 and 20 of 20 mutants caught | met |
 | Core setup at placement | WNS no worse than -0.38 ns | lane -0.027 ns, top +0.127 ns (commit `469dda4`, spine of 74 rows) | met |
 | Lane, signed off | every check | `SIGNOFF PASS`: setup +0.080 ns, hold +0.041 ns, DRC and LVS clean, IR drop within 1.5% | met |
-| Top, signed off | every check | routed, GDS; setup -3.061 ns (99 endpoints, func, slow), hold +0.040 ns, 42 slew and 5 capacitance misses, one clock pin at 189 ps; routing, antennas, grid, IR, equivalence, crossings, bench and mutants pass; DRC not ended | open |
+| Top, signed off | every check | routed, GDS; setup -3.061 ns (99 endpoints, func, slow), hold +0.040 ns, 42 slew and 5 capacitance misses, one clock pin at 189 ps; routing, antennas, grid, IR, LVS, equivalence, crossings, bench and mutants pass; DRC not ended | open |
 | Lane global route | no overflow | 0 | met |
 | Lane utilisation at RTL freeze | 52% | 52.9% final, 49.2% placed | met |
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
@@ -53,7 +54,7 @@ Every figure is recorded in `runs/`.
 | No unknown control output after reset | four-state run | passes (`make check-xprop`) | met |
 | Pre-route against extracted slack, lane | mean within 3% of the period, none beyond 8% | mean -0.192 ns, 2 endpoints beyond 0.601 ns (global route pessimistic) | open |
 | Stage margins, lane | each stage meets its margin | derived from the lane; every stage misses it | open |
-| Flat timing across the hierarchy | setup and hold met in both modes | not run on a routed top | open |
+| Flat timing across the hierarchy | setup and hold met in both modes | func setup -2.558 ns (top's long wires), hold -0.026 ns on 3 sample-input registers at fast in both modes; inside the lanes as alone | open |
 
 ## Closed and open
 
@@ -84,8 +85,7 @@ Open:
   context entries' clock gates behind `m_axis_tready`, which see the clock
   about 1 ns before their registers (`runs/top_backend.rst`). A register on
   the report's context write would take that path off the port.
-- The top's DRC and a second LVS run (the first judged the lane's GDS before
-  the lane's own run had ended), and the top's whole sign-off run.
+- The top's DRC and its whole sign-off run. LVS of the top passes.
 - `make signoff` is written but has not been run from a clean checkout.
 - Global route reads setup 0.19 ns worse than extraction on average, and
   two endpoints differ by more than 8% of the period, so the comparison
