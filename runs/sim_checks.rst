@@ -210,3 +210,17 @@ their nets, compiled as written and passed::
     2      scan_in[2]>scan_out[2]    -         clk        976  1041 bits 0 bad 0 X       1043 bits 0 bad 0 X       PASS
     3      scan_in[3]>scan_out[3]    -         clk        977  1041 bits 0 bad 0 X       1042 bits 0 bad 0 X       PASS
     SCAN SHIFT PASS
+
+On the routed top
+-----------------
+
+``make check-scan-shift NETLIST="build/demod/final.v build/demod_lane/final.v"``
+on the top of commit ``e275013``, flat with the signed-off lane under its
+four instances, passed on all 20 chains::
+
+    scan shift: 17591 scan flops, 20 chains, 20 traced to their scan_out in 3.2 s
+    scan shift: icarus compile 13 s, simulation 654 s
+    0      scan_in[0]>scan_out[0]    -         clk        628  1041 bits 0 bad 0 X       1391 bits 0 bad 0 X       PASS
+    3      scan_in[3]>scan_out[3]    -         pclk        87  151 bits 0 bad 0 X        152 bits 0 bad 0 X        PASS
+    19     scan_in[19]>scan_out[19]  u_lane3   clk        977  1041 bits 0 bad 0 X       1042 bits 0 bad 0 X       PASS
+    SCAN SHIFT PASS

@@ -50,7 +50,7 @@ Every figure is recorded in `runs/`.
 | Lane global route | no overflow | 0 | met |
 | Lane utilisation at RTL freeze | 52% | 52.9% final, 49.2% placed | met |
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
-| Scan shift, every chain | each pattern out one chain length later | lane: 4 chains of 976 and 977 flops pass on the routed netlist | met at the lane, open at the top |
+| Scan shift, every chain | each pattern out one chain length later | all 20 chains pass on the routed top with the lanes (three of 628 flops and one of 87 at the top, four of 976 and 977 a lane) | met |
 | No unknown control output after reset | four-state run | passes (`make check-xprop`) | met |
 | Pre-route against extracted slack, lane | mean within 3% of the period, none beyond 8% | mean -0.192 ns, 2 endpoints beyond 0.601 ns (global route pessimistic) | open |
 | Stage margins, lane | each stage meets its margin | derived from the lane; every stage misses it | open |
