@@ -216,7 +216,7 @@ The peak beats' top byte is at most 7, so only a header carries ``0xA5``.
 specification's algorithm bit for bit.
 
 The context entry of the channel is written with the report's updated offset
-and phase in the cycle in which the header beat is taken. From dispatch until
+and phase in the cycle after the header beat is taken. From dispatch until
 that cycle, the channel is in flight.
 
 Registers
@@ -307,6 +307,9 @@ Where requests meet
    * - ``CONTEXT[e]`` write in the cycle in which the report of channel ``e``
        updates the entry
      - the channel is still in flight in that cycle, so the write is refused
+   * - ``CONTEXT[e]`` write while a header is on offer, or in the cycle after
+       a header is taken, for another channel
+     - waits for that cycle to pass, then completes
    * - ``CONTEXT[e]`` read at any time
      - the entry's present value
    * - burst for a channel in flight

@@ -344,7 +344,9 @@ Top
 - Dispatcher: checks the tag (0 to 31) and the length (``tlast`` with the
   256th sample), reads the context and starts the lowest-numbered idle lane.
 - Context table: 32 entries of 32 bits in flops, each behind its own clock
-  gate, written by APB and by each report.
+  gate, written by APB and by each report. A report's update is registered
+  when its header leaves and written one cycle later, so that
+  ``m_axis_tready`` reaches no clock gate's enable.
 - Report aligner: one counter per lane, started by the last sample. The
   header leaves at ``L``, then the lane's eight beats.
 - Registers: in the ``clk`` domain, reached from the APB bridge (``pclk``)

@@ -85,6 +85,7 @@ wire [63:0]  rpt_offset;
 wire [63:0]  rpt_phase;
 
 wire         report_offered;
+wire         report_landing;
 wire         report_write;
 wire [4:0]   report_index;
 wire [31:0]  report_value;
@@ -214,7 +215,8 @@ demod_context_table u_context_table (
   .report_offered      (report_offered),
   .report_write        (report_write),
   .report_index        (report_index),
-  .report_value        (report_value)
+  .report_value        (report_value),
+  .report_landing      (report_landing)
 );
 
 // REPORTS
@@ -273,6 +275,7 @@ demod_registers u_registers (
   .context_write      (register_write),
   .context_write_data (register_write_data),
   .report_offered     (report_offered),
+  .report_landing     (report_landing),
   .tbl_en             (tbl_en),
   .tbl_we             (tbl_we),
   .tbl_addr           (tbl_addr),

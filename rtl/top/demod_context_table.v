@@ -25,7 +25,8 @@ module demod_context_table (
   input  wire        report_offered,
   input  wire        report_write,
   input  wire [4:0]  report_index,
-  input  wire [31:0] report_value
+  input  wire [31:0] report_value,
+  output wire        report_landing
 );
 
 reg  [31:0]   in_flight;
@@ -38,11 +39,35 @@ wire [127:0]  read_eighth;
 wire [63:0]   read_sixteenth;
 wire [31:0]   set_mask;
 wire [31:0]   clear_mask;
+reg           report_write_q;
+reg  [4:0]    report_index_q;
+reg  [31:0]   report_value_q;
+
+// REPORT WRITE
+// The header's update is taken in the cycle in which the header beat leaves
+// and lands in its entry one cycle later. m_axis_tready then reaches only
+// these registers, not the entries' clock gates, which see the clock ahead of
+// their registers. The channel stays in flight until the entry is written.
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n)
+    report_write_q <= 1'b0;
+  else
+    report_write_q <= report_write;
+end
+
+always @(posedge clk) begin
+  if (report_write) begin
+    report_index_q <= report_index;
+    report_value_q <= report_value;
+  end
+end
+
+assign report_landing = report_write_q;
 
 // ENTRIES
-// The register port never writes while a header is on offer, so one data mux
-// serves all entries. Its select leaves out m_axis_tready, which arrives late.
-assign write_data = report_offered ? report_value : register_write_data;
+// The register port never writes while a header is on offer or its update is
+// landing, so one data mux serves all entries.
+assign write_data = report_write_q ? report_value_q : register_write_data;
 
 genvar e;
 generate
@@ -52,7 +77,7 @@ generate
 
     demod_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      ((register_write && (register_index == e)) || (report_write && (report_index == e))),
+      .enable      ((register_write && (register_index == e)) || (report_write_q && (report_index_q == e))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -83,7 +108,7 @@ assign port_in_flight = in_flight[port_index];
 assign register_in_flight = in_flight[register_index];
 assign set_mask = flight_set ? (32'd1 << dispatch_index) : 32'd0;
 assign clear_mask = (flight_clear ? (32'd1 << flight_clear_index) : 32'd0) |
-                    (report_write ? (32'd1 << report_index) : 32'd0);
+                    (report_write_q ? (32'd1 << report_index_q) : 32'd0);
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n)
@@ -97,12 +122,14 @@ end
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
   end else begin
-    register_write_alone : assert (!register_write || !report_offered)
-      else $error("context written by a register access while a header is on offer");
+    register_write_alone : assert (!register_write || (!report_offered && !report_write_q))
+      else $error("context written by a register access while a header is on offer or landing");
     register_write_idle : assert (!register_write || !register_in_flight)
       else $error("context write to channel %0d in flight", register_index);
     report_write_in_flight : assert (!report_write || in_flight[report_index])
       else $error("report for channel %0d that is not in flight", report_index);
+    report_lands_in_flight : assert (!report_write_q || in_flight[report_index_q])
+      else $error("report for channel %0d landing when not in flight", report_index_q);
     start_idle_channel : assert (!flight_set || !dispatch_in_flight)
       else $error("burst started for channel %0d in flight", dispatch_index);
     start_without_register_access : assert (!flight_set || !register_access)

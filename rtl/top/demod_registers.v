@@ -30,6 +30,7 @@ module demod_registers (
   output wire         context_write,
   output wire [31:0]  context_write_data,
   input  wire         report_offered,
+  input  wire         report_landing,
 
   // LANE TABLES
   output reg  [3:0]   tbl_en,
@@ -146,10 +147,11 @@ always @(posedge clk) begin
 end
 
 // ACCESS SEQUENCE
-// A context write waits while a header is on offer, since the entries share
-// one data mux with the report. Dispatch is held off meanwhile, so the
-// channel cannot go in flight while the write waits.
-assign context_wait = access_go && access_context && access_write && !context_in_flight && report_offered;
+// A context write waits while a header is on offer or its update is landing,
+// since the entries share one data mux with the report. Dispatch is held off
+// meanwhile, so the channel cannot go in flight while the write waits.
+assign context_wait = access_go && access_context && access_write && !context_in_flight &&
+                      (report_offered || report_landing);
 assign access_act = access_go && !context_wait;
 
 assign table_refused = access_table && !idle;
