@@ -1,5 +1,6 @@
 # TOP BACK END
-# The clock H and trees, routing, fill, the final views and the GDS of the top, one session a stage. The top's
+# The clock H and trees, routing, a repair stage on the extracted routed database, fill, the final views and the
+# GDS of the top, one session a stage. The top's
 # own stage scripts stand beside its settings, and a stage reruns when the hash of one of its inputs changes, as
 # the lane's stages do.
 TOP := $(BUILD)/demod
@@ -20,8 +21,9 @@ endef
 $(eval $(call top_stage,8_cts.odb,flow/demod/cts.tcl,$(TOP)/7_place.odb $(TOP_REPORTS)))
 $(eval $(call top_stage,9_groute.odb,flow/demod/global_route.tcl,$(TOP)/8_cts.odb $(TOP_REPORTS)))
 $(eval $(call top_stage,10_droute.odb,flow/scripts/detail_route.tcl,$(TOP)/9_groute.odb))
-$(eval $(call top_stage,11_fill.odb,flow/demod/fill.tcl,$(TOP)/10_droute.odb))
-$(eval $(call top_stage,final.odb,flow/demod/final.tcl,$(TOP)/11_fill.odb $(TOP_REPORTS)))
+$(eval $(call top_stage,11_eco.odb,flow/demod/eco.tcl,$(TOP)/10_droute.odb $(TOP_REPORTS) flow/scripts/extract.tcl))
+$(eval $(call top_stage,12_fill.odb,flow/demod/fill.tcl,$(TOP)/11_eco.odb))
+$(eval $(call top_stage,final.odb,flow/demod/final.tcl,$(TOP)/12_fill.odb $(TOP_REPORTS)))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 # GDS
@@ -35,8 +37,9 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 	@DESIGN=demod STAGE_DIR=$(TOP) LANE_DIR=$(LANE) klayout -zz -r flow/demod/gds.py > $(TOP)/gds.log 2>&1 \
 		|| { tail -30 $(TOP)/gds.log; exit 1; }
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 top-cts: $(TOP)/8_cts.odb
 top-route: $(TOP)/10_droute.odb
+top-eco: $(TOP)/11_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set clock_tree_built 1
-open_stage $stage_dir/10_droute.odb
+open_stage $stage_dir/11_eco.odb
 
 # FILL
 # Plain filler cells only: the kit's decap cells break the Metal1 spacing rule beside routed wires.
@@ -11,4 +11,4 @@ check_placement -verbose
 global_connect
 report_design_area
 
-write_db $stage_dir/11_fill.odb
+write_db $stage_dir/12_fill.odb

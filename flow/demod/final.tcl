@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/11_fill.odb
+open_stage $stage_dir/12_fill.odb
 
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -77,19 +77,33 @@ report_stage 9_groute_first
 report_mission_setup 9_groute_first
 
 # TIMING REPAIR
-# The routed wires replace the placement's estimate. Repair buffers every wire over 600 um and repairs setup in
-# mission mode without rebuffering, as at the clock tree, then hold with the delay cells. The cells it touches
-# are legalised and the whole design routed again: incremental routing lost count of a vertical edge's tracks
-# here (GRT-0229) once the first route had needed extra rounds.
+# The routed wires replace the placement's estimate. Repair mends slew and capacitance and repairs setup in
+# mission mode without rebuffering, as at the clock tree, then hold with the delay cells. The clock tree stage
+# has already buffered every wire over 600 um. Doing that again here, on the routed lengths, put 350 buffers on
+# 249 nets, and the second route then took 45 extra rounds and led wires of 600 um round the lanes through the
+# die's margins, over 1 pF each (setup -2.33 ns against -0.90 ns before repair). Without it, repair adds one
+# buffer and the second route ends at -0.84 ns with the first route's wire length. The cells it touches are
+# legalised and the whole design routed again: incremental routing lost count of a vertical edge's tracks here
+# (GRT-0229) once the first route had needed extra rounds.
+set clk_flow_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready scan_en scan_mode
+    scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
+    scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set_dont_use $kit(dont_use,place)
-repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $kit(dont_use,place)
+# Flat timing counts the lanes' registers into the mean clock arrival that the port budgets start from, and at
+# the fast corner reads hold from the clk inputs 66 ps worse than this run does (three sample registers at -26 ps
+# on the top of commit e275013). Hold repair therefore takes those inputs 0.1 ns early, and the constraint's
+# own 0.0 ns comes back after it.
+set hold_reference [at_mean_arrival clk]
+set_input_delay {*}$hold_reference -min -0.1 $clk_flow_inputs
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set_dont_use $kit(dont_use,place)
+set_input_delay {*}$hold_reference -min 0.0 $clk_flow_inputs
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/9_groute.congestion_repair.rpt -verbose
 

@@ -1,0 +1,115 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/reports.tcl
+source $::env(FLOW_DIR)/demod/reports.tcl
+set clock_tree_built 1
+open_stage $stage_dir/10_droute.odb
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+file mkdir $reports
+
+# REPAIR ON THE ROUTED TOP
+# As the lane's repair stage, with one difference: setup is judged and repaired in mission mode, with scan_en and
+# scan_mode held low as sign-off's functional mode holds them, since the flow's free scan controls put the shift
+# enable on 7.51 ns paths that no mode times. Hold is judged and repaired with them free, so that the shift
+# paths stay in view.
+proc mission {on} {
+    if {$on} {
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    } else {
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+}
+
+# EXTRACTION
+# Extraction runs in a session of its own on the written database, since it drops the router's patches from the
+# database it works on. Both corners read the kit's nominal wires.
+proc extract_routed {odb spef} {
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
+        > [file rootname $spef].extract.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
+report_stage 11_eco_before
+report_mission_setup 11_eco_before
+
+mission 1
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+mission 0
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: extracted mission setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+    puts "eco: nothing to repair"
+    write_db $stage_dir/11_eco.odb
+    exit
+}
+
+# INSTANCES BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# Hold first with delay cells and a small margin, then setup by sizing, swapping and a buffer beside a weak
+# driver. The kit has its and-or-invert cells in one size only, and on the first routed top one o21ai_1 drove a
+# context entry's clock gate enable over 0.12 pF (1.85 ns of slew), which sizing alone could not mend. A buffer
+# beside the driver adds no long new wire to the routed spine.
+global_route -start_incremental
+set_dont_use $kit(dont_use,hold)
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+set_dont_use $kit(dont_use,place)
+mission 1
+# The margin of 0.1 ns covers the repair's own estimate: on the first routed top it read +0.033 ns at a margin of
+# 0.02 ns where the new extraction then read -0.017 ns.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap,buffer"
+mission 0
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires, so that the router joins it again.
+set touched {}
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
+unset_dont_use sg13g2_antennanp
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/11_eco.antennas
+global_connect
+if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+}
+puts "eco: [detailed_route_num_drvs] violations left"
+
+# REPORTS
+write_db $stage_dir/11_eco.odb
+extract_routed $stage_dir/11_eco.odb $stage_dir/11_eco.spef
+report_stage 11_eco
+report_mission_setup 11_eco
