@@ -99,6 +99,15 @@ switch $stage {
     }
 }
 
+# MODE
+# Timing is read in mission mode, with scan_en and scan_mode held low as sign-off's functional mode holds them.
+# The flow leaves them free, which at the top puts the shift enable on 7.51 ns paths that no mode times.
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+if {[llength $scan_controls] != 2} {
+    error "$design $stage: scan_en and scan_mode are not both ports"
+}
+set_case_analysis 0 $scan_controls
+
 # ENDPOINTS
 # Setup slack of every constrained endpoint at the slow corner, worst first.
 set rows {}

@@ -48,6 +48,10 @@ foreach lane $lanes {
 # PARASITICS
 # The top's nets end at the lanes' pins, and each lane copy takes the lane's extraction under its instance path.
 # A name in a SPEF that the netlist lacks is counted, and the drivers left without parasitics fail the check.
+# Both files are read at the corner's spread of the nominal extraction (rc_spread.tcl).
+source [file join [file dirname [info script]] .. scripts rc_spread.tcl]
+set top_spef [spread_spef $top_spef $corner $prefix.top.spef]
+set lane_spef [spread_spef $lane_spef $corner $prefix.lane.spef]
 sta::redirect_string_begin
 set failed [catch {
     read_spef $top_spef

@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
 open_stage $stage_dir/7_place.odb
+# The wire estimates take each corner's spread of the extraction (rc_spread.tcl), as sign-off's timing does: the
+# slow corner 12% more capacitance, the fast one 12% less.
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+spread_estimates
 set block [ord::get_db_block]
 
 # Places a clock buffer at x y in um, with its input on net and its output on a new net named after it. The net

@@ -22,12 +22,15 @@ proc mission {on} {
 
 # EXTRACTION
 # Extraction runs in a session of its own on the written database, since it drops the router's patches from the
-# database it works on. Both corners read the kit's nominal wires.
+# database it works on. Each corner reads the kit's nominal wires at its spread (rc_spread.tcl): on the first
+# routed top the slow corner's 12% more capacitance turned +0.012 ns into -0.286 ns at sign-off, on a context
+# gate's enable.
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner [spread_spef $spef $corner [file rootname $spef].$corner.spef]
     }
 }
 extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
@@ -60,6 +63,45 @@ global_route -start_incremental
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 set_dont_use $kit(dont_use,place)
+# A routed net whose slew passes 1.5 ns at the slow corner, 60% of the Liberty limit, is a weak driver on a long
+# wire, such as the o21ai_1 above: a buffer beside the driver mends it where setup repair's own buffering gave up
+# (RSZ-0075). repair_design can't serve here, since it rebuilds every net's tree from global routes that this
+# session holds only in part (RSZ-0074).
+set_max_transition 1.5 [current_design]
+with_output_to_variable slews {
+    report_check_types -max_slew -violators -digits 3
+}
+set_max_transition 100 [current_design]
+set weak [dict create]
+set listed 0
+foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    incr listed
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "eco: slew report names $name, which the timer can't find"
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_property [get_cells -of_objects $driver] ref_name]
+            if {[string match sg13g2_* $cell] && ![regexp {^sg13g2_buf_(4|8|16)$} $cell]} {
+                dict set weak [get_full_name $net] [list $net [get_cells -of_objects $driver]]
+            }
+        }
+    }
+}
+set count 0
+dict for {name found} $weak {
+    lassign $found net cell
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_weak_$count -net_name eco_weak_net_$count
+    incr count
+}
+puts "eco: $listed pins over 1.5 ns of slew, $count weak drivers buffered"
 mission 1
 # The margin of 0.1 ns covers the repair's own estimate: on the first routed top it read +0.033 ns at a margin of
 # 0.02 ns where the new extraction then read -0.017 ns.

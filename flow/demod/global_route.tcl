@@ -3,6 +3,10 @@ source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
 set clock_tree_built 1
 open_stage $stage_dir/8_cts.odb
+# The wire estimates take each corner's spread of the extraction (rc_spread.tcl), as sign-off's timing does: the
+# slow corner 12% more capacitance, the fast one 12% less.
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+spread_estimates
 set reports $stage_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
