@@ -171,3 +171,33 @@ not reach.
      - 0
      - 0 router violations
      - from global route on, a 1.1 pF wire on ``scan_in[8]`` to lane 1 and a 1 pF wire in the context table's write path; the same at four threads
+   * - Global-route repair variants, on the clock tree of e275013
+     - 319615e
+     - top
+     - global route, four variants side by side at three threads
+     - -2.331 / -0.843 / none / -0.839 (mission)
+     - -91.09 / -5.24 / none / -5.17
+     - not read
+     - 0 / 0 / GRT-0229 / 0
+     - not run
+     - with 600 um buffering / without / without, incremental / without, 10% critical nets (``top_backend.rst``)
+   * - Back end, registered context write, no 600 um buffering at global route
+     - de8e208
+     - top
+     - GDS, whole sign-off run
+     - +0.012 (mission, flow, nominal wires); -0.286 (sign-off)
+     - 0; -1.331 (sign-off, 7 endpoints)
+     - +0.024 (fast); +0.005 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - sign-off 25 passed, slack open, levels failed (lane report older than the top's RTL)
+   * - Back end with the RC spread and weak-driver buffers
+     - 63db381
+     - top
+     - GDS, whole sign-off run with --record
+     - +0.156 (mission, flow); +0.348 (sign-off)
+     - 0
+     - +0.061 (fast, flow); +0.084 (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 290,250 um2 cells, 12,273 spine cells; sign-off 29 passed (``top_backend.rst``)

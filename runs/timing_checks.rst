@@ -343,3 +343,73 @@ timing also finds three hold misses of up to 26 ps at the fast corner, from
 sign-off run on the lanes' views reads hold +0.040 ns. Flat timing counts
 the lanes' registers into the mean clock arrival that the port budgets
 start from, which moves the ports' reference.
+
+On the closed top, with the RC spread
+-------------------------------------
+
+The flat timing check now reads both SPEF files at the corner's spread of
+the kit's nominal extraction (1.12 times the capacitance at the slow corner,
+0.88 at the fast one, ``flow/scripts/rc_spread.tcl``), as sign-off's timing
+does. The correlation and stage-margin sessions now hold ``scan_en`` and
+``scan_mode`` low, as sign-off's functional mode does; with them free the
+top's shift enable sat on 7.51 ns paths that no mode times. Both compare the
+estimate with the nominal extraction that the wire model was fitted to.
+
+``make check-flat-timing`` on the top of commit ``63db381`` and the lane of
+``4c04801``::
+
+    flat func slow: setup WNS -0.129 ns TNS -5.798 ns failing 120 (hold WNS 0.095 ns TNS 0.000 ns failing 0) FAIL
+    flat func fast: hold WNS 0.032 ns TNS 0.000 ns failing 0 (setup WNS 2.544 ns TNS 0.000 ns failing 0) PASS
+    flat shift slow: setup WNS 23.447 ns TNS 0.000 ns failing 0 (hold WNS 0.095 ns TNS 0.000 ns failing 0) PASS
+    flat shift fast: hold WNS 0.033 ns TNS 0.000 ns failing 0 (setup WNS 27.380 ns TNS 0.000 ns failing 0) PASS
+
+The top's own paths meet: setup +0.156 ns at the slow corner, hold +0.054 ns
+at the fast corner, and the three sample registers that missed hold by 26 ps
+now hold. The 120 failing endpoints are inside the lanes, 30 in each, worst
+``u_fit.correlation[1][17]`` at -0.129 ns on a path of small cells. On
+nominal wires the same lane read +0.051 ns here (section above), so the
+slow corner's spread costs it 0.18 ns with the kit's Liberty files. The
+lane's own sign-off run, which spreads the wires the same way but reads the
+OpenROAD flow platform's Liberty files (revision 0.1.3 against the kit's
+0.1.4), reads +0.080 ns. The lane was closed on nominal wires.
+
+``make check-correlation check-stage-margins``::
+
+    demod_lane global route: estimate less extracted, mean -0.345 ns (limit 0.225), mean magnitude 0.345 ns, largest -0.714 ns at g_second.u_butterfly1.imag2[31]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 0 endpoints optimistic, 500 pessimistic, 0 equal, 30 beyond 0.601 ns
+    demod_lane global route: FAIL
+    demod global route: estimate less extracted, mean -0.183 ns (limit 0.225), mean magnitude 0.225 ns, largest -1.139 ns at u_context_table.entry[12].u_clock_gate.u_gate/GATE (limit 0.601)
+    demod global route: 120 endpoints optimistic, 380 pessimistic, 0 equal, 13 beyond 0.601 ns
+    demod global route: FAIL
+
+In mission mode the lane's 500 worst endpoints are all pessimistic at
+global route, by 0.345 ns on average; with the scan controls free the mean
+was -0.192 ns, since shift paths with small errors were among the 500. The
+top's estimate misses most on the context gates' enables, whose long wires
+the repair stage buffers after routing.
+
+Stage margins, with the margins derived from the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Lane
+     - Top
+   * - Synthesis
+     - +2.01 ns
+     - -2.921 ns, missed
+     - -35.727 ns, missed: the synthesis netlist drives every reset pin from one unbuffered net, and recovery reads that delay
+   * - Placement
+     - +0.31 ns
+     - -0.027 ns, missed
+     - +0.275 ns, missed
+   * - Clock tree
+     - +0.09 ns
+     - -0.045 ns, missed
+     - +0.389 ns, met
+   * - Global route
+     - 0.00 ns
+     - -0.400 ns, missed
+     - +0.246 ns, met

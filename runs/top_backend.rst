@@ -273,3 +273,147 @@ not the cause. The sign-off run of this top without DRC
      - the lane's GDS was judged before the lane's own whole run had ended; a run of its own after it passes
    * - levels
      - a run of its own after the lane's whole run passes
+
+Closing the top (commits ``319615e`` to ``0b57cff``)
+----------------------------------------------------
+
+Four changes took the top from -3.061 ns to a whole sign-off run with every
+check passed. Each rests on a report of the run before it.
+
+1. **Register on the report's context write** (RTL, ``319615e``). The header's
+   update is registered when the header leaves and written into its entry one
+   cycle later, so ``m_axis_tready`` no longer reaches the 32 entries' clock
+   gate enables, which see the clock about 1.2 ns before their registers. The
+   channel stays in flight until the entry is written, and a register write
+   to the table waits that cycle too. The interface and the specification
+   state the new cycle. Bench (13 items), coverage, mutants and the four-state
+   run pass on it.
+2. **No long-wire buffering at global route** (``de8e208``). The clock tree
+   stage already buffers every wire over 600 um on the placement estimate.
+   Doing it again on the routed lengths put 350 buffers on 249 nets; the
+   second full route then took 45 extra rounds and led some 600 um wires
+   round the lanes through the die's north and west margins, about 5 mm and
+   over 1 pF each. Tried on the same clock-tree database, with four variants
+   side by side:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Global-route repair
+        - Buffers added
+        - Extra rounds, second route
+        - Mission setup after it
+      * - as before: buffer wires over 600 um, full second route
+        - 350 on 249 nets
+        - 45
+        - -2.331 ns
+      * - no long-wire buffering, full second route
+        - 1
+        - 8
+        - -0.843 ns
+      * - no long-wire buffering, incremental second route
+        - 1
+        - stopped with GRT-0229
+        - none
+      * - no long-wire buffering, 10% critical nets
+        - 1
+        - 9
+        - -0.839 ns
+
+   The second is the flow now. The scan ports of each lane now sit at the
+   north corner on its own side (lanes 0 and 2 west, 1 and 3 east), so no scan
+   wire crosses the die; the top's own chains still enter west and leave
+   east, 20 ports at each corner. Hold repair at global route takes the clk
+   inputs 0.1 ns early, since flat timing reads their hold 66 ps worse than
+   the view-based run.
+3. **A repair stage on the extracted routed top** (``11_eco``, ``de8e208``).
+   As the lane's, with setup judged in mission mode. The flow then read
+   mission setup +0.012 ns and hold +0.024 ns, but the first whole sign-off
+   run read -0.286 ns on seven context gate enables.
+4. **RC spread in the flow** (``63db381``). Sign-off times the slow corner
+   with the kit's nominal extraction times 1.12 in capacitance and the fast
+   corner times 0.88. The flow read nominal wires at both. The top's stages
+   now spread their wire estimates the same way from the tree on, and the
+   repair stage reads the extraction at each corner's spread. The failing
+   enable was an ``o21ai_1``, a cell the kit has in one size only, driving
+   0.12 pF to its gate (2.05 ns of slew); setup repair's own buffering gave up
+   on it (RSZ-0075) and ``repair_design`` can't run on a routed database in
+   that session (RSZ-0074). The repair stage therefore puts a ``buf_4``
+   beside each weak driver whose net passes 1.5 ns of slew: 27 of them.
+
+Final run (commit ``63db381``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` at eight threads, on the lane of ``4c04801``. Setup in
+mission mode at the slow corner, hold at the fast corner with the scan
+controls free, both at the corners' RC spread from the tree on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mission setup WNS
+     - TNS
+     - Failing
+     - Hold
+   * - Placement, ideal clock, nominal wires
+     - +0.209 ns
+     - 0
+     - 0
+     - not repaired
+   * - Clock tree and repair
+     - +0.117 ns
+     - 0
+     - 0
+     - +0.077 ns
+   * - Global route, before repair
+     - -0.281 ns
+     - -1.254 ns
+     - 17
+     - +0.030 ns
+   * - Global route, after repair (2 buffers, 5 resized, 23 delay cells)
+     - -0.082 ns
+     - -0.128 ns
+     - 2
+     - +0.063 ns
+   * - Detailed route, extracted
+     - -0.423 ns
+     - -1.682 ns
+     - 8
+     - +0.061 ns
+   * - Repair stage (27 weak drivers buffered, 196 nets routed again), extracted
+     - +0.156 ns
+     - 0
+     - 0
+     - +0.061 ns
+
+Detailed routing ends with 0 violations and 0 antennas; the repair stage's
+routing too. Wire length 2,035,730 um, 102,720 vias. The final database holds
+12,273 cells, 1,258 of them antenna diodes, and 61,639 fillers. The tree
+holds the same H and chains, and hold repair added 404 delay cells at the
+tree, 23 at global route and none later. The flow's report lists one pin
+over the Liberty fanout limit of 8 (``wire6087``, 17 loads with the antenna
+diodes that detailed routing added); sign-off's electrical check passes.
+
+.. image:: demod.png
+
+Sign-off
+~~~~~~~~
+
+A whole ``signoff run signoff/demod.toml -j 8 --record`` on this top (with the
+lane's whole run of the same tree, SIGNOFF PASS) passed every check; only the
+two pending rows failed, since nothing failed under them::
+
+    figures: bench_symbol_interval_cycles=1397 bench_report_latency_cycles=5000 synth_cells=6454 die_area_um2=9.7304e+06
+    core_area_um2=9.3733e+06 cell_area_um2=2.9025e+05 wire_length_um=2.0358e+06 power_mw=292.87 period_ns=7.51
+    setup_slack_ns=0.3478 hold_slack_ns=0.08365 timed_endpoints=12424 exceptions=16 excepted_endpoints=3256
+    SIGNOFF FAIL demod (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
+
+DRC (main and extra rules, 1,025 s) and LVS are clean. The rows were
+removed and the figures recorded in ``signoff.csv`` (``0b57cff``).
+
+Sign-off's setup (+0.348 ns) reads better than the flow's (+0.156 ns). One
+difference between the two runs, not measured apart: sign-off's timer reads
+the standard-cell Liberty files of the OpenROAD flow's platform (revision
+0.1.3), where the flow reads the kit's own in ``$PDK_ROOT`` (revision 0.1.4),
+and the two differ in pin capacitances and delay tables.
