@@ -156,8 +156,20 @@ The lane's back end runs one stage a session, as the front end does:
        slow, typical and fast Liberty, each corner in a session alone.
 
 Extraction drops the router's patches from the database it works on, so no
-stage writes a database after extracting in the same session. The top's
-stages are in ``flow/demod``.
+stage writes a database after extracting in the same session.
+
+The top's stages are in ``flow/demod`` and follow the same order: the clock
+H to the four lane pins with the spine registers balanced against the lanes'
+insertion, global route with antenna cells at the lane pins, detailed route,
+a repair stage, fill, final, GDS with the routed lane merged. They differ
+from the lane's in three ways. From the clock tree on, the wire estimates
+and the extracted parasitics are read at each corner's spread of the kit's
+nominal extraction (``rc_spread.tcl``: 1.12 times the capacitance at the slow
+corner, 0.88 at the fast one), as sign-off times them; the lane's stages read
+nominal wires. Global-route repair mends slew and capacitance but does not
+buffer long wires again, since the tree stage has. The repair stage judges
+setup in mission mode, with ``scan_en`` and ``scan_mode`` low, and puts a
+buffer beside each weak driver whose routed net passes 1.5 ns of slew.
 
 Checks
 ------

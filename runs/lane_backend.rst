@@ -299,3 +299,45 @@ Run times
      - 6 s / 31 s / 5 s
    * - Sign-off, six groups
      - about 2 minutes
+
+The lane with the RC spread in its stages (trial, not kept)
+-----------------------------------------------------------
+
+Flat timing with the slow corner's RC spread reads -0.129 ns inside each
+lane (record "Timing checks"). The lane's stages were given the same spread
+as the top's (``spread_estimates`` after the tree and at global route, the
+repair stage and the final reports at each corner's spread, views read at
+their corner's spread), in a worktree of commit ``63db381`` at eight
+threads, from the lane's placed database, which the spread does not touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow, spread
+     - Same stage on nominal wires (``4c04801``)
+     - Hold, fast
+   * - Clock tree and repair
+     - -0.193 ns, 23 endpoints
+     - -0.045 ns, 1
+     - +0.072 ns
+   * - Global route and repair
+     - -0.665 ns, 187
+     - -0.400 ns, 133
+     - +0.053 ns
+   * - Detailed route, extracted
+     - -0.195 ns, 30
+     - +0.051 ns
+     - +0.066 ns
+   * - Repair stage (sizing and swaps, 16 nets routed again)
+     - -0.198 ns, 30
+     - +0.051 ns
+     - +0.066 ns
+
+Repair at the tree already stops short of its +0.05 ns target, and the
+extracted lane misses by 0.198 ns on the least-squares fit's correlation
+registers (``u_fit.carry_imag`` to ``u_fit.correlation``, about 30 small
+cells in series), where sizing alone finds nothing more. The trial was
+stopped there and left out of the flow: the signed-off lane stays the one of
+``4c04801``, closed on nominal wires. Closing it at the spread with the kit's
+Liberty files needs a shorter fit path, an RTL change to the lane.

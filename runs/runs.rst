@@ -201,3 +201,13 @@ not reach.
      - 0
      - 0 router violations; DRC and LVS clean
      - 290,250 um2 cells, 12,273 spine cells; sign-off 29 passed (``top_backend.rst``)
+   * - Lane with the RC spread in its stages (trial, not kept)
+     - 63db381 (worktree)
+     - lane
+     - repair stage, stopped
+     - -0.198 (slow, spread)
+     - -3.05
+     - +0.066 (fast, spread)
+     - 0
+     - 0 router violations
+     - fit path of about 30 cells misses; flow left unchanged (``lane_backend.rst``)

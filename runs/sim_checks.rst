@@ -224,3 +224,20 @@ four instances, passed on all 20 chains::
     3      scan_in[3]>scan_out[3]    -         pclk        87  151 bits 0 bad 0 X        152 bits 0 bad 0 X        PASS
     19     scan_in[19]>scan_out[19]  u_lane3   clk        977  1041 bits 0 bad 0 X       1042 bits 0 bad 0 X       PASS
     SCAN SHIFT PASS
+
+On the closed top
+-----------------
+
+The same check on the top of commit ``63db381`` (38 more top flops with the
+registered context write, scan ports at each lane's corner) passed on all 20
+chains::
+
+    scan shift: 17629 scan flops, 20 chains, 20 traced to their scan_out in 3.8 s
+    scan shift: icarus compile 12 s, simulation 571 s
+    0      scan_in[0]>scan_out[0]    -         clk        640  1041 bits 0 bad 0 X       1379 bits 0 bad 0 X       PASS
+    3      scan_in[3]>scan_out[3]    -         pclk        87  151 bits 0 bad 0 X        152 bits 0 bad 0 X        PASS
+    19     scan_in[19]>scan_out[19]  u_lane3   clk        977  1041 bits 0 bad 0 X       1042 bits 0 bad 0 X       PASS
+    SCAN SHIFT PASS
+
+``make check-xprop`` on the RTL of ``319615e`` passed: 3,105 samples, no
+unknown control output, 37 reads.

@@ -12,17 +12,26 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 
 ![Routed lane](runs/demod_lane.png)
 
-The lane `demod_lane` is **signed off**: a whole run of `signoff` on
-`signoff/demod_lane.toml` ends `SIGNOFF PASS demod_lane: 29 passed`. The
-top `demod` is **not signed off**. It is routed to GDS with the four signed-off
-lanes, with hold met and no router violation, but it misses setup by
-3.06 ns on two long wires, and its DRC run had not ended at this commit. Flat timing adds three hold
-misses of up to 26 ps on the sample input.
+Both levels are **signed off**. A whole run of `signoff` on
+`signoff/demod_lane.toml` ends `SIGNOFF PASS demod_lane: 29 passed`, and one
+on `signoff/demod.toml`, the top with the four signed-off lanes, ends
+`SIGNOFF PASS demod: 31 passed` (commit `9dee899`, top layout of `63db381`).
+Own checks still open: flat timing across the hierarchy reads -0.129 ns
+inside each lane at the slow corner's RC spread with the kit's Liberty
+files, and global route against extraction and the stage margins miss.
+
+![Routed top](runs/demod.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit `2d79fcd`, the last commit that touched `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit `2d79fcd`. Later RTL changes need a reason from
+a report, a review or a failing test. Since the freeze:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `319615e` | a report's context update is registered when its header leaves and written one cycle later; a register write to the table waits that cycle | `runs/top_backend.rst`: mission setup -0.80 ns on the context entries' clock gates behind `m_axis_tready`, which see the clock about 1.2 ns before their registers |
+
+The outlines below did not change with it.
 
 | Level | Die (um) | Die area (mm2) | Core (um) | Utilisation |
 |---|---|---|---|---|
@@ -34,27 +43,28 @@ lane measures 52.9% (`make check-utilisation`).
 
 ## Targets and results
 
-Lane figures come from commit `4c04801` (flow) on the frozen RTL, and its
-sign-off figures are in `runs/signoff.csv`. Top figures come from commit
-`e275013` with the routed lane's views, in sign-off runs that left out DRC.
-Every figure is recorded in `runs/`.
+Lane layout figures come from commit `4c04801` (flow); its last whole
+sign-off run was on commit `63db381`, the same lane. Top figures come from
+commit `63db381` (layout) and its whole sign-off runs (`0b57cff` with
+`--record`, `9dee899` SIGNOFF PASS). Sign-off figures of both levels are in
+`runs/signoff.csv`. Every figure is recorded in `runs/`.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | at most 5,700 cycles | 5,000 cycles, every report (bench) | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 30 of 30 and 20 of 20 mutants caught | met |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 99.8% branches, 30 of 30 and 20 of 20 mutants caught (RTL of `319615e`) | met |
 | Core setup at placement | WNS no worse than -0.38 ns | lane -0.027 ns, top +0.127 ns (commit `469dda4`, spine of 74 rows) | met |
 | Lane, signed off | every check | `SIGNOFF PASS`: setup +0.080 ns, hold +0.041 ns, DRC and LVS clean, IR drop within 1.5% | met |
-| Top, signed off | every check | routed, GDS; setup -3.061 ns (99 endpoints, func, slow), hold +0.040 ns, 42 slew and 5 capacitance misses, one clock pin at 189 ps; routing, antennas, grid, IR, LVS, equivalence, crossings, bench and mutants pass; DRC not ended | open |
+| Top, signed off | every check | `SIGNOFF PASS`: setup +0.348 ns, hold +0.084 ns, DRC and LVS clean, IR drop within 1.5%, power 292.9 mW | met |
 | Lane global route | no overflow | 0 | met |
 | Lane utilisation at RTL freeze | 52% | 52.9% final, 49.2% placed | met |
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
-| Scan shift, every chain | each pattern out one chain length later | all 20 chains pass on the routed top with the lanes (three of 628 flops and one of 87 at the top, four of 976 and 977 a lane) | met |
+| Scan shift, every chain | each pattern out one chain length later | all 20 chains pass on the routed top of `63db381` with the lanes (three of 640 and 641 flops and one of 87 at the top, four of 976 and 977 a lane) | met |
 | No unknown control output after reset | four-state run | passes (`make check-xprop`) | met |
-| Pre-route against extracted slack, lane | mean within 3% of the period, none beyond 8% | mean -0.192 ns, 2 endpoints beyond 0.601 ns (global route pessimistic) | open |
-| Stage margins, lane | each stage meets its margin | derived from the lane; every stage misses it | open |
-| Flat timing across the hierarchy | setup and hold met in both modes | func setup -2.558 ns (top's long wires), hold -0.026 ns on 3 sample-input registers at fast in both modes; inside the lanes as alone | open |
+| Pre-route against extracted slack | mean within 3% of the period, none beyond 8% | lane mean -0.345 ns, 30 endpoints beyond 0.601 ns; top mean -0.183 ns, 13 beyond (mission mode) | open |
+| Stage margins | each stage meets its margin | derived from the lane; the lane misses every stage, the top misses synthesis and placement | open |
+| Flat timing across the hierarchy | setup and hold met in both modes | top paths +0.156 ns setup, +0.054 ns hold; inside each lane -0.129 ns setup at the slow corner's RC spread (30 endpoints a lane); shift mode and fast corner pass | open |
 
 ## Closed and open
 
@@ -65,33 +75,39 @@ Closed:
   (`tests/cases/`, generated by `model/gen_cases.py`).
 - The whole RTL: four lanes with their 20 SRAM macros, and the top.
 - The self-checking bench (`tb/`), with mutants and coverage in CI.
-- The lane's floorplan (review finding L1): the core grew to the outline
-  sized for 52%, and the table moved over the east near bank, so the
-  centre column is open from the control strip to the datapath bands.
-- The lane from RTL to GDS through make, with a repair stage on the
-  extracted routed database, and its whole sign-off run.
-- The lane's views for the top (LEF, Liberty slow, typical and fast), each
-  written in a session with one corner loaded.
-- The own checks: scan shift, four-state reset run, flat timing,
-  utilisation and channels, global route against extraction, stage
-  margins, each seen to fail on a bad input (`runs/sim_checks.rst`,
-  `runs/timing_checks.rst`).
+- The lane's floorplan (review finding L1) and the top's spine of 74 rows
+  (L2).
+- Both levels from RTL to GDS through make, each with a repair stage on its
+  extracted routed database, the views for the level above (LEF, Liberty
+  slow, typical and fast, one corner a session) and the hand-off folder.
+- Whole sign-off runs of both levels: `SIGNOFF PASS`, no pending row.
+- The top's timing (`runs/top_backend.rst`): a register on the report's
+  context write (RTL change after freeze), no second long-wire buffering at
+  global route (it led wires of over 1 pF round the lanes), each lane's scan
+  ports at its own corner, and the corners' RC spread in the top's stages.
+- The own checks run in `make signoff`, each seen to fail on a bad input
+  (`runs/sim_checks.rst`, `runs/timing_checks.rst`): scan shift through all
+  20 chains, four-state reset run, flat timing, utilisation and channels,
+  global route against extraction, stage margins.
 
 Open:
-- The top's timing. Global route leaves a 1.1 pF wire on `scan_in[8]` to
-  lane 1 and about 1 pF in the context table's write path, so the
-  extracted top misses setup by 3.06 ns with 42 slew misses. A run of the
-  same scripts on the lane of an earlier commit missed by 0.80 ns, on the
-  context entries' clock gates behind `m_axis_tready`, which see the clock
-  about 1 ns before their registers (`runs/top_backend.rst`). A register on
-  the report's context write would take that path off the port.
-- The top's DRC and its whole sign-off run. LVS of the top passes.
-- `make signoff` is written but has not been run from a clean checkout.
-- Global route reads setup 0.19 ns worse than extraction on average, and
-  two endpoints differ by more than 8% of the period, so the comparison
-  fails. The stage margins derived from the same lane are missed at every
-  stage, though the extracted lane meets setup. The stages still repair
-  towards +0.05 ns rather than towards their margins.
+- Flat timing: inside each lane, setup -0.129 ns at the slow corner with the
+  RC spread (1.12 times the nominal capacitance) and the kit's Liberty files
+  (revision 0.1.4), on the least-squares fit's correlation path. The lane's
+  sign-off run, with the same spread but the OpenROAD platform's Liberty files
+  (0.1.3), reads +0.080 ns. A trial with the spread in the lane's own stages
+  ended at -0.198 ns (`runs/lane_backend.rst`), so closing it needs a
+  shorter fit path in the RTL. The lane's flow still works on nominal wires;
+  the top's works at the spread.
+- Global route against extraction fails at both levels (lane mean -0.345 ns,
+  30 endpoints beyond 8%; top mean -0.183 ns, 13 beyond), and the stage
+  margins derived from the lane are missed at every lane stage and at the
+  top's synthesis and placement. The stages still repair towards +0.05 ns
+  rather than towards their margins.
+- The lane's and top's timing views are written from nominal wires at every
+  corner, while sign-off times each level at the spread.
+- `make signoff` has been run from a clean checkout only as recorded in
+  `runs/runs.rst`.
 - `BUTTERFLIES` = 1 synthesises (14,501 cells against 27,867 at 2) but does
   not compute correct results, since the schedule assumes two butterflies.
   The specification already states that only 2 meets it.
@@ -107,6 +123,9 @@ Open:
 - The fixes of L1 (lane floorplan) and L2 (the top's spine, 74 rows in
   place of 200 um) change the plan's floorplans and have not been through
   a review round.
+- No directed test aims at a register write to the context table in the
+  cycle in which a report's update lands; the bench's context race test
+  writes around each report and passes.
 
 ## Use
 
