@@ -179,14 +179,15 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod
 
 # SIGN-OFF
 # Every level from its sources to GDS, a whole run of the sign-off command on each, and the project's own checks.
-# Every step runs, and the target fails at the end if one of them failed.
+# Every step runs, each level's checks apart, and the target fails at the end if one of them failed.
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	signoff run signoff/demod_lane.toml -j 8 || status=1; \
 	signoff run signoff/demod.toml -j 8 || status=1; \
-	for check in check-floorplan check-utilisation check-flat-timing check-correlation check-stage-margins \
-		check-timing-cases check-scan-shift check-xprop check-sim-bad; do \
+	for check in check-floorplan check-utilisation check-flat-timing check-correlation-demod_lane check-correlation-demod \
+		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop \
+		check-sim-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -211,3 +211,13 @@ not reach.
      - 0
      - 0 router violations
      - fit path of about 30 cells misses; flow left unchanged (``lane_backend.rst``)
+   * - make signoff from a clean checkout
+     - 9dee899
+     - both
+     - GDS, whole sign-off runs, own checks
+     - lane +0.080, top +0.348 (sign-off)
+     - 0
+     - lane +0.041, top +0.084 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - SIGNOFF PASS at both levels, 5,374 s; flat timing, correlation and stage margins fail (``make_signoff.rst``)

@@ -106,8 +106,11 @@ Open:
   rather than towards their margins.
 - The lane's and top's timing views are written from nominal wires at every
   corner, while sign-off times each level at the spread.
-- `make signoff` has been run from a clean checkout only as recorded in
-  `runs/runs.rst`.
+- `make signoff` from a clean checkout of `9dee899` rebuilt both levels,
+  ended `SIGNOFF PASS` at both, and failed as it should on the open own
+  checks (`runs/make_signoff.rst`, 5,374 s). The target has since been made
+  to run each level's correlation and margin check apart, which that run did
+  not do for the top.
 - `BUTTERFLIES` = 1 synthesises (14,501 cells against 27,867 at 2) but does
   not compute correct results, since the schedule assumes two butterflies.
   The specification already states that only 2 meets it.
