@@ -13,7 +13,7 @@ threads and ``-j 8`` for the sign-off command. It took 5,374 s in all:
      - Result
    * - Kit set-up, both levels from RTL to GDS, views, hand-off folder
      - about 33 minutes
-     - lane and top GDS; every stage figure equal to the committed runs'
+     - lane and top GDS and views
    * - ``signoff run signoff/demod_lane.toml``
      - about 18 minutes
      - ``SIGNOFF PASS demod_lane: 29 passed``, setup +0.080 ns, hold +0.041 ns
