@@ -72,3 +72,7 @@ max = 1408
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 5700
+
+[[goal]]
+figure = "die_area_um2"
+max = 9730400
