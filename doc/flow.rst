@@ -162,14 +162,78 @@ The top's stages are in ``flow/demod`` and follow the same order: the clock
 H to the four lane pins with the spine registers balanced against the lanes'
 insertion, global route with antenna cells at the lane pins, detailed route,
 a repair stage, fill, final, GDS with the routed lane merged. They differ
-from the lane's in three ways. From the clock tree on, the wire estimates
-and the extracted parasitics are read at each corner's spread of the kit's
-nominal extraction (``rc_spread.tcl``: 1.12 times the capacitance at the slow
-corner, 0.88 at the fast one), as sign-off times them; the lane's stages read
-nominal wires. Global-route repair mends slew and capacitance but does not
-buffer long wires again, since the tree stage has. The repair stage judges
-setup in mission mode, with ``scan_en`` and ``scan_mode`` low, and puts a
-buffer beside each weak driver whose routed net passes 1.5 ns of slew.
+from the lane's in two ways. Global-route repair mends slew and capacitance
+but does not buffer long wires again, since the tree stage has. The repair
+stage judges setup in mission mode, with ``scan_en`` and ``scan_mode`` low,
+and puts a buffer beside each weak driver whose routed net passes 1.5 ns of
+slew.
+
+Wires at the corners
+--------------------
+
+The kit's OpenRCX rules are nominal. Sign-off times the slow corner with 1.12
+times the extracted capacitance and the fast corner with 0.88 times it, and
+both levels do the same from placement on (``rc_spread.tcl``). The wire
+estimates of placement, the clock tree and global route are spread per
+corner, the repair stages and the final reports read spread copies of the
+SPEF, and each timing view is written from its own corner's copy. The views
+therefore carry the slow corner's longer wire delays into the top's stages.
+Before this, the lane closed on nominal wires and lost 0.2 ns inside every
+lane when flat timing read it at the spread.
+
+Liberty revisions
+-----------------
+
+The flow reads the kit's own cell Liberty (revision 0.1.4). The sign-off
+command reads the OpenROAD platform's copy (revision 0.1.3). The lane must
+meet timing under both, so it is closed on the kit's files, which are the
+slower of the two. We timed the lane's worst flat-timing path (from
+``u_fit.carry_imag[0][2]`` to ``u_fit.correlation[1][17]``, routed lane of
+commit ``63db381``, spread SPEF at the slow corner, 5% derate) under each file
+with sta:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - 0.1.4 (kit)
+     - 0.1.3 (platform)
+     - Difference
+   * - Launch clock to the flop (13 tree buffers, late derate)
+     - 1.908 ns
+     - 1.889 ns
+     - +0.019 ns
+   * - Flop clock to Q
+     - 0.411 ns
+     - 0.405 ns
+     - +0.007 ns
+   * - Logic from Q to D (NAND, NOR, AOI, OAI, XOR and buffer arcs)
+     - 6.527 ns
+     - 6.341 ns
+     - +0.186 ns
+   * - Capture clock to the flop, less the period (early derate)
+     - 1.674 ns
+     - 1.695 ns
+     - -0.021 ns
+   * - Clock reconvergence pessimism removed
+     - 0.115 ns
+     - 0.096 ns
+     - +0.019 ns
+   * - Setup time
+     - 0.356 ns
+     - 0.355 ns
+     - +0.001 ns
+   * - Slack
+     - -0.129 ns
+     - +0.086 ns
+     - -0.215 ns
+
+Every arc of the path is slower in 0.1.4, most by 2 to 5%. The largest single
+differences are ``o21ai_1`` (+14.3 ps at 0.21 ns input slew), ``a221oi_1``
+(+11.1 ps), ``xor2_1`` (+9.7 ps) and ``nand3_1`` (+9.5 ps). The output slews are
+3 to 6% larger too, which adds to the next arc. Nothing on the path is a new
+arc or a changed function, so the change is a recharacterisation of the same
+cells.
 
 Checks
 ------

@@ -8,12 +8,13 @@ file mkdir $reports
 
 # EXTRACTION
 # Extraction runs in a session of its own on the written database, since it drops the router's patches from the
-# database it works on. Both corners read the kit's nominal wires.
+# database it works on. Each corner reads the kit's nominal wires at its spread (rc_spread.tcl).
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner [spread_spef $spef $corner [file rootname $spef].$corner.spef]
     }
 }
 extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef

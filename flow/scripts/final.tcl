@@ -11,12 +11,14 @@ set fillers {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_verilog -remove_cells $fillers $stage_dir/final.v
 
 # EXTRACTION
-# The kit's extraction rules give nominal wires, which both corners read.
+# The kit's extraction rules give nominal wires, which the reports read at each corner's spread. final.spef keeps
+# the nominal wires, and final.slow.spef and final.fast.spef are the spread copies.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage_dir/final.spef
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/final.spef
+    read_spef -corner $corner [spread_spef $stage_dir/final.spef $corner $stage_dir/final.$corner.spef]
 }
 
 # REPORTS

@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 set clock_tree_built 1
 open_stage $stage_dir/8_cts.odb
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+spread_estimates
 set reports $stage_dir/reports
 file mkdir $reports
 
@@ -27,7 +29,7 @@ set_placement_padding -global -left 1 -right 1
 set_dont_use $kit(dont_use,place)
 global_route -start_incremental
 repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin [stage_margin $design groute] -repair_tns 100
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10

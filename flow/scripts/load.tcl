@@ -2,6 +2,7 @@ source $::env(KIT_DIR)/kit.tcl
 set design $::env(DESIGN)
 set stage_dir $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/$design/settings.tcl
+source $::env(FLOW_DIR)/margins.tcl
 set_thread_count $threads
 set scan_controls_free 1
 

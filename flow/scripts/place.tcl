@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 open_stage $stage_dir/6_stitch.odb
+# The wire estimates take each corner's spread of the extraction (rc_spread.tcl), as sign-off's timing does.
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+spread_estimates
 set_dont_use $kit(dont_use,place)
 estimate_parasitics -placement
 
@@ -13,7 +16,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Rebuffering is left out: on this kit it strings dozens of buffers along side paths that then become critical.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_margin $design place] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -54,7 +54,8 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 0.006"
 close $handle
-abc -liberty $cell_lib {*}$dont_use -constr $constraints -D [expr {int($clock_period * 1000)}]
+source $::env(FLOW_DIR)/margins.tcl
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D [expr {int(($clock_period - [stage_margin $design synth]) * 1000)}]
 
 splitnets
 opt_clean -purge

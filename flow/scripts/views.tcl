@@ -15,12 +15,15 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # TIMING MODEL
-# The routed lane's view reads its extracted wires. Before the clock tree is built the clock net is ideal, so it
-# gets no wire.
+# The routed lane's view reads its extracted wires at the corner's spread (rc_spread.tcl), as sign-off and the
+# top's stages time them. Before the clock tree is built the clock net is ideal, so it gets no wire.
+source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+set corner $::env(CORNERS)
 if {$view_stage eq "final"} {
-    read_spef -corner $::env(CORNERS) $stage_dir/final.spef
+    read_spef -corner $corner [spread_spef $stage_dir/final.spef $corner $views/final.$corner.spef]
 } else {
-    set_wire_rc -clock -resistance 0 -capacitance 0
+    spread_estimates
+    set_wire_rc -corner $corner -clock -resistance 0 -capacitance 0
     estimate_parasitics -placement
 }
 write_timing_model -library_name ${design}_$::env(VIEW) $views/${design}_$::env(VIEW).lib
