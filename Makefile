@@ -163,19 +163,28 @@ $(TOP_VIEWS) &: $(BUILD)/demod/views.inputs
 	done
 
 # HAND-OFF
-# GDS, LEF, Liberty at three corners, netlist, SPEF and both modes' constraints of each level.
+# Each level's database, GDS, netlist, nominal SPEF with its slow and fast copies at the RC spread, LEF, Liberty
+# and both modes' constraints, and what the next block on this kit starts from: the cell list, the RC table with
+# its fit record and the stage margins. The manifest fails on a file that is missing or not listed.
 HANDOFF := $(BUILD)/handoff
+RC_TABLE := flow/rc_table.tcl
 .PHONY: handoff
-handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod/final.gds
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod/final.gds $(KIT)/kit.tcl
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/kit
 	@for level in demod_lane demod; do \
-		rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+		mkdir -p $(HANDOFF)/$$level; \
+		for file in odb gds v spef; do cp $(BUILD)/$$level/final.$$file $(HANDOFF)/$$level/$$level.$$file; done; \
+		echo "source flow/scripts/rc_spread.tcl; foreach corner {slow fast} { \
+			spread_spef $(HANDOFF)/$$level/$$level.spef \$$corner $(HANDOFF)/$$level/$$level.\$$corner.spef }" \
+			| $(OPENROAD) /dev/stdin > /dev/null; \
 		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 		cp flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
-	@ls $(HANDOFF)/*
+	@python3 flow/scripts/cell_list.py $(KIT) $(HANDOFF)/kit/cells.txt \
+		demod_lane $(BUILD)/demod_lane/final.v demod $(BUILD)/demod/final.v
+	@cp $(RC_TABLE) $(HANDOFF)/kit/rc_table.tcl
+	@cp runs/rc_fit.rst flow/margins.tcl $(HANDOFF)/kit/
+	@python3 flow/scripts/manifest.py $(HANDOFF)
 
 # SIGN-OFF
 # Every level from its sources to GDS, a whole run of the sign-off command on each, and the project's own checks.

@@ -44,6 +44,24 @@ endef
 check-flat-timing:
 	@$(call flat_sessions,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SDC),$(FLAT_DIR),$(FLAT_TOP_SPEF))
 
+# PORT CLOCKS
+# The clock insertion delay and skew at the registers behind the top's ports, the lanes' included, from the same
+# flat link as the flat timing, mission mode, one session for each corner.
+PORT_CLOCK_DIR ?= $(CHECK_OUT)/port_clocks
+PORT_CLOCK_CORNERS ?= slow fast
+
+.PHONY: check-port-clocks
+check-port-clocks:
+	@mkdir -p $(PORT_CLOCK_DIR)
+	@status=0; \
+	for corner in $(PORT_CLOCK_CORNERS); do \
+		CORNER=$$corner REPORT_DIR=$(PORT_CLOCK_DIR) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+		LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
+			sta -no_init -exit flow/checks/port_clocks.tcl > $(PORT_CLOCK_DIR)/$$corner.log 2>&1 || status=1; \
+		grep -h "^port clocks $$corner" $(PORT_CLOCK_DIR)/$$corner.log || tail -5 $(PORT_CLOCK_DIR)/$$corner.log; \
+	done; \
+	exit $$status
+
 # CORRELATION AND STAGE MARGINS
 # Arguments: design.
 define timing_level
@@ -99,6 +117,10 @@ check-timing-cases:
 	@echo "case: flat timing with a foreign SPEF for the top"
 	@! ( $(call flat_sessions,func,slow,,$(CASES)/foreign_spef,tests/cases/timing_foreign_spef/foreign.spef) ) > /dev/null
 	@grep "loaded drivers without parasitics [1-9]" $(CASES)/foreign_spef/func.slow.log
+	@echo "case: port clocks with a foreign SPEF for the top"
+	@! $(MAKE) --no-print-directory check-port-clocks PORT_CLOCK_CORNERS=slow PORT_CLOCK_DIR=$(CASES)/port_clocks \
+		FLAT_TOP_SPEF=tests/cases/timing_foreign_spef/foreign.spef > /dev/null
+	@grep "^port clocks slow: clock drivers without parasitics [1-9]" $(CASES)/port_clocks/slow.log
 	@echo "case: extraction with a foreign SPEF"
 	@! ( $(call slack_session,$(CASE_LEVEL),final,$(CASES)/foreign_spef,STAGE_SPEF=tests/cases/timing_foreign_spef/foreign.spef) )
 	@echo "case: extracted slack against itself"
