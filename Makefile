@@ -194,7 +194,7 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/demod_lane.toml -j 8 || status=1; \
 	signoff run signoff/demod.toml -j 8 || status=1; \
-	for check in check-floorplan check-utilisation check-flat-timing check-correlation-demod_lane check-correlation-demod \
+	for check in check-floorplan check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
 		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop \
 		check-sim-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \

@@ -188,3 +188,119 @@ the cells would fill the free rows beyond the placer's target density, and
 it checks the macros' places and orientations, the halos, the pin edge, the
 routing layers, the four scan chains, and the nets over the top's channel
 between lanes 0 and 1 against its derated vertical tracks.
+
+Starting a new block
+--------------------
+
+A new block on this kit starts from the generic part of the flow and writes
+its own settings, floorplan, grid and constraints. The generic part is every
+script in ``flow/scripts/``: the kit set-up with the production cell list
+(``tech_setup.py``), the session set-up with the corners and the fitted wire
+model (``load.tcl``), the stage scripts from synthesis to final, the views,
+the GDS, the RC spread, the RC fit and the hand-off's cell list and
+manifest. ``flow/checks/`` and the stage margins (``margins.tcl``) also
+serve any block. The block's own part is its RTL list in ``designs/``, its
+constraints in ``flow/sdc/`` for each mode, and its folder in ``flow/``:
+``settings.tcl`` with the period, outline, layers, density and scan chains,
+``floorplan.tcl`` with the macros and pins, and ``grid.tcl``. The top's
+folder also holds its own clock tree, global route, repair, fill, final and
+GDS scripts, which replace the generic ones because the top places hardened
+lanes and builds its clock as an H.
+
+A new level takes a ``level`` call in the ``Makefile`` and a sign-off
+configuration. The RC table was fitted on this kit's extraction and holds for
+a block that uses the same layers. The stage margins come from the lane and
+should be measured again with ``make check-stage-margins`` once the new
+block has been routed.
+
+The settings that differ from the tools' defaults, by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - Kit set-up
+     - Cells removed from synthesis and repair by ``dont_use`` lists
+       (``kit/cells.txt`` in the hand-off)
+     - The production cell list, see "Production cells".
+   * - Synthesis
+     - Flat netlist, hardened blocks as black boxes
+     - Placement and repair work on one netlist, and a hardened block is
+       placed as a macro.
+   * - Synthesis
+     - Kogge-Stone prefix adders (``synth_adders``)
+     - The default ripple carry can't meet 7.51 ns.
+   * - Synthesis
+     - ABC mapping with ``-D`` at the period and a driving cell and load
+     - Maps for delay against the clock, not for area alone.
+   * - Synthesis
+     - Flops renamed after their registers
+     - Reports and equivalence find them by name.
+   * - Floorplan
+     - Tracks at 0.48 um by 0.42 um below TopMetal1
+     - The cells sit on that grid.
+   * - Floorplan
+     - Signal layers Metal2 to Metal5 in the lane, Metal2 to TopMetal1 in
+       the top
+     - TopMetal1 carries the lane's supply and TopMetal2 the top's.
+   * - Floorplan
+     - Global route adjustments of 0.6 and 0.5 on the lane's Metal2 and
+       Metal3, 0.3 to 0.1 on the top's upper layers
+     - The lane's centre column overflowed by 2,500 at the usual values,
+       and the top's spine needs its Metal3 and Metal5 tracks.
+   * - Floorplan
+     - Synthesis buffers removed, except on ports
+     - Placement repair buffers against real wires.
+   * - Floorplan
+     - Macro halo of 10 um (lane)
+     - Parts the rows from the banks and their Metal4 supply pins.
+   * - Global placement
+     - Timing and routability driven, density 0.62 (lane) and 0.5 (top),
+       one site of padding on each side
+     - At the lane's 70% limit the cells fill 62% of the free rows, and
+       0.5 spreads the top's logic along the spine.
+   * - Global placement
+     - Tie cells of eight loads at most, beside their loads
+     - The kit's fanout limit of 8.
+   * - Placement
+     - Repair with 20% slew and capacitance margin, setup margin 0.05 ns,
+       no rebuffering
+     - Rebuffering strings dozens of buffers along side paths on this kit.
+   * - Clock tree
+     - ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only, clusters of eight
+       sinks within 60 um
+     - The clock cells of the cell list, and the fanout limit of 8.
+   * - Clock tree
+     - SRAM clocks taken from a branch about 0.5 ns ahead of the registers
+     - The SRAM read takes 5.3 ns at slow, and its inputs need up to 0.8 ns
+       of hold.
+   * - Clock tree
+     - Hold repair with delay cells, margin 0.08 ns, at most 10% buffers
+     - Keeps a margin for the extracted wires.
+   * - Global route
+     - Wires over 400 um buffered (lane), setup and hold margins 0.02 ns
+       and 0.05 ns
+     - Nets that detour round the banks are far longer than placement saw.
+   * - Global route
+     - Antenna diodes with a 20% ratio margin, five rounds
+     - Diodes go beside the gates of long nets before detailed routing.
+   * - Detailed route
+     - Up to three rounds of antenna repair with a 10% margin
+     - A net that still breaks the rule gets a diode and is routed again.
+   * - Repair
+     - Extraction in a session of its own, hold margin 0.02 ns, setup by
+       sizing and swapping alone
+     - Extraction drops the router's patches, and the repair must add no
+       long wires to a routed block.
+   * - Fill
+     - Filler cells only, no decap cells
+     - The kit's decap cells break the Metal1 spacing rule beside routed
+       wires.
+   * - All from placement
+     - Per-layer wire resistance and capacitance from the RC table
+     - The technology LEF gives half the extracted capacitance.
+   * - Top, from the clock tree
+     - Wire estimates and SPEF read at the RC spread of each corner
+     - Sign-off times the slow and fast corners at that spread.

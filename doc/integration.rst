@@ -2,9 +2,93 @@ Integration notes
 =================
 
 The block is one hard macro of the baseband chip. It is delivered as the
-top database and GDS with its LEF, Liberty (slow, typical and fast), the
-netlist, SPEF and the SDC of each mode. The four lanes inside it are hardened
+database and GDS of each level with its LEF, Liberty (slow, typical and
+fast), the netlist, the SPEF (nominal, and the slow and fast copies at the RC
+spread) and the SDC of each mode. ``make handoff`` collects them with a
+manifest of the stage, corner and commit of every file. The four lanes inside it are hardened
 partitions and are not seen at the chip level.
+
+The figures below come from the routed build of commit ``3116b41`` and the
+sign-off runs on it (``signoff run signoff/demod.toml`` and
+``signoff run signoff/demod_lane.toml``), whose input hashes equal those in
+the hand-off manifest that ``make handoff`` writes.
+
+Pins
+----
+
+The block is 3,888.48 um by 2,502.36 um. Its pins lie on three edges, and
+the south edge has none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``s_axis_tdata[47:0]``, ``s_axis_tuser[7:0]``, ``s_axis_tvalid``,
+       ``s_axis_tlast``, ``s_axis_tready``
+     - Metal3
+   * - East
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready``
+     - Metal3
+   * - North
+     - APB address, data and handshake, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - Metal2, except ``apb_pwdata[9:8]`` and ``apb_pwrite`` on Metal4
+   * - North
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
+       ``scan_mode``
+     - Metal4
+
+APB, clocks, resets and scan controls enter over the channel between lanes
+0 and 1. The scan pins sit near the north corners. Each lane's chains enter
+and leave at the corner on its own side (lanes 0 and 2 west, lanes 1 and 3
+east), and the top's chains enter west and leave east.
+
+Supplies and keep-outs
+----------------------
+
+``VDD`` and ``VSS`` are pins on TopMetal2 only. Each is a set of horizontal
+stripes, 8 um wide at a 60 um pitch with the two nets 30 um apart, that
+cross the whole width, plus one 6 um side of the ring at the north and
+south. The chip's grid must join them on TopMetal2 at the west and east
+edges. Below TopMetal2 the block has no supply pin, and the lanes' TopMetal1
+straps are inside.
+
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole outline
+except a strip of 13.24 um along the south edge. The chip should route
+nothing over the block, that strip included, and should place no cell
+inside its outline.
+
+Static IR drop
+--------------
+
+The limit is 3% of 1.2 V per rail, 36 mV. The drops of the levels add, so
+the block's own drop is the top's grid to the lane pins plus the lane's
+grid, each from the sign-off IR check at the workload's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, worst
+     - Lane, worst
+     - Block
+     - Left for the chip
+   * - ``VDD``
+     - 0.503 mV
+     - 0.433 mV
+     - 0.936 mV
+     - 35.06 mV (2.92%)
+   * - ``VSS``
+     - 0.523 mV
+     - 0.690 mV
+     - 1.213 mV
+     - 34.79 mV (2.90%)
+
+Each level is held to 1.5% by its own sign-off limits.
 
 Clocks
 ------
@@ -16,11 +100,108 @@ on the north edge and is distributed inside the block as an H from the spine
 centre, so the chip's tree should treat the block's clock pin as one sink
 with the insertion delay that its Liberty gives.
 
+Clock insertion at the port registers
+-------------------------------------
+
+The chip sees the block's clock pins as sinks, but the port budgets count
+from the registers behind the ports. ``make check-port-clocks`` links the
+top's and the lane's netlists flat with each lane copy's SPEF at the corner's
+RC spread and measures, in mission mode, the clock arrival at every register
+whose ``D`` is fed from an input port or whose output reaches an output
+port. Insertion is the arrival at the register less the arrival at the
+clock pin, with the 5% derate (late for setup, early for hold), and skew is
+the spread of the late insertion over those registers. On the build of
+commit ``3116b41``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers (top, lanes)
+     - Insertion, late
+     - Insertion, early
+     - Skew
+   * - ``clk``
+     - slow
+     - 337 (321, 16)
+     - 3.433 to 3.718 ns
+     - 3.056 to 3.315 ns
+     - 0.285 ns
+   * - ``clk``
+     - fast
+     - 337 (321, 16)
+     - 1.423 to 1.574 ns
+     - 1.256 to 1.392 ns
+     - 0.151 ns
+   * - ``pclk``
+     - slow
+     - 79 (79, 0)
+     - 1.179 to 1.195 ns
+     - 1.050 to 1.064 ns
+     - 0.016 ns
+   * - ``pclk``
+     - fast
+     - 79 (79, 0)
+     - 0.469 to 0.479 ns
+     - 0.414 to 0.423 ns
+     - 0.010 ns
+
+The 16 lane registers are the last flops of the lanes' scan chains, which
+drive ``scan_out`` directly. The sign-off command's own figures count the
+top's registers alone (mean ``clk`` arrival 3.489 ns at slow, port skew
+0.074 ns).
+
+Port budgets
+------------
+
+Each budget is the external part of the period, with a minimum of zero on
+every port. The constraints set it with ``-reference_pin`` on the register
+whose clock arrival is nearest the mean (``at_mean_arrival``), so the budget
+counts from the clock as the block's registers see it. The delivered SDC
+sources that procedure from the sign-off command's ``sdc.tcl``, which a
+chip-level tool must also read, or else take each clock's mean arrival as
+its latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mission mode
+     - Scan shift
+   * - ``s_axis`` inputs, ``s_axis_tready``
+     - ``clk``
+     - 3.0 ns of 7.51 ns
+     - 3.0 ns of 40 ns
+   * - ``m_axis`` outputs, ``m_axis_tready``
+     - ``clk``
+     - 3.4 ns of 7.51 ns
+     - 3.4 ns of 40 ns
+   * - APB
+     - ``pclk``
+     - 10.0 ns of 20 ns
+     - 10.0 ns of 40 ns
+   * - ``scan_in``, ``scan_out`` of chains on ``clk``, ``scan_en``,
+       ``scan_mode``
+     - ``clk``
+     - 3.0 ns of 7.51 ns
+     - 10.0 ns of 40 ns (controls held by case analysis)
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``pclk``
+     - 10.0 ns of 20 ns
+     - 10.0 ns of 40 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - route bound of 7.51 ns, no hold check
+     - route bound of 40 ns, no hold check
+
 Resets
 ------
 
 Each reset is active low, may be asserted asynchronously, and must be held
-for at least 160 ns with both clocks running. Either reset may be applied
+for at least 160 ns with both clocks running (specification, section
+"Clocks and resets"). Either reset may be applied
 alone. ``rst_n`` cuts off a report in flight, so it should be applied
 together with the frame tracker's reset, or after ``STATUS.IDLE`` has risen
 with ``CTRL.ENABLE`` cleared. The first report after ``rst_n`` carries
@@ -56,3 +237,44 @@ Scan
 gates. ``scan_en`` selects shift. The block has 20 chains: ``scan_in[3:0]``
 are the top's (three on ``clk`` and one on ``pclk``), and
 ``scan_in[4*l+7:4*l+4]`` are lane ``l``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length (flops)
+   * - Top 0, 1, 2
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``clk``
+     - 628
+   * - Top 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``pclk``
+     - 87
+   * - Lane ``l``, 0 to 2
+     - ``scan_in[4*l+6:4*l+4]``, ``scan_out[4*l+6:4*l+4]``
+     - ``clk``
+     - 976
+   * - Lane ``l``, 3
+     - ``scan_in[4*l+7]``, ``scan_out[4*l+7]``
+     - ``clk``
+     - 977
+
+The lengths are those traced by ``make check-scan-shift`` (record "Scan
+shift and reset simulation"). Shift runs at 25 MHz on both clocks with
+``scan_mode`` and ``scan_en`` high and both resets inactive, and each
+clock's chains are shifted with the other clock held low. A load of the
+longest chain takes 977 cycles, 39.1 us.
+
+Power
+-----
+
+The sign-off power figure is 292.9 mW for the block, of which 278.4 mW is
+the four lanes (69.6 mW each). It is computed at the typical corner with
+the typical extraction, and every pin's activity comes from the
+testbench's sustained workload run (``+test=workload``, seed 1, ``clk`` at
+7.51 ns), simulated by the sign-off command on the design's netlist. No pin
+is left at a default activity. The figure is therefore the power of
+continuous bursts at the stated throughput, not of an idle block.
