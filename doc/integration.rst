@@ -3,10 +3,10 @@ Integration notes
 
 The block is one hard macro of the baseband chip. It is delivered as the
 database and GDS of each level with its LEF, Liberty (slow, typical and
-fast), the netlist, the SPEF (nominal, and the slow and fast copies at the RC
-spread) and the SDC of each mode. ``make handoff`` collects them with a
-manifest of the stage, corner and commit of every file. The four lanes inside it are hardened
-partitions and are not seen at the chip level.
+fast), the netlist, the SPEF (nominal, and the slow and fast copies at the
+RC spread) and the SDC of each mode. ``make handoff`` collects them with a
+manifest of the stage, corner and commit of every file. The four lanes
+inside the top are hardened partitions and are not seen at the chip level.
 
 The figures below come from the routed build of commit ``3116b41`` and the
 sign-off runs on it (``signoff run signoff/demod.toml`` and
