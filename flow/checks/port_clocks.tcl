@@ -101,7 +101,7 @@ if {![dict size $registers]} {
 }
 
 # INSERTION DELAY
-# Each register's clock arrival less the arrival at its clock pin, late and early, with the mode's derates.
+# Each register's clock arrival less the arrival at the clock's port, late and early, with the mode's derates.
 foreach clock {clk pclk} {
     set port [sta::get_port_pin [get_ports $clock]]
     set source($clock,late) [get_property $port arrival_max_rise]
