@@ -5,8 +5,10 @@ The plan was reviewed twice before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show. Findings R1 to R10 come from the
 first round, S1 to S4 from the second. L1 and L2 were found later by runs of the
-back end. Their fixes change the plan's floorplans and have not been
-through a review round. The table keeps the failing case, the
+back end. Their fixes change the plan's floorplans. They had one review
+round afterwards, by a reader given the requirements, the specification, the
+floorplan, grid and clock-tree scripts and the run records, whose findings
+are F1 to F5. The table keeps the failing case, the
 fix and the test or run that covers it. A cover marked "planned" is not yet
 run.
 
@@ -148,3 +150,50 @@ run.
        the top core 3,838.56 x 2,441.88 um. Global route then ends with no
        overflow.
      - top global route (``runs/top_backend.rst``)
+   * - F1
+     - Flat timing of both netlists misses setup inside every lane by
+       0.129 ns at the slow corner with the RC spread and the kit's Liberty,
+       on the fit's correlation path, while the lane's own stages close on
+       nominal wires.
+     - high
+     - The lane's stages now work at each corner's spread from placement
+       on, the views are written at their corner's spread, and the fit's
+       carry-save resolution has a register of its own (RTL change after
+       freeze).
+     - ``make check-flat-timing``
+   * - F2
+     - The pre-route wire model was fitted on a routed lane of the first
+       1,650 um outline, whose nets detoured (pins 370 um apart carrying
+       0.31 pF), and never on the current outlines, where Metal3 is about
+       44% used. Global route then reads every one of the lane's 500 worst
+       endpoints pessimistic.
+     - high
+     - The per-layer R and C and the via resistance are fitted again on the
+       routed lane and top of the current outlines (``flow/rc_table.tcl``,
+       ``runs/rc_fit.rst``).
+     - ``make check-correlation``
+   * - F3
+     - Every stage repairs to +0.05 ns rather than to its written margin, so
+       a stage can end below its margin with repair still possible.
+     - high
+     - ABC's delay target is the period less the synthesis margin, and each
+       repair from placement to global route aims at its stage's margin
+       (``flow/margins.tcl``).
+     - ``make check-stage-margins``
+   * - F4
+     - The top's outline is 1.554:1 since the spine grew, against about
+       1.6:1. At this width 1.6:1 allows a spine of 207.7 um, which cannot
+       carry the 805 nets that cross it.
+     - medium
+     - No change to the outline. The specification's floorplan section
+       states the ratio and the reason.
+     - top global route (``runs/top_backend.rst``)
+   * - F5
+     - The last subtraction is issued at sequencer step 340 and the pass
+       ends at step 349, and that gap was not traced against the write
+       pipeline's depth.
+     - note
+     - Traced (specification, schedule). A directed case puts a peak whose
+       subtracted bins are the first that the next scan reads, besides the
+       lane's assertion.
+     - directed bench case, lane assertion

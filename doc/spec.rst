@@ -414,10 +414,19 @@ ABC buffers and tie cells) gives the counts below.
 The value 1 comes nearer the planned 16,500 cells a lane, but it cannot meet
 the latency of 5,700 cycles (at least 6,944) nor the interval of 1,408 cycles,
 and this RTL's schedule computes correct results only with two butterflies.
-We therefore keep ``BUTTERFLIES`` = 2. The lane stands at 84% of the 33,000
-cells that the limits allow, and its size comes mostly from the registers
-around the eight multipliers, which need an enable multiplexer each because
-the kit has no enable flop.
+We therefore keep ``BUTTERFLIES`` = 2. Its size comes mostly from the
+registers around the eight multipliers, which need an enable multiplexer
+each because the kit has no enable flop.
+
+The plan estimated about 16,500 cells a lane and 12,500 at the top, 78,500
+placed in all. That estimate holds for one butterfly, not for the two that
+the schedule needs. With two, a lane synthesises to about twice its estimate,
+and placement, scan, the clock tree, hold repair and antenna diodes add about
+30% more. We therefore plan the block at about 36,000 placed cells a lane
+and 12,300 at the top, some 156,000 in all. The measured counts of each
+level are in the README's table of targets. The sign-off limits expect 33,000
+synthesised cells a lane and 25,000 at the top, and their size check allows
+1.5 times that.
 
 Floorplan
 ---------
@@ -444,7 +453,9 @@ tree is built:
   supply pins.
 
 The top core is 3,838.56 x 2,441.88 um, and its die 3,888.48 x 2,502.36 um
-(1.55:1). A spine of 74 rows (279.72 um) runs west to east through the
+(1.554:1, against the plan's 1.6:1). At this width, 1.6:1 would leave a spine
+of 207.7 um, which cannot carry the 805 nets that cross it (see below), so
+the outline keeps the taller spine and its ratio. A spine of 74 rows (279.72 um) runs west to east through the
 middle and holds the top logic. About 800 nets cross it from west to east
 on Metal3 and Metal5 alone, which a 200 um spine could not carry. Lanes 0 and 1 sit north of it,
 mirrored (MX) so that their port edge faces the spine, and lanes 2 and 3 sit

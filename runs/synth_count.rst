@@ -37,6 +37,9 @@ lane whose default was changed there.
      - 4 lanes
      - 144,474
 
-The planned sizes are 33,000 cells for the lane and 25,000 for the top, so
-the lane stands at 84% of its plan and the top at 23%. With one butterfly the
+The specification's planned sizes are about 16,500 cells a lane and 12,500
+at the top, so the lane stands at 169% of its plan and the top at 47%. The
+sign-off limits expect 33,000 and 25,000 synthesised cells (the ``cells``
+setting, of which the size check allows 1.5 times), so the lane stands at 84%
+of that figure and the top at 23%. With one butterfly the
 lane keeps two banks and the table, and holds about half the cells.
