@@ -36,7 +36,7 @@ $(KIT)/kit.tcl: $(KIT)/kit.inputs
 define stage
 $(BUILD)/$(1)/$(basename $(2)).inputs: FORCE $(4)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc $(KIT)/kit.tcl $(4)
+	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl flow/rc_table.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc $(KIT)/kit.tcl $(4)
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(basename $(2)).inputs
 	@echo "$(1): $(basename $(2))"
@@ -82,7 +82,7 @@ $(eval $(call level,lane,demod_lane,))
 LANE_VIEWS_FROM := final
 LANE_VIEW_INPUTS := $(BUILD)/demod_lane/$(LANE_VIEWS_FROM).odb $(if $(filter final,$(LANE_VIEWS_FROM)),$(BUILD)/demod_lane/final.spef)
 $(BUILD)/demod_lane/views.inputs: FORCE $(LANE_VIEW_INPUTS)
-	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(LANE_VIEW_INPUTS)
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/rc_table.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(LANE_VIEW_INPUTS)
 
 $(LANE_VIEWS) &: $(BUILD)/demod_lane/views.inputs
 	@echo "demod_lane: views from $(LANE_VIEWS_FROM)"
@@ -144,12 +144,13 @@ include flow/backend.mk
 include flow/backend_top.mk
 include flow/checks_timing.mk
 include flow/checks_sim.mk
+include flow/rc_table.mk
 
 # TOP VIEWS
 # The top's abstract and timing views for the chip, from its routed and extracted database, one corner a session.
 TOP_VIEWS := $(addprefix $(BUILD)/demod/views/demod,.lef _slow.lib _typ.lib _fast.lib)
 $(BUILD)/demod/views.inputs: FORCE $(BUILD)/demod/final.odb $(BUILD)/demod/final.spef $(LANE_VIEWS)
-	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl \
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/rc_table.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl \
 		$(BUILD)/demod/final.odb $(BUILD)/demod/final.spef $(LANE_VIEWS)
 
 $(TOP_VIEWS) &: $(BUILD)/demod/views.inputs

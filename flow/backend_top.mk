@@ -10,7 +10,7 @@ TOP_REPORTS := flow/scripts/reports.tcl flow/demod/reports.tcl
 define top_stage
 $(TOP)/$(basename $(1)).inputs: FORCE $(3)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $(2) flow/scripts/load.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl $(3)
+	@$(STAMP) $$@ $(2) flow/scripts/load.tcl flow/rc_table.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl $(3)
 
 $(TOP)/$(1): $(TOP)/$(basename $(1)).inputs
 	@echo "demod: $(basename $(1))"

@@ -45,15 +45,18 @@ check-flat-timing:
 	@$(call flat_sessions,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SDC),$(FLAT_DIR),$(FLAT_TOP_SPEF))
 
 # CORRELATION AND STAGE MARGINS
+# Correlation times one netlist twice, the global route's estimate of 9_groute.odb against the extraction of its
+# own routed database, 10_droute.odb, both at the slow corner's RC spread. The stage margins time each stage's
+# database with nominal wires.
 # Arguments: design.
 define timing_level
 .PHONY: check-correlation-$(1) check-stage-margins-$(1)
 check-correlation-$(1):
-	@mkdir -p $(CHECK_OUT)/$(1)
-	@$(call slack_session,$(1),final,$(CHECK_OUT)/$(1))
-	@$(call slack_session,$(1),groute,$(CHECK_OUT)/$(1))
-	@python3 flow/checks/correlation.py check "$(1) global route" $(CHECK_OUT)/$(1)/final.slack \
-		$(CHECK_OUT)/$(1)/groute.slack $(CHECK_OUT)/$(1)/correlation.table | tee $(CHECK_OUT)/$(1)/correlation.txt
+	@mkdir -p $(CHECK_OUT)/$(1)/correlation
+	@$(call slack_session,$(1),droute,$(CHECK_OUT)/$(1)/correlation,RC_SPREAD=1)
+	@$(call slack_session,$(1),groute,$(CHECK_OUT)/$(1)/correlation,RC_SPREAD=1)
+	@python3 flow/checks/correlation.py check "$(1) global route" $(CHECK_OUT)/$(1)/correlation/droute.slack \
+		$(CHECK_OUT)/$(1)/correlation/groute.slack $(CHECK_OUT)/$(1)/correlation.table | tee $(CHECK_OUT)/$(1)/correlation.txt
 
 check-stage-margins-$(1):
 	@mkdir -p $(CHECK_OUT)/$(1)
@@ -101,6 +104,8 @@ check-timing-cases:
 	@grep "loaded drivers without parasitics [1-9]" $(CASES)/foreign_spef/func.slow.log
 	@echo "case: extraction with a foreign SPEF"
 	@! ( $(call slack_session,$(CASE_LEVEL),final,$(CASES)/foreign_spef,STAGE_SPEF=tests/cases/timing_foreign_spef/foreign.spef) )
+	@echo "case: routed extraction at the RC spread with a foreign SPEF"
+	@! ( $(call slack_session,$(CASE_LEVEL),droute,$(CASES)/foreign_spef_spread,RC_SPREAD=1 STAGE_SPEF=tests/cases/timing_foreign_spef/foreign.spef) )
 	@echo "case: extracted slack against itself"
 	@$(call slack_session,$(CASE_LEVEL),final,$(CASES)/$(CASE_LEVEL))
 	@python3 flow/checks/correlation.py check "extracted against itself" $(CASES)/$(CASE_LEVEL)/final.slack \

@@ -3,8 +3,10 @@ Pre-route wire model fit
 
 The flow estimated wires from placement to global route with the
 technology LEF's values, about 0.09 fF/um on every routing layer, while
-extraction of the routed lane gives twice that. The flow now takes per-layer
-values fitted to OpenRCX extraction of the routed lane.
+extraction of the routed lane gives twice that. The flow then took per-layer
+values fitted to OpenRCX extraction of the routed lane, until the refit at
+the end of this record. The commands below are those of the scripts of
+that time.
 
 Method
 ------
@@ -275,3 +277,198 @@ now selects only its channel's in-flight bit, and the 32-entry context read
 multiplexer serves the head sample alone. The top placed again at
 +0.060 ns with the fitted model, TNS 0. The lane's adder remains 28 ps
 short of the placed target of -0.38 ns.
+
+Refit on the global route's guides
+==================================
+
+The values above were fitted against routed length on an earlier lane, while
+the global-route estimate measures the guides, not the routed wires. We
+compared one netlist with itself: the estimate of ``9_groute.odb`` against
+the OpenRCX extraction of ``10_droute.odb`` (``10_droute.spef``) of the lead's
+current builds, both at the slow corner's RC spread (1.12), with propagated
+clocks and ``scan_en`` and ``scan_mode`` held at 0. The two netlists differ
+only in the detailed router's antenna diodes (``sg13g2_antennanp``), 9 in the
+lane and 17 in the top. No other instance or master differs.
+
+Cause
+-----
+
+The capacitance per micron of each layer is right, and so is the via
+resistance. Fitted against routed length, both levels together give 0.147,
+0.174, 0.153 and 0.185 fF/um on Metal2 to Metal5 and 20.0 ohm on every via,
+close to the old table and the LEF. The term that is off is the guide
+length against the routed length, on Metal2 and Via1. The estimator draws a
+Metal2 wire and a Via1 from every pin to the centre of its gcell and runs
+the guide from centre to centre, while the router joins nearby pins
+directly. The repair after global route plays no part in this comparison,
+since the netlists are the same.
+
+.. list-table:: Estimator against routed wires, all 47,733 nets
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - Metal2 guide / routed length
+     - 1.634
+     - 1.413
+   * - Metal3 guide / routed length
+     - 0.990
+     - 0.994
+   * - Metal5 guide / routed length
+     - 0.998
+     - 1.009
+   * - Via1 guide / routed vias
+     - 1.916
+     - 1.938
+   * - C estimate / extracted, old table
+     - 1.237
+     - 1.038
+   * - Steiner / routed length
+     - 0.930
+     - 0.895
+
+Over both levels the old table's capacitance ratio follows the length ratio
+in every band of guide length: 1.77 against 1.80 for nets of 10 to 25 um,
+1.26 against 1.24 at 50 to 100 um, 1.04 against 1.02 over 500 um. The lane's
+worst paths are adder and fit chains of such short nets. On the worst lane
+endpoint ``u_fit.correlation[0][21]`` each stage is 10 to 60 ps slower in
+the estimate, for example net ``_19357_`` with 36 um of guide against 18 um
+routed and 7.2 fF against 2.7 fF. The top's worst remaining endpoints are
+the context gates' enables, where the guide matches the wire but coupling
+does not: ``u_context_table.entry[12].u_clock_gate.enable`` has 581 um of
+guide and 580 um routed, mostly on Metal5, but extracts at 152 fF against
+115 fF estimated (spread included), and its stage takes 2.00 ns against
+1.59 ns.
+
+Fit
+---
+
+``make rc-table`` runs ``rc_fit.tcl`` on both levels' databases and
+``rc_fit.py`` fits by least squares on every net. With 1 pF/um on one layer
+and 1 kohm on one cut (1e-9 elsewhere, since a zero falls back to the LEF),
+each run of ``estimate_parasitics -global_routing -spef_file`` gives every
+net's guide length on that layer and its vias on that cut. Extracted C is
+fitted on guide length per layer, extracted R on guide length and vias.
+TopMetal1, 0.06% of the guide length, keeps its values fitted on routed
+length. The placement values are fitted on the Steiner length of
+``estimate_parasitics -placement``. That estimate leaves out every clock net
+of a built tree, so ``set_wire_rc -clock`` keeps its earlier values. The
+table is written to ``build/rc_fit/rc_table.tcl`` and copied to
+``flow/rc_table.tcl``, which ``open_stage`` sources::
+
+    make rc-table THREADS=4 RC_FIT_DIR_demod_lane=... RC_FIT_DIR_demod=...
+      C fF/um: Metal2 0.1352, Metal3 0.1667, Metal4 0.1511, Metal5 0.1838, TopMetal1 0.1508
+        C: per-net error median +15.1%, 5-95% [-22.1, +176.1]%, sum +2.18%
+      via ohm: Via1 17.12, Via2 12.75, Via3 14.23, Via4 25.53, TopVia1 4.87
+    placement signal: 46050 nets, R 1.1550 ohm/um, C 0.1733 fF/um
+
+.. list-table:: New table
+   :header-rows: 1
+
+   * - Layer or model
+     - R (ohm/um, or ohm a via)
+     - C (fF/um)
+   * - Metal2
+     - 0.573
+     - 0.1352
+   * - Metal3
+     - 0.482
+     - 0.1667
+   * - Metal4
+     - 0.449
+     - 0.1511
+   * - Metal5
+     - 0.491
+     - 0.1838
+   * - TopMetal1
+     - 0.009
+     - 0.1508
+   * - Via1, Via2, Via3, Via4, TopVia1
+     - 17.1, 12.8, 14.2, 25.5, 4.9
+     -
+   * - ``set_wire_rc -signal``
+     - 1.155
+     - 0.1733
+   * - ``set_wire_rc -clock`` (not refitted)
+     - 1.094
+     - 0.1787
+
+The low Metal2 value takes up the pin stubs, so no per-layer table can
+remove the short nets' excess. The capacitance sum is +8.2% in the lane and
+-4.2% in the top. A fit weighting each net by the inverse of its size gave
+a sum of -6.6% and did worse on timing (below), so the flow uses the plain
+fit.
+
+Correlation
+-----------
+
+``make check-correlation`` now times ``9_groute.odb`` with
+``spread_estimates`` against ``10_droute.odb`` with a slow copy of
+``10_droute.spef`` from ``spread_spef``. For the top that copy is identical
+to the eco stage's own ``10_droute.slow.spef``. Both levels' databases were
+routed with the old table, and only the estimate was re-run with the new
+one. Figures are for the 500 worst extracted endpoints, estimate less
+extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and table
+     - Mean (ns)
+     - Mean magnitude (ns)
+     - Largest (ns)
+     - Beyond 0.601 ns
+     - Result
+   * - Lane, old table
+     - -0.417
+     - 0.417
+     - -0.800
+     - 68
+     - FAIL
+   * - Lane, new table
+     - -0.124
+     - 0.138
+     - -0.453
+     - 0
+     - PASS
+   * - Top, old table
+     - -0.146
+     - 0.228
+     - -0.558
+     - 0
+     - PASS
+   * - Top, new table
+     - +0.043
+     - 0.197
+     - +0.673
+     - 3
+     - FAIL
+   * - Lane, size-weighted fit
+     - +0.081
+     - 0.106
+     - +0.770
+     - 3
+     - FAIL
+   * - Top, size-weighted fit
+     - +0.155
+     - 0.235
+     - +0.806
+     - 27
+     - FAIL
+
+With the new table the top fails on three optimistic endpoints: the enables
+of context entries 17 and 12 (+0.673 and +0.649 ns) and
+``response_data[17]`` (+0.622 ns). The enables carry coupling on long Metal5
+wires that no length model sees. With the old table the same entry 17 read
++0.399 ns, because the excess on the short nets before the enable made up
+for it. This miss stays open.
+
+Not run
+-------
+
+Neither level's flow was re-run with the new table, so placement, clock
+tree and global route have not yet repaired against it, and the stage
+margins were not re-derived. The correlation at placement and at the clock
+tree was not checked. The former form of the check (``final.odb`` against
+``9_groute.odb``, nominal) was not re-run.

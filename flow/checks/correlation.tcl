@@ -1,6 +1,6 @@
 set ::env(CORNERS) slow
 set stage $::env(STAGE)
-if {$stage in {cts groute final}} {
+if {$stage in {cts groute droute final}} {
     set clock_tree_built 1
 }
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -54,7 +54,7 @@ proc check_annotation {} {
 }
 
 set database [setting STAGE_DATABASE [dict get {
-    synth 1_synth.v place 7_place.odb cts 8_cts.odb groute 9_groute.odb final final.odb
+    synth 1_synth.v place 7_place.odb cts 8_cts.odb groute 9_groute.odb droute 10_droute.odb final final.odb
 } $stage]]
 if {[file pathtype $database] eq "relative" && ![file exists $database]} {
     set database $stage_dir/$database
@@ -64,6 +64,14 @@ if {![file exists $database]} {
     error "$design $stage: $database is missing"
 }
 file mkdir [file dirname $output]
+
+# RC SPREAD
+# With RC_SPREAD set, estimates and extraction are both read at the slow corner's spread (rc_spread.tcl), as the
+# top's stages and sign-off time them. Without it both are nominal, as the stage margins were derived.
+set spread [setting RC_SPREAD 0]
+if {$spread} {
+    source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+}
 
 # STAGE ESTIMATE
 # Synthesis is timed on its netlist with ideal clocks and no wires, placement on the placer's estimate, the later
@@ -82,18 +90,28 @@ switch $stage {
     place -
     cts {
         open_stage $database
+        if {$spread} {
+            spread_estimates
+        }
         estimate_parasitics -placement
     }
     groute {
         open_stage $database
+        if {$spread} {
+            spread_estimates
+        }
         estimate_parasitics -global_routing
     }
+    droute -
     final {
-        set spef [setting STAGE_SPEF $stage_dir/final.spef]
+        set spef [setting STAGE_SPEF $stage_dir/[file rootname [file tail $database]].spef]
         if {![file exists $spef]} {
             error "$design $stage: $spef is missing"
         }
         open_stage $database
+        if {$spread} {
+            set spef [spread_spef $spef slow [file rootname $output].slow.spef]
+        }
         read_spef $spef
         check_annotation
     }
@@ -129,3 +147,26 @@ foreach row [lsort -real -index 0 $rows] {
 }
 close $handle
 puts [format "%s %s: worst setup slack %.3f ns over %d endpoints, written to %s" $design $stage $worst [llength $rows] $output]
+
+# PATH DETAIL
+# With PATH_DETAIL set to a count, the arrival at every pin of the worst path to each of that many worst endpoints
+# is written beside the slack, for a net by net comparison of two sessions.
+set detail [setting PATH_DETAIL 0]
+if {$detail > 0} {
+    set handle [open [file rootname $output].paths w]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$detail - 1}]] {
+        set endpoint [lindex $row 1]
+        puts $handle "endpoint $endpoint [lindex $row 0]"
+        set path_end [find_timing_paths -to [get_pins -quiet $endpoint] -path_delay max]
+        if {![llength $path_end]} {
+            set path_end [find_timing_paths -to [get_ports $endpoint] -path_delay max]
+        }
+        foreach point [get_property [lindex $path_end 0] points] {
+            set pin [get_property $point pin]
+            set net [get_nets -quiet -of_objects $pin]
+            puts $handle [format "%.4f %s %s" [get_property $point arrival] [get_full_name $pin] \
+                [expr {$net ni {{} NULL} ? [get_full_name $net] : "-"}]]
+        }
+    }
+    close $handle
+}

@@ -78,18 +78,9 @@ proc open_stage {odb} {
     global design layer_adjustment
     read_db $odb
     read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
-    # The technology LEF gives half the extracted capacitance, so these values are fitted to OpenRCX on the routed
-    # lane (record "Pre-route wire model fit"). The single wire values fold in the vias of nets over 200 um.
-    foreach {layer resistance capacitance} {
-        Metal2 4.41e-4 1.745e-4
-        Metal3 4.41e-4 1.788e-4
-        Metal4 4.37e-4 1.766e-4
-        Metal5 4.39e-4 1.767e-4
-    } {
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-    }
-    set_wire_rc -signal -resistance 1.375e-3 -capacitance 1.801e-4
-    set_wire_rc -clock -resistance 1.094e-3 -capacitance 1.787e-4
+    # The technology LEF gives half the extracted capacitance, so the wire values are fitted to OpenRCX on the routed
+    # levels (make rc-table, record "Pre-route wire model fit").
+    source $::env(FLOW_DIR)/rc_table.tcl
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }

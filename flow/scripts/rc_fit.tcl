@@ -1,24 +1,72 @@
-set odb $::env(RC_FIT_DB)
-set table $::env(RC_FIT_TABLE)
-read_db $odb
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+set ::env(CORNERS) slow
+source $::env(FLOW_DIR)/scripts/load.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
+set out $::env(RC_FIT_OUT)
+file mkdir $out
 
-# LAYERS
-set routing {}
-set cuts {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        lappend routing [$layer getName]
-    } elseif {[$layer getType] eq "CUT"} {
-        lappend cuts [$layer getName]
+proc layer_names {} {
+    global routing cuts
+    set routing {}
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            lappend routing [$layer getName]
+        } elseif {[$layer getType] eq "CUT"} {
+            lappend cuts [$layer getName]
+        }
     }
+}
+
+proc write_instances {path} {
+    set handle [open $path w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        puts $handle "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $handle
+}
+
+# ESTIMATOR LENGTHS
+# The estimator is linear in every layer's values, so a run with 1 pF/um on one routing layer and 1 kohm on one
+# cut layer gives each net's length on that layer in pF and its vias on that cut in kohm. The other layers get
+# 1e-9 rather than zero, because the estimator falls back to the LEF's values for a zero.
+if {$::env(RC_FIT_STAGE) eq "estimate"} {
+    open_stage $::env(RC_FIT_DB)
+    layer_names
+    write_instances $out/estimate.instances
+    estimate_parasitics -global_routing -spef_file $out/guide.model.spef
+    set tiny 1e-9
+    for {set probe 0} {$probe < max([llength $routing], [llength $cuts])} {incr probe} {
+        foreach layer $routing {
+            set value [expr {$layer eq [lindex $routing $probe] ? 1.0 : $tiny}]
+            set_layer_rc -layer $layer -resistance $tiny -capacitance $value
+        }
+        foreach cut $cuts {
+            set_layer_rc -via $cut -resistance [expr {$cut eq [lindex $cuts $probe] ? 1.0 : $tiny}]
+        }
+        estimate_parasitics -global_routing -spef_file $out/guide.$probe.spef
+    }
+    set handle [open $out/guide.layers w]
+    for {set probe 0} {$probe < max([llength $routing], [llength $cuts])} {incr probe} {
+        puts $handle "$probe [lindex $routing $probe] [lindex $cuts $probe]"
+    }
+    close $handle
+
+    # Steiner length of the placement estimate
+    set_wire_rc -signal -resistance $tiny -capacitance 1.0
+    set_wire_rc -clock -resistance $tiny -capacitance 1.0
+    estimate_parasitics -placement -spef_file $out/steiner.spef
+    exit
 }
 
 # ROUTED LENGTH AND VIAS BY NET
 # A via's cut layer is counted once per via, whatever its array size.
-set out [open $table w]
-puts $out [join [concat net type $routing $cuts] ,]
+read_db $::env(RC_FIT_DB)
+layer_names
+write_instances $out/routed.instances
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set handle [open $out/routed.csv w]
+puts $handle [join [concat net type $routing $cuts] ,]
 foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type ne "SIGNAL" && $type ne "CLOCK"} {
@@ -64,18 +112,15 @@ foreach net [$block getNets] {
                 }
             }
             set layer [[$decoder getLayer] getName]
-        } elseif {$op == $odb::dbWireDecoder_RECT || $op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM || $op == $odb::dbWireDecoder_RULE} {
-            continue
         }
     }
     set row [list [$net getName] [string tolower $type]]
-    set units [$block getDbUnitsPerMicron]
     foreach name $routing {
         lappend row [format %.3f [expr {double($amount($name)) / $units}]]
     }
     foreach name $cuts {
         lappend row $amount($name)
     }
-    puts $out [join $row ,]
+    puts $handle [join $row ,]
 }
-close $out
+close $handle
