@@ -406,7 +406,10 @@ Correlation
 ``make check-correlation`` now times ``9_groute.odb`` with
 ``spread_estimates`` against ``10_droute.odb`` with a slow copy of
 ``10_droute.spef`` from ``spread_spef``. For the top that copy is identical
-to the eco stage's own ``10_droute.slow.spef``. Both levels' databases were
+to the eco stage's own ``10_droute.slow.spef``. A new case in
+``make check-timing-cases`` feeds the routed session at the spread a foreign
+SPEF, and it fails as it should (36,090 drivers without parasitics). The
+whole target passed on the lead's builds. Both levels' databases were
 routed with the old table, and only the estimate was re-run with the new
 one. Figures are for the 500 worst extracted endpoints, estimate less
 extracted.
