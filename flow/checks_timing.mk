@@ -65,7 +65,7 @@ check-port-clocks:
 # CORRELATION AND STAGE MARGINS
 # Correlation times one netlist twice, the global route's estimate of 9_groute.odb against the extraction of its
 # own routed database, 10_droute.odb, both at the slow corner's RC spread. The stage margins time each stage's
-# database with nominal wires.
+# database at the same spread, and the synthesis netlist with its high-fanout nets ideal.
 # Arguments: design.
 define timing_level
 .PHONY: check-correlation-$(1) check-stage-margins-$(1)
@@ -76,14 +76,24 @@ check-correlation-$(1):
 	@python3 flow/checks/correlation.py check "$(1) global route" $(CHECK_OUT)/$(1)/correlation/droute.slack \
 		$(CHECK_OUT)/$(1)/correlation/groute.slack $(CHECK_OUT)/$(1)/correlation.table | tee $(CHECK_OUT)/$(1)/correlation.txt
 
-check-stage-margins-$(1):
-	@mkdir -p $(CHECK_OUT)/$(1)
-	@$(call slack_session,$(1),synth,$(CHECK_OUT)/$(1))
-	@$(call slack_session,$(1),place,$(CHECK_OUT)/$(1))
-	@$(call slack_session,$(1),cts,$(CHECK_OUT)/$(1))
-	@$(call slack_session,$(1),groute,$(CHECK_OUT)/$(1))
+check-stage-margins-$(1): stage-slack-$(1)
 	@DESIGN=$(1) STAGE_DIR=$(CHECK_DIR_$(1)) SLACK_DIR=$(CHECK_OUT)/$(1) $(OPENROAD) flow/checks/stage_margins.tcl 2>&1 \
 		| $(BANNER) | tee $(CHECK_OUT)/$(1)/stage_margins.txt
+
+.PHONY: stage-slack-$(1) derive-margins-$(1)
+stage-slack-$(1):
+	@mkdir -p $(CHECK_OUT)/$(1)
+	@$(call slack_session,$(1),synth,$(CHECK_OUT)/$(1))
+	@$(call slack_session,$(1),place,$(CHECK_OUT)/$(1),RC_SPREAD=1)
+	@$(call slack_session,$(1),cts,$(CHECK_OUT)/$(1),RC_SPREAD=1)
+	@$(call slack_session,$(1),groute,$(CHECK_OUT)/$(1),RC_SPREAD=1)
+
+# The margins of flow/margins.tcl come from this: each stage's endpoints against the final extraction's.
+derive-margins-$(1): stage-slack-$(1)
+	@$(call slack_session,$(1),final,$(CHECK_OUT)/$(1),RC_SPREAD=1)
+	@python3 flow/checks/correlation.py margins $(CHECK_OUT)/$(1)/final.slack --stages synth place cts groute \
+		--estimates $(addprefix $(CHECK_OUT)/$(1)/,synth.slack place.slack cts.slack groute.slack) \
+		| tee $(CHECK_OUT)/$(1)/margins.txt
 endef
 $(foreach level,demod_lane demod,$(eval $(call timing_level,$(level))))
 

@@ -73,6 +73,52 @@ if {$spread} {
     source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 }
 
+# IDEAL HIGH-FANOUT NETS
+# Synthesis leaves the resets and other nets of many loads unbuffered, and placement's repair always buffers them.
+# An unbuffered reset of 454 loads takes 5.5 ns at the slow corner, and one of 1,410 loads 34 ns, which no placed
+# netlist shows. The synthesis netlist is therefore timed with such nets ideal: no delay through the driver, the
+# wire or at the loads, and no transition. What their buffer trees cost later falls to the synthesis margin.
+# OpenSTA accepts set_ideal_network but does not act on it, so the delays and transitions are assigned instead.
+proc hold_fanout_ideal {limit} {
+    set block [ord::get_db_block]
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] + [$net getBTermCount] <= $limit} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver [get_ports [$bterm getName]]
+                set_input_transition 0 $driver
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set pin [get_pins [$iterm getName]]
+            if {[$iterm isOutputSignal]} {
+                set driver $pin
+                foreach input [$iterm getInst] {
+                    foreach other [$input getITerms] {
+                        if {[$other isInputSignal]} {
+                            catch {set_assigned_delay -cell -from [get_pins [$other getName]] -to $pin 0}
+                        }
+                    }
+                }
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $pin
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set_assigned_delay -net -from $driver -to $loads 0
+        set_assigned_transition 0 $loads
+        incr held
+    }
+    puts "synthesis: $held nets of more than $limit loads held ideal"
+}
+
 # STAGE ESTIMATE
 # Synthesis is timed on its netlist with ideal clocks and no wires, placement on the placer's estimate, the later
 # stages with the tree propagated and the global route's or the extraction's wires.
@@ -86,6 +132,7 @@ switch $stage {
         read_verilog $database
         link_design $design
         read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
+        hold_fanout_ideal 64
     }
     place -
     cts {
