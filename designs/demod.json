@@ -68,7 +68,9 @@
       "+test=bad",
       "+test=backpressure",
       "+test=users",
-      "+test=disable"
+      "+test=disable",
+      "+test=rescan",
+      "+test=meet"
     ]
   },
   "spec": "doc/spec.rst",

@@ -269,7 +269,25 @@ def saturate_case():
     return case
 
 
-CASES = [workload_case, adjacent_case, farnear_case, fullscale_case, eight_case, short_case, saturate_case]
+# LAST SUBTRACTION AGAINST THE NEXT SCAN
+
+FIRST_SCAN_BINS = (0, 1, 4, 5)            # word 0 of the four banks, read in the scan's first cycle
+
+
+def rescan_case():
+    """Peak 0 at bin 1014 or 1010, so that its last two subtracted bins (k+14, k+15) are in the first word that the next scan reads."""
+    rng = np.random.default_rng(808)
+    case = Case("rescan")
+
+    # The tone sits 0.4 bin above k, so the unsubtracted tail at k+14 and k+15 stands above every bin left
+    # after the subtraction. A write that landed after the scan read it would move peak 1 onto that bin.
+    for channel, peak, carrier in [(26, 1014, 0.0), (27, 1010, -0.3), (28, 1014, 0.2)]:
+        case.set_context(channel, offset_units(carrier), int(rng.integers(0, 65536)))
+        case.add(channel, mix(rng, [(peak + 0.4 + carrier, 0.5)], 0.002))
+    return case
+
+
+CASES = [workload_case, adjacent_case, farnear_case, fullscale_case, eight_case, short_case, saturate_case, rescan_case]
 
 
 def main(directory):

@@ -55,8 +55,10 @@ module demod_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   real last_pclk_rise = -1.0;
+  real last_clk_rise = -1.0;
 
   always @(posedge pclk) last_pclk_rise = $realtime;
+  always @(posedge clk) last_clk_rise = $realtime;
 
   // DUT PORTS
   logic source_valid = 1'b0;
@@ -697,11 +699,13 @@ module demod_tb;
   int sink_low_pct = 0;
   int sink_stall_per_mille = 0;
   int sink_stall_left = 0;
+  bit sink_manual = 1'b0;                  // the test drives m_axis_tready itself
 
   task automatic sink_run();
     forever begin
       clk_tick();
-      if (sink_stall_left > 0) begin
+      if (sink_manual) begin
+      end else if (sink_stall_left > 0) begin
         sink_stall_left--;
         m_axis_tready = 1'b0;
       end else if (sink_stall_per_mille > 0 && $urandom_range(999) < sink_stall_per_mille) begin
@@ -1553,6 +1557,202 @@ module demod_tb;
                    header_of.exists(id) ? end_cyc - header_of[id] : -1));
   endtask
 
+  // LAST SUBTRACTION AGAINST THE NEXT SCAN
+  // One burst at a time, so every burst of the case runs on lane 0.
+  task automatic test_rescan();
+    start_case("rescan");
+    latency_exact = 1'b1;
+    set_enable(1'b1);
+    lanes_reported = '0;
+    for (int b = 0; b < burst_count; b++) begin
+      void'(queue_good(b, -1, 0));
+      wait_drain(12000);
+    end
+    if (reports_done != burst_count)
+      fail($sformatf("%0d reports for %0d bursts", reports_done, burst_count));
+    if (lanes_reported != 4'b0001)
+      fail($sformatf("rescan case reached lanes %b, expected lane 0 alone", lanes_reported));
+    final_checks();
+  endtask
+
+  // CONTEXT WRITE AGAINST A REPORT'S UPDATE
+  localparam int MEET_TRIALS = 8;
+  localparam int MEET_LATE = 32;           // header taken this long after the access starts: surely after it
+  localparam real MEET_PHASE_FROM = 0.40;  // pclk edge that starts an access, as a fraction of the clk period
+  localparam real MEET_PHASE_TO = 0.47;
+
+  // Every access starts on a pclk edge in the same narrow phase window after a clk edge, so the
+  // access reaches the core the same number of clk cycles after its start in every trial.
+  task automatic pclk_in_window();
+    real phase;
+    int edges = 0;
+    forever begin
+      @(posedge pclk);
+      phase = $realtime - last_clk_rise;
+      if (phase >= MEET_PHASE_FROM * period_ns && phase < MEET_PHASE_TO * period_ns)
+        break;
+      edges++;
+      if (edges > 2000) begin
+        fail("no pclk edge in the phase window for the CONTEXT write");
+        finish_run();
+      end
+    end
+    #(DRIVE_NS);
+  endtask
+
+  // With the header of burst id held on offer, writes or reads CONTEXT of its channel and takes the
+  // header delay + 2 cycles after the access started. A refused write must leave the report's update
+  // in the entry, a completed one its own value. A read returns the entry before or after the update.
+  task automatic meet_trial(int id, bit write, int delay, output bit earlier);
+    report_t r;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit err;
+    bit done;
+    bit read_err;
+    bit read_done;
+    longint start_cyc;
+    longint end_cyc;
+    longint read_start;
+    longint read_end;
+    longint start;
+    int waited = 0;
+    int taken_before = reports_done;
+    earlier = 1'b0;
+    while (!(reports.size() > 0 && reports[0].id == id && reports[0].due >= 0 && cyc >= reports[0].due + 4)) begin
+      clk_tick();
+      waited++;
+      if (waited > 12000) begin
+        fail($sformatf("header of burst %0d never came on offer", id));
+        finish_run();
+      end
+    end
+    r = reports[0];
+    if (m_axis_tvalid !== 1'b1 || beat_index != 0)
+      fail($sformatf("header of burst %0d not on offer while m_axis_tready was held low", id));
+    old_value = context_word(r.applied);
+    value = r.after ^ 32'h5AA5_C33C;
+    pclk_in_window();
+    start = cyc;
+    fork
+      apb_xfer(write, A_CONTEXT + 12'(4*r.chan), value, data, err, done, start_cyc, end_cyc);
+      begin
+        clk_tick();
+        wait_until_cycle(start + 1 + delay);
+        m_axis_tready = 1'b1;
+        while (reports_done == taken_before)
+          clk_tick();
+        m_axis_tready = 1'b0;
+      end
+    join
+    if (!header_of.exists(id) || header_of[id] != start + delay + 2) begin
+      fail($sformatf("header of burst %0d not taken %0d cycles after the CONTEXT access started", id, delay + 2));
+      return;
+    end
+    if (!done) begin
+      fail($sformatf("CONTEXT[%0d] access cut off", r.chan));
+      return;
+    end
+
+    // Read
+    if (!write) begin
+      earlier = data == old_value;
+      if (err)
+        fail($sformatf("CONTEXT[%0d] read refused", r.chan));
+      else if (data !== old_value && data !== r.after)
+        fail($sformatf("CONTEXT[%0d] read %h with the header taken %0d cycles after its start, expected %h or the update %h",
+                       r.chan, data, delay + 2, old_value, r.after));
+      return;
+    end
+
+    // Write
+    earlier = err;
+    if (err) begin
+      refused_model++;
+    end else begin
+      if (header_of[id] > end_cyc)
+        fail($sformatf("CONTEXT[%0d] write completed while its channel was in flight", r.chan));
+      ctx_set(r.chan, value);
+    end
+    apb_xfer(1'b0, A_CONTEXT + 12'(4*r.chan), '0, data, read_err, read_done, read_start, read_end);
+    if (!read_done || read_err)
+      fail($sformatf("CONTEXT[%0d] read after the trial failed", r.chan));
+    else if (data !== (err ? r.after : value))
+      fail($sformatf("CONTEXT[%0d] %h after a %s write of %h with the header taken %0d cycles after its start, expected %h (update %h)",
+                     r.chan, data, err ? "refused" : "completed", value, delay + 2, err ? r.after : value, r.after));
+  endtask
+
+  // A bisection over the delay from the access's start to the header ends on two delays one cycle
+  // apart. For writes the longer is refused and the shorter completes, so on the longer one the
+  // write reached the core in the cycle in which the update was written, and is refused there.
+  task automatic meet_bisect(bit write, int first_burst, output int boundary);
+    string what = write ? "write" : "read";
+    string early_outcome = write ? "completed" : "returned the update";
+    string late_outcome = write ? "refused" : "returned the entry before the update";
+    int id;
+    int chan;
+    int early = 0;
+    int late = MEET_LATE;
+    int delay;
+    bit earlier;
+    boundary = -1;
+    for (int trial = 0; trial < MEET_TRIALS; trial++) begin
+      if (trial == 0)
+        delay = early;
+      else if (trial == 1)
+        delay = late;
+      else if (late - early > 1)
+        delay = (early + late) / 2;
+      else
+        delay = trial % 2 == 0 ? late : early;
+      chan = (5 + 3 * trial + (write ? 0 : 1)) % CHANNELS;
+      write_context(chan, context_word(applied_header(first_burst + trial)));
+      id = queue_good(first_burst + trial, chan, 0);
+      meet_trial(id, write, delay, earlier);
+      if (trial == 0 && earlier)
+        fail($sformatf("CONTEXT %s %s with the header taken %0d cycles after its start", what, late_outcome, delay + 2));
+      else if (trial == 1 && !earlier)
+        fail($sformatf("CONTEXT %s %s with the header taken %0d cycles after its start", what, early_outcome, delay + 2));
+      else if (trial > 1 && late - early > 1) begin
+        if (earlier)
+          late = delay;
+        else
+          early = delay;
+      end else if (trial > 1 && earlier != (delay == late))
+        fail($sformatf("CONTEXT %s %s on a repeat with the header taken %0d cycles after its start",
+                       what, earlier ? late_outcome : early_outcome, delay + 2));
+    end
+    if (late - early != 1) begin
+      fail($sformatf("CONTEXT %s bisection did not close: %s at %0d, %s at %0d", what, early_outcome, early + 2,
+                     late_outcome, late + 2));
+    end else begin
+      boundary = late + 2;
+      note($sformatf("CONTEXT %s %s with the header taken %0d cycles after its start, %s at %0d",
+                     what, late_outcome, late + 2, early_outcome, early + 2));
+    end
+  endtask
+
+  // A read and a write start alike and are served alike, so a read that still returns the entry
+  // before the update was served in the cycle in which the update was written. A write started
+  // the same way must be refused, or the write won over the update in that cycle.
+  task automatic test_meet();
+    int write_boundary;
+    int read_boundary;
+    start_case("workload");
+    sink_manual = 1'b1;
+    m_axis_tready = 1'b0;
+    set_enable(1'b1);
+    meet_bisect(1'b1, 0, write_boundary);
+    meet_bisect(1'b0, MEET_TRIALS, read_boundary);
+    if (write_boundary != read_boundary)
+      fail($sformatf("CONTEXT write refused up to %0d cycles before the header, but a read returned the entry before the update up to %0d",
+                     write_boundary, read_boundary));
+    sink_manual = 1'b0;
+    wait_drain(12000);
+    final_checks();
+  endtask
+
   // RESET OF THE CORE
   task automatic test_reset_core();
     int chan_a;
@@ -1903,6 +2103,7 @@ module demod_tb;
     case (name)
       "reset_core": return 1.2e6;
       "reset_sweep": return 1.5e6;
+      "meet": return 1.5e6;
       default: return 1.0e6;
     endcase
   endfunction
@@ -1918,6 +2119,8 @@ module demod_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_sweep": test_reset_sweep();
+      "rescan": test_rescan();
+      "meet": test_meet();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -471,7 +471,7 @@ def read_words(name):
 
 
 class CaseFileTest(unittest.TestCase):
-    NAMES = ["workload", "adjacent", "farnear", "fullscale", "eight", "short"]
+    NAMES = ["workload", "adjacent", "farnear", "fullscale", "eight", "short", "rescan"]
 
     def test_files_match_model(self):
         tables = model.Tables(read_words("table.hex"))
@@ -531,6 +531,52 @@ class CaseFileTest(unittest.TestCase):
     def test_total_size(self):
         size = sum(os.path.getsize(os.path.join(CASES, name)) for name in os.listdir(CASES))
         self.assertLess(size, 3 * 1024 * 1024)
+
+
+# LAST SUBTRACTION AGAINST THE NEXT SCAN
+
+def bank_place(bin_number):
+    r, m = bin_number % 4, bin_number // 4
+    parity = bin(m).count("1") % 2
+    return 2 * (r % 2) + parity, ((r // 2) << 7) | (m >> 1)
+
+
+class RescanCaseTest(unittest.TestCase):
+    def test_first_word_of_each_bank(self):
+        first = sorted(b for b in range(1024) if bank_place(b)[1] == 0)
+        self.assertEqual(first, sorted(gen_cases.FIRST_SCAN_BINS))
+        self.assertEqual(sorted(bank_place(b)[0] for b in first), [0, 1, 2, 3])
+
+    def test_stale_bins_move_the_next_peak(self):
+        tables = model.Tables(read_words("table.hex"))
+        context_words = read_words("rescan_ctx.hex")
+        inputs = read_words("rescan_in.hex")
+        expected = read_words("rescan_exp.hex")
+        self.assertGreaterEqual(inputs[0], 2)
+        for b in range(inputs[0]):
+            words = inputs[1 + 264 * b:265 + 264 * b]
+            samples = np.array(words[1:257], dtype=np.int64)
+            sample_i = ((samples & 0xFFFFFF) ^ 0x800000) - 0x800000
+            sample_q = (((samples >> 24) & 0xFFFFFF) ^ 0x800000) - 0x800000
+            offset, phase = (words[0] >> 16) & 0xFFFF, words[0] & 0xFFFF
+            spectrum_i, spectrum_q = model.spectrum(sample_i, sample_q, offset, phase, tables)
+            peak, _ = model.scan(spectrum_i, spectrum_q)
+            candidate, ai, aq = model.fit(spectrum_i, spectrum_q, peak, tables)
+            after_i, after_q = spectrum_i.copy(), spectrum_q.copy()
+            model.subtract(after_i, after_q, peak, candidate, ai, aq, tables)
+            next_peak, _ = model.scan(after_i, after_q)
+            peaks = model.peak_loop(spectrum_i, spectrum_q, tables)
+            self.assertEqual(peaks[1].bin, next_peak, b)
+            self.assertEqual(expected[10 * b + 1], model.peak_beat(peaks[1]), b)
+
+            # the last two subtracted bins, each left unsubtracted in turn
+            last = [(peak + 14) % 1024, (peak + 15) % 1024]
+            self.assertTrue(set(last) <= set(gen_cases.FIRST_SCAN_BINS), (b, peak))
+            for stale in last:
+                stale_i, stale_q = after_i.copy(), after_q.copy()
+                stale_i[stale], stale_q[stale] = spectrum_i[stale], spectrum_q[stale]
+                self.assertNotEqual(stale, next_peak, (b, stale))
+                self.assertEqual(model.scan(stale_i, stale_q)[0], stale, (b, stale))
 
 
 # SATURATING TABLE
