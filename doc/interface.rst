@@ -132,7 +132,9 @@ sample and with no other. The dispatcher holds ``s_axis_tready`` low on the
 first sample of a burst while the block is disabled, while no lane is idle,
 or while the channel has a symbol in flight. Once a burst is started, the
 lane takes at most one sample every other cycle (256 samples in 576 cycles
-when the source never waits).
+when the source never waits). A lane is then busy about 5,590 cycles a symbol,
+so four lanes without back-pressure take one burst every 1,398 cycles (limit
+1,408).
 
 A bad burst is consumed, dropped and counted in ``BAD_BURSTS``. It gives no
 report and leaves the context unchanged. It is one of:
@@ -162,12 +164,15 @@ Reports
 
 Each good burst gives one report of nine beats. The first beat leaves
 exactly ``L`` = 5,000 cycles after the cycle in which the burst's last
-sample was accepted, and the beats follow on consecutive cycles. Only a low
-``m_axis_tready`` delays a report. When two reports are due in one cycle, or
-a report falls due while another is still leaving, the one that fell due
-first leaves first (the lower lane on an equal due cycle), and the others
-follow in that order. A lane whose report has not left does not take a new
-burst.
+sample was accepted, and the beats follow on consecutive cycles. ``L`` is
+set by the lane's fixed schedule and does not depend on the data. The
+register that splits the fit's correlation path lands its result in a cycle
+the schedule left spare, and changed neither ``L`` nor the burst interval.
+Only a low ``m_axis_tready`` delays a report. When two reports are due in
+one cycle, or a report falls due while another is still leaving, the one
+that fell due first leaves first (the lower lane on an equal due cycle), and
+the others follow in that order. A lane whose report has not left does not
+take a new burst.
 
 .. list-table:: Header beat
    :header-rows: 1

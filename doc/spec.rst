@@ -336,6 +336,16 @@ Each pipeline stage added inside the peak loop costs 24 cycles (three drains
 a peak, eight peaks). The reserve between 4,980 and the lane's schedule
 allows for about three.
 
+The fit's correlation ``C[c]`` is resolved in two cycles after the last
+accumulation step. The carry-save sum is added in two halves split at bit
+17, and the upper half takes the lower half's carry in the cycle that
+saturates it. The result lands in the cycle in which the step that scales it
+by ``G[c]`` reads it, a cycle that was spare before. The stage therefore
+costs no cycle. The fit still takes 32 cycles a peak and the lane about 5,590
+cycles a symbol, and the interval and ``L`` are unchanged. An assertion in
+the fit checks that no scaling step reads a correlation still being
+resolved.
+
 Top
 ---
 

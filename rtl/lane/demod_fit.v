@@ -97,32 +97,50 @@ module demod_fit #(
     end
   endfunction
 
-  // Per butterfly: the correlation accumulator in carry-save form, two
-  // candidate correlations that alternate, and the scaled amplitude. The
-  // accumulator loop is one adder level; the carry is resolved on rounding.
+  // Per butterfly: the correlation accumulator in carry-save form, the
+  // resolved sum, two candidate correlations that alternate, and the scaled
+  // amplitude. The accumulator loop is one adder level. The carry-save pair
+  // is resolved in the two cycles after the last step, split at bit 17: the
+  // first cycle adds the upper bits and keeps only the carry out of the lower
+  // ones, the second takes that carry in and saturates.
   reg        [34:0] sum_real [0:1];
   reg        [34:0] carry_real [0:1];
   reg        [34:0] sum_imag [0:1];
   reg        [34:0] carry_imag [0:1];
   reg               sum_final [0:1];
   reg        [2:0]  sum_group [0:1];
+  reg        [17:0] resolved_real [0:1];   // bits 34:17
+  reg        [17:0] resolved_imag [0:1];
+  reg               resolved_carry_real [0:1];
+  reg               resolved_carry_imag [0:1];
+  reg               resolved_final [0:1];
+  reg        [2:0]  resolved_group [0:1];
   reg        [31:0] correlation [0:3];
   reg        [31:0] scaled [0:1];
 
-  function automatic [15:0] round17;
+  // Bits 34:17 of a sum that already holds the rounding half, to 16 bits.
+  function automatic [15:0] saturate17;
+    input [17:0] upper;
+    input        carry_in;
+    reg   [17:0] value;
+    begin
+      value = upper + {17'd0, carry_in};
+      if (~value[17] & (value[16] | value[15]))
+        saturate17 = 16'h7FFF;
+      else if (value[17] & ~(value[16] & value[15]))
+        saturate17 = 16'h8000;
+      else
+        saturate17 = value[15:0];
+    end
+  endfunction
+
+  function automatic carry17;
     input [34:0] sum;
     input [34:0] carry;
-    reg   [34:0] value;
-    reg   signed [35:0] shifted;
+    reg   [17:0] lower;
     begin
-      value   = sum + carry + 35'd65536;
-      shifted = $signed({value[34], value}) >>> 17;
-      if (shifted > 36'sd32767)
-        round17 = 16'h7FFF;
-      else if (shifted < -36'sd32768)
-        round17 = 16'h8000;
-      else
-        round17 = shifted[15:0];
+      lower   = {1'b0, sum[16:0]} + {1'b0, carry[16:0]};
+      carry17 = lower[17];
     end
   endfunction
 
@@ -154,10 +172,12 @@ module demod_fit #(
       wire [1:0] r2_step = r2_tag[side][4:3];
 
       // ACCUMULATION
+      // The first step takes the rounding half (2**16) as its carry in, so
+      // the sum is resolved by a two-input add.
       wire [34:0] fold_real  = (r2_step == 2'd0) ? 35'd0 : sum_real[side];
       wire [34:0] fold_imag  = (r2_step == 2'd0) ? 35'd0 : sum_imag[side];
-      wire [34:0] chain_real = (r2_step == 2'd0) ? 35'd0 : carry_real[side];
-      wire [34:0] chain_imag = (r2_step == 2'd0) ? 35'd0 : carry_imag[side];
+      wire [34:0] chain_real = (r2_step == 2'd0) ? 35'd65536 : carry_real[side];
+      wire [34:0] chain_imag = (r2_step == 2'd0) ? 35'd65536 : carry_imag[side];
       wire [34:0] majority_real = (fold_real & chain_real) | (fold_real & r2_real[side]) | (chain_real & r2_real[side]);
       wire [34:0] majority_imag = (fold_imag & chain_imag) | (fold_imag & r2_imag[side]) | (chain_imag & r2_imag[side]);
 
@@ -172,9 +192,18 @@ module demod_fit #(
           sum_group[side]  <= r2_tag[side][2:0];
         end
 
-        if (sum_final[side])
-          correlation[2*side + sum_group[side][0]] <= {round17(sum_imag[side], carry_imag[side]),
-                                                       round17(sum_real[side], carry_real[side])};
+        resolved_final[side] <= sum_final[side];
+        if (sum_final[side]) begin
+          resolved_real[side]       <= sum_real[side][34:17] + carry_real[side][34:17];
+          resolved_imag[side]       <= sum_imag[side][34:17] + carry_imag[side][34:17];
+          resolved_carry_real[side] <= carry17(sum_real[side], carry_real[side]);
+          resolved_carry_imag[side] <= carry17(sum_imag[side], carry_imag[side]);
+          resolved_group[side]      <= sum_group[side];
+        end
+
+        if (resolved_final[side])
+          correlation[2*side + resolved_group[side][0]] <= {saturate17(resolved_imag[side], resolved_carry_imag[side]),
+                                                            saturate17(resolved_real[side], resolved_carry_real[side])};
 
         if (r3_tag[side][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_GAIN)
           scaled[side] <= r3_first[side];
@@ -208,6 +237,19 @@ module demod_fit #(
       end
 
       assign operand[side] = operand_out;
+
+      // ASSERTIONS
+      // The gain step of a candidate reads its correlation in the cycle the
+      // rounding lands. A write of the same group still in the accumulator,
+      // the resolved sum or the rounding means the schedule is short.
+      always @(posedge clk) begin
+        if (op_kind == KIND_FIT_GAIN) begin
+          correlation_landed : assert (!(((r2_kind == KIND_FIT_SUM) && (r2_tag[side][2:0] == op_group)) ||
+                                         (sum_final[side] && (sum_group[side] == op_group)) ||
+                                         (resolved_final[side] && (resolved_group[side] == op_group))))
+            else $error("gain of candidate %0d read before its correlation landed", op_candidate);
+        end
+      end
     end
   endgenerate
 
