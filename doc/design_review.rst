@@ -8,7 +8,14 @@ first round, S1 to S4 from the second. L1 and L2 were found later by runs of the
 back end. Their fixes change the plan's floorplans. They had one review
 round afterwards, by a reader given the requirements, the specification, the
 floorplan, grid and clock-tree scripts and the run records, whose findings
-are F1 to F5. The table keeps the failing case, the
+are F1 to F5. The fit's two-cycle resolution of the correlation (an RTL
+change after freeze, for F1) had one review round against the requirements
+and the specification alone. It showed no failing case: the rounding half
+taken as the first step's carry gives the specification's result at every
+extreme and at 200,000 random cases, and the cycle budget still adds up. The
+specification gives no cycle-by-cycle schedule of the fit, so the claim that
+the correlation lands in a spare cycle was not checked by that round. The
+lane's ``correlation_landed`` assertion and the bit-exact bench cover it. The table keeps the failing case, the
 fix and the test or run that covers it. A cover marked "planned" is not yet
 run.
 
