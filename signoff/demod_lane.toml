@@ -60,6 +60,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The lane's own bench drives its ports directly: table strobes while a burst runs and aborts past the intake,
+# which the top never produces.
+[[extra_bench]]
+top = "demod_lane_tb"
+files = ["tb/demod_lane_tb.sv"]
+plusargs = ["+test=busy_port", "+test=abort"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/demod_lane.func.sdc"]
