@@ -8,8 +8,10 @@ file mkdir $reports
 
 # EXTRACTION
 # Extraction runs in a session of its own on the written database, since it drops the router's patches from the
-# database it works on. Each corner reads the kit's nominal wires at its spread (rc_spread.tcl).
+# database it works on. Each corner reads the kit's nominal wires at its spread (rc_spread.tcl), and the nets that
+# repair touches are estimated at the same spread until they are routed again.
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+spread_estimates
 proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1
@@ -36,13 +38,16 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold first with delay cells and a small margin, then setup by sizing and swapping alone, so that the repair
-# adds no long new wires to a routed block.
+# Hold first with delay cells and a small margin, then setup by sizing and swapping alone, since the buffer move
+# stops on the routed lane (RSZ-0074, a global route tree that reaches one of two pins). The touched
+# nets lose their extracted wires and are timed on the global route's estimate until they are routed again, and
+# at a margin of zero the lane's butterfly adder came back from routing 0.245 ns short of what the repair had
+# reached, so setup repair keeps 0.15 ns in hand.
 global_route -start_incremental
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 set_dont_use $kit(dont_use,place)
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
