@@ -181,6 +181,60 @@ therefore carry the slow corner's longer wire delays into the top's stages.
 Before this, the lane closed on nominal wires and lost 0.2 ns inside every
 lane when flat timing read it at the spread.
 
+Stage margins
+-------------
+
+Every stage is timed at the slow corner with the 5% derate and the slow
+corner's RC spread, so the corners carry global variation and the derate
+local variation. A stage's margin holds only what its estimate still lacks
+against the final extraction: the wires before routing, the clock tree before
+it exists, hold buffers, and the buffer trees of nets that synthesis timing
+holds ideal (nets of more than 64 loads, such as the resets, which placement
+always buffers). We take the 500 worst extracted endpoints of a level's routed
+run and, for each stage, the difference between the stage's slack and the
+extracted slack at each endpoint. The margin is the larger of the stage's WNS
+less the extracted WNS and the 90th percentile of those differences, rounded
+up to 10 ps and never below zero (``make derive-margins-LEVEL``). Each level's
+margins come from its own run on the fitted RC table, the lane's with
+extracted WNS -0.225 ns and the top's with +0.145 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane WNS, WNS offset, 90% offset
+     - Lane margin
+     - Top WNS, WNS offset, 90% offset
+     - Top margin
+   * - Synthesis
+     - +0.743, +0.968, +2.731 ns
+     - 2.74 ns
+     - +2.194, +2.049, +3.417 ns
+     - 3.42 ns
+   * - Placement
+     - -0.252, -0.028, +0.280 ns
+     - 0.28 ns
+     - +0.226, +0.081, +0.864 ns
+     - 0.87 ns
+   * - Clock tree
+     - -0.320, -0.096, +0.226 ns
+     - 0.23 ns
+     - +0.090, -0.055, +0.416 ns
+     - 0.42 ns
+   * - Global route
+     - -0.465, -0.241, -0.038 ns
+     - 0.00 ns
+     - +0.099, -0.046, +0.308 ns
+     - 0.31 ns
+
+Synthesis gives ABC the period less its margin as the delay target, and
+placement, the clock tree and global route repair setup to their margins. The
+global route estimate reads pessimistic at the lane (mean offset -0.169 ns
+over the 500 endpoints) and about right at the top (-0.023 ns), so the lane's
+global-route margin is zero. ABC's delay target changes little
+here: the lane synthesised at targets of 6.3, 5.5 and 4.5 ns gave the same
+29,402 cells and a synthesis WNS of +0.743, +0.824 and +0.951 ns.
+
 Liberty revisions
 -----------------
 
@@ -329,8 +383,8 @@ The settings that differ from the tools' defaults, by stage:
      - Tie cells of eight loads at most, beside their loads
      - The kit's fanout limit of 8.
    * - Placement
-     - Repair with 20% slew and capacitance margin, setup margin 0.05 ns,
-       no rebuffering
+     - Repair with 20% slew and capacitance margin, setup repair to the
+       placement margin, no rebuffering
      - Rebuffering strings dozens of buffers along side paths on this kit.
    * - Clock tree
      - ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only, clusters of eight
@@ -344,8 +398,8 @@ The settings that differ from the tools' defaults, by stage:
      - Hold repair with delay cells, margin 0.08 ns, at most 10% buffers
      - Keeps a margin for the extracted wires.
    * - Global route
-     - Wires over 400 um buffered (lane), setup and hold margins 0.02 ns
-       and 0.05 ns
+     - Wires over 400 um buffered (lane), setup repair to the global-route
+       margin, hold margin 0.05 ns
      - Nets that detour round the banks are far longer than placement saw.
    * - Global route
      - Antenna diodes with a 20% ratio margin, five rounds
@@ -355,9 +409,10 @@ The settings that differ from the tools' defaults, by stage:
      - A net that still breaks the rule gets a diode and is routed again.
    * - Repair
      - Extraction in a session of its own, hold margin 0.02 ns, setup by
-       sizing and swapping alone
-     - Extraction drops the router's patches, and the repair must add no
-       long wires to a routed block.
+       sizing and swapping alone with 0.15 ns in hand (lane)
+     - Extraction drops the router's patches, the buffer move stops on the
+       routed lane (RSZ-0074), and touched nets come back from routing
+       slower than the repair saw them.
    * - Fill
      - Filler cells only, no decap cells
      - The kit's decap cells break the Metal1 spacing rule beside routed
@@ -365,6 +420,6 @@ The settings that differ from the tools' defaults, by stage:
    * - All from placement
      - Per-layer wire resistance and capacitance from the RC table
      - The technology LEF gives half the extracted capacitance.
-   * - Top, from the clock tree
+   * - Both levels, from placement
      - Wire estimates and SPEF read at the RC spread of each corner
      - Sign-off times the slow and fast corners at that spread.

@@ -341,3 +341,61 @@ cells in series), where sizing alone finds nothing more. The trial was
 stopped there and left out of the flow: the signed-off lane stays the one of
 ``4c04801``, closed on nominal wires. Closing it at the spread with the kit's
 Liberty files needs a shorter fit path, an RTL change to the lane.
+
+The lane on the fitted RC table at the spread
+---------------------------------------------
+
+This run (commit ``e4b0b73`` and the repair-stage changes of ``96f0cf7``,
+eight threads, ``build/``) built the lane from its RTL with the fit's
+two-cycle correlation, the fitted RC table, the stages at each corner's
+spread and provisional stage margins (placement 0.20, tree 0.10, global
+route 0.05 ns). Timing is the flow's own, at the slow corner with the spread
+and the kit's Liberty (revision 0.1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow
+     - Hold, fast
+   * - Placement
+     - -0.252 ns, butterfly 1 only
+     -
+   * - Clock tree and repair
+     - -0.320 ns, 13 endpoints
+     - +0.081 ns
+   * - Global route, first and after repair
+     - -1.517 ns; -0.465 ns, 77 endpoints
+     - +0.053 ns
+   * - Detailed route, extracted
+     - -0.206 ns, 17 endpoints
+     - +0.012 ns
+   * - Repair stage, sizing and swaps at margin 0
+     - -0.243 ns, 15 endpoints
+     - +0.025 ns
+   * - Repair stage, sizing and swaps at margin 0.15 ns
+     - -0.224 ns, 11 endpoints
+     - +0.024 ns
+
+The fit's correlation registers no longer appear among the failing
+endpoints. What is left lies in butterfly 1 alone: its final carry-propagate
+add (``real_carry1`` and ``real_sum1`` to ``r2_real``) and the rounding stage
+after it (``post2`` to ``first3``). ABC maps the 33-bit add as a chain of 28
+small cells (AOI, OAI and NAND of drive 1), about 0.2 ns each, and the
+registers of butterfly 1 lie spread over 800 um of the east half, since
+``r2_real`` also feeds the fit in the centre column. Butterfly 0, with the
+same netlist in the west half, is above +0.25 ns. The same database read with
+the platform's Liberty (revision 0.1.3), as sign-off reads it, gives -0.053 ns
+on ``r2_real[32]``.
+
+The repair stage reported +0.154 ns after sizing on its own view of the
+extracted lane, and the lane came back from routing the 183 touched nets at
+-0.224 ns. The stage's own figure therefore overstates what its sizing gains,
+and this is not explained yet. Adding the buffer move stopped the stage with
+RSZ-0074 (a global route tree that reaches one of a net's two pins), so the
+stage sizes and swaps only.
+
+Not run: a synthesis that keeps the adder's parallel prefix through ABC, or a
+placement region for butterfly 1. Both would attack the cause, and neither fit
+in the session. ABC's delay target alone does not change the adder (record
+"Stage margins" in ``doc/flow.rst``).

@@ -413,3 +413,48 @@ Stage margins, with the margins derived from the lane:
      - 0.00 ns
      - -0.400 ns, missed
      - +0.246 ns, met
+
+On the fitted RC table
+----------------------
+
+The correlation now times one netlist twice: the global route's estimate of
+``9_groute.odb`` against the OpenRCX extraction of its own routed database
+``10_droute.odb``, which differs from it only by the detailed router's
+antenna diodes. Both sides are read at the slow corner's RC spread, with the
+5% derate and ``scan_en`` and ``scan_mode`` held low. On the builds of the
+lane and top routed on the fitted table (``make check-correlation``,
+``lane_backend.rst`` and ``top_backend.rst``, section on the fitted table)::
+
+    demod_lane global route: estimate less extracted, mean -0.105 ns (limit 0.225), mean magnitude 0.138 ns, largest -0.533 ns at u_bank0.write_data[29]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 85 endpoints optimistic, 414 pessimistic, 1 equal, 0 beyond 0.601 ns
+    demod_lane global route: PASS
+    demod global route: estimate less extracted, mean +0.045 ns (limit 0.225), mean magnitude 0.128 ns, largest +0.565 ns at u_context_table.entry[8].u_clock_gate.u_gate/GATE (limit 0.601)
+    demod global route: 180 endpoints optimistic, 320 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod global route: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Old table, old form (final against global route, nominal)
+     - Fitted table, same netlist, slow spread
+   * - Lane
+     - mean -0.345 ns, 30 beyond 0.601 ns
+     - mean -0.105 ns, largest -0.533 ns, 0 beyond
+   * - Top
+     - mean -0.183 ns, 13 beyond
+     - mean +0.045 ns, largest +0.565 ns, 0 beyond
+
+The fit's own record (``rc_fit.rst``) measured the top at 3 endpoints beyond
+the limit when the new table re-timed the old top's global route. Routed on
+the new table, the top's context gate enables come out within it.
+
+The stage margins were derived again from each level's own run (derivation
+and figures in ``doc/flow.rst``, section "Stage margins"). Synthesis is now
+timed with the nets of more than 64 loads ideal, which lifted the lane's
+synthesis WNS from -2.921 to +0.743 ns and the top's from -35.727 to
++2.194 ns. On the run the margins came from, every stage of the lane is below
+its new margin, since the lane's extracted WNS is negative. Every stage of
+the top is below its margin too, since each stage's 90th-percentile offset
+is larger than its WNS. The run of ``make signoff`` that follows is the
+first with repair aimed at these margins.

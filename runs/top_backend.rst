@@ -417,3 +417,40 @@ difference between the two runs, not measured apart: sign-off's timer reads
 the standard-cell Liberty files of the OpenROAD flow's platform (revision
 0.1.3), where the flow reads the kit's own in ``$PDK_ROOT`` (revision 0.1.4),
 and the two differ in pin capacitances and delay tables.
+
+The top on the fitted RC table
+------------------------------
+
+The top was run once on the fitted RC table with the stages at the spread
+from placement on and provisional stage margins (commit ``96f0cf7``'s flow
+before its margins, eight threads), on views of the lane of the same flow
+(record "The lane on the fitted RC table at the spread"). Figures are the
+flow's own in mission mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow, mission
+     - Hold, fast
+   * - Placement
+     - +0.158 ns
+     -
+   * - Clock tree, built and after repair
+     - -0.542 ns; +0.137 ns
+     - -0.391 ns; +0.062 ns
+   * - Global route, first and after repair
+     - +0.090 ns; +0.119 ns
+     - +0.065 ns; +0.064 ns
+   * - Repair stage, extracted before and after (25 weak drivers buffered)
+     - -0.351 ns; +0.145 ns
+     - +0.059 ns
+   * - Final
+     - +0.145 ns, 12,340 cells of which 1,254 antenna diodes
+     - +0.059 ns
+
+The top closes in its own timing, as before the table changed. The
+correlation and stage margins of this run are in ``timing_checks.rst``
+(section "On the fitted RC table"). No sign-off run was made on this build,
+since its lane misses setup; the whole runs belong to the clean build of
+``make signoff``.
