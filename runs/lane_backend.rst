@@ -399,3 +399,31 @@ Not run: a synthesis that keeps the adder's parallel prefix through ABC, or a
 placement region for butterfly 1. Both would attack the cause, and neither fit
 in the session. ABC's delay target alone does not change the adder (record
 "Stage margins" in ``doc/flow.rst``).
+
+Why the repair stage overstated its gain
+----------------------------------------
+
+Two trials on the same routed lane (``10_droute.odb`` of the run above,
+outside the flow, up to three rounds of repair, routing and extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Repair's own figure
+     - Extracted after routing
+   * - SPEF read, no estimate source set (as the flow's stage)
+     - +0.154 ns, then +0.122 ns in a second round
+     - -0.224 ns, then unchanged
+   * - ``estimate_parasitics -global_routing`` first, SPEF read over it
+     - -0.261 ns, 51 cells resized and 71 pins swapped
+     - -0.240 ns
+
+With only the SPEF loaded the resizer has no estimate to fall back on, so a
+net whose pins it resizes or swaps loses its parasitics and times as a bare
+pin, which made the butterfly adder look closed. With the global route as the
+source, the repair's own figure agrees with the extraction to 21 ps, and it
+finds nothing more by sizing. The flow's repair stages of both levels still
+read the SPEF alone, and the top's stage keeps a setup margin of 0.1 ns for
+the same reason. Setting the source there is the next change to the flow; it
+makes the figures honest but does not close the lane.

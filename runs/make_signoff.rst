@@ -49,3 +49,47 @@ README. In this run ``check-correlation`` and ``check-stage-margins`` stopped
 at the lane's failure and did not run the top's; the target now runs each
 level's check apart. The top's figures for both come from the same build by
 hand (record "Timing checks").
+
+make signoff of 96f0cf7 (build B)
+---------------------------------
+
+``make signoff`` ran on a clone of commit ``96f0cf7`` with an empty build
+folder, at the flow's eight threads. It is the first run with the fit's
+two-cycle correlation, the fitted RC table, every stage at the corners' RC
+spread from placement on, and repair aimed at the derived stage margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane, setup slow (spread, kit Liberty)
+     - Top, mission setup slow
+   * - Placement
+     - -0.221 ns
+     - +0.230 ns
+   * - Clock tree
+     - -0.273 ns, 11 endpoints
+     -
+   * - Global route
+     - -0.576 ns, 59 endpoints
+     -
+   * - Repair stage, before and after
+     - -0.351 ns; -0.193 ns, 9 endpoints
+     - +0.013 ns final
+   * - Final
+     - 35,656 cells, hold +0.039 ns at fast
+     - 12,370 cells of which 1,262 antenna diodes, hold +0.069 ns
+
+The lane's whole sign-off run::
+
+    FAIL  slack        41 of 42 items passed, 182 s
+            fail setup/func/slow_1p08V_125C: -0.015676 ns (at least 0), g_second.u_butterfly1.post2[0]$_DFF_P_/Q to g_second.u_butterfly1.first3[0]$_DFF_P_/D; 1 of 8221 endpoints miss, by 0.01568 ns in all
+    PASS  drc          3 of 3 items passed, 1246 s
+    SIGNOFF FAIL demod_lane (not signed off): 28 passed; failed: slack, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of the lane passes, among them LVS, DRC, antennas,
+equivalence, gate-level runs, IR drop (VDD 0.05%, VSS 0.08%) and mutants
+(29 of 30 and 19 of 20). ``record`` fails because the lane's figures differ
+from those recorded for ``9dee899``, and they were not recorded again since
+the lane is not signed off. The limiting endpoint is in butterfly 1 (record
+"The lane on the fitted RC table at the spread" in ``lane_backend.rst``).

@@ -221,3 +221,33 @@ not reach.
      - 0
      - DRC and LVS clean at both levels
      - SIGNOFF PASS at both levels, 5,374 s; flat timing, correlation and stage margins fail (``make_signoff.rst``)
+   * - Lane on the fitted RC table at the spread, fit in two cycles
+     - e4b0b73 (repair stage of 96f0cf7)
+     - lane
+     - GDS
+     - -0.224 (slow, spread, kit Liberty); -0.053 with the platform's
+     - -1.175
+     - +0.024 (fast)
+     - 0
+     - 0 router violations
+     - butterfly 1's final add limits; the repair stage's own figure overstated its gain (``lane_backend.rst``)
+   * - Top on the fitted RC table
+     - 96f0cf7 (flow before its margins)
+     - top
+     - GDS
+     - +0.145 (mission, flow)
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0 router violations
+     - correlation passes at both levels; margins derived from this run and the lane's (``top_backend.rst``, ``timing_checks.rst``)
+   * - make signoff from a clean checkout (build B)
+     - 96f0cf7
+     - both
+     - GDS, whole sign-off runs
+     - lane -0.016 (sign-off), -0.193 (flow); top see ``make_signoff.rst``
+     - lane -0.016 (sign-off)
+     - lane +0.039 (fast, flow)
+     - 0
+     - lane DRC and LVS clean
+     - lane 28 passed, slack and record fail (``make_signoff.rst``)

@@ -12,13 +12,14 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 
 ![Routed lane](runs/demod_lane.png)
 
-Both levels are **signed off**. A whole run of `signoff` on
-`signoff/demod_lane.toml` ends `SIGNOFF PASS demod_lane: 29 passed`, and one
-on `signoff/demod.toml`, the top with the four signed-off lanes, ends
-`SIGNOFF PASS demod: 31 passed` (commit `9dee899`, top layout of `63db381`).
-Own checks still open: flat timing across the hierarchy reads -0.129 ns
-inside each lane at the slow corner's RC spread with the kit's Liberty
-files, and global route against extraction and the stage margins miss.
+The block is **not signed off** at this commit. A clean `make signoff` of
+commit `96f0cf7` (record `runs/make_signoff.rst`) built both levels on the
+fitted RC table with every stage at the corners' RC spread. The lane's whole
+`signoff` run passes every check but one: setup at the slow corner misses by
+0.016 ns on one endpoint in butterfly 1 (`post2[0]` to `first3[0]`). The
+previous lane, closed on nominal wires, had passed (`9dee899`). Own checks
+still open: flat timing inside the lanes and the stage margins. Global route
+against extraction now passes at both levels.
 
 ![Routed top](runs/demod.png)
 
@@ -44,92 +45,83 @@ lane measures 52.9% (`make check-utilisation`).
 
 ## Targets and results
 
-Lane layout figures come from commit `4c04801` (flow); its last whole
-sign-off run was on commit `63db381`, the same lane. Top figures come from
-commit `63db381` (layout) and its whole sign-off runs (`0b57cff` with
-`--record`, `9dee899` SIGNOFF PASS). Sign-off figures of both levels are in
-`runs/signoff.csv`. Every figure is recorded in `runs/`.
+Figures come from the clean `make signoff` of commit `96f0cf7` (build B,
+`runs/make_signoff.rst`) unless the row names another run. The previous
+signed-off layouts and their figures stay in `runs/signoff.csv` (`9dee899`).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | at most 5,700 cycles | 5,000 cycles, every report (bench) | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 runs pass, 99.9% lines, 99.8% branches, 30 of 30 and 20 of 20 mutants caught (RTL of `319615e`) | met |
-| Core setup at placement | WNS no worse than -0.38 ns | lane -0.027 ns, top +0.127 ns (commit `469dda4`, spine of 74 rows) | met |
-| Lane, signed off | every check | `SIGNOFF PASS`: setup +0.080 ns, hold +0.041 ns, DRC and LVS clean, IR drop within 1.5% | met |
-| Top, signed off | every check | `SIGNOFF PASS`: setup +0.348 ns, hold +0.084 ns, DRC and LVS clean, IR drop within 1.5%, power 292.9 mW | met |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane 14 runs and top 15 pass (with `rescan`, `meet` and the lane bench's `busy_port` and `abort`), 99.9% lines, 99.7% branches; lane 29 of 30 and 19 of 20 mutants (90% of control by the main bench alone), top 30 of 30 and 20 of 20 | met, two lane survivors listed below |
+| Core setup at placement | WNS no worse than -0.38 ns | lane -0.221 ns, top +0.230 ns (build B, slow corner with the RC spread) | met |
+| Lane, signed off | every check | setup -0.016 ns at slow on one endpoint; every other check passes (LVS, IR, antennas, equivalence, gate-level runs) | open |
+| Top, signed off | every check | TOPSO | TOPSTATE |
+| Placed cells | about 16,500 a lane and 12,500 at the top, 78,500 in all (plan; corrected in the specification for two butterflies) | lane 35,656, top 12,370 of which 1,262 antenna diodes, block 155,000 (final netlists) | over the plan, reason in `doc/spec.rst` |
+| Static IR drop | 3% of 1.2 V per rail for the block | lane VDD 0.05%, VSS 0.08% (build B); top and lane together in `doc/integration.rst` | met |
+| Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
+| Port budgets | top 60% and lane 40% of the period for each lane port | in `flow/sdc`, held by sign-off's `sdc` and `constrained` checks (both pass at the lane) | met |
 | Lane global route | no overflow | 0 | met |
-| Lane utilisation at RTL freeze | 52% | 52.9% final, 49.2% placed | met |
-| Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks | met |
-| Scan shift, every chain | each pattern out one chain length later | all 20 chains pass on the routed top of `63db381` with the lanes (three of 640 and 641 flops and one of 87 at the top, four of 976 and 977 a lane) | met |
-| No unknown control output after reset | four-state run | passes (`make check-xprop`) | met |
-| Pre-route against extracted slack | mean within 3% of the period, none beyond 8% | lane mean -0.345 ns, 30 endpoints beyond 0.601 ns; top mean -0.183 ns, 13 beyond (mission mode) | open |
-| Stage margins | each stage meets its margin | derived from the lane; the lane misses every stage, the top misses synthesis and placement | open |
-| Flat timing across the hierarchy | setup and hold met in both modes | top paths +0.156 ns setup, +0.054 ns hold; inside each lane -0.129 ns setup at the slow corner's RC spread (30 endpoints a lane); shift mode and fast corner pass | open |
+| Lane utilisation at RTL freeze | 52% | 52.9% final (`9dee899`) | met |
+| Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks (CI floorplan check) | met |
+| Scan shift, every chain | each pattern out one chain length later | all 20 chains pass on the routed top of `63db381` with the lanes | met (`63db381`) |
+| No unknown control output after reset | four-state run | passes (`make check-xprop`, CI) | met |
+| Pre-route against extracted slack | mean within 3% of the period, none beyond 8% | same netlist at the slow spread, run on the fitted table: lane mean -0.105 ns, 0 beyond 0.601 ns; top mean +0.045 ns, 0 beyond (`runs/timing_checks.rst`) | met |
+| Stage margins | each stage meets its margin | margins derived per level (`doc/flow.rst`); on the run they came from, every stage of both levels is below its margin | open |
+| Flat timing across the hierarchy | setup and hold met in both modes | inside each lane setup -0.193 ns at slow with the kit's Liberty (build B's lane, flow figure); the previous layouts read -0.129 ns | open |
 
 ## Closed and open
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
-  table (`doc/design_review.rst`) and integration notes.
+  table (`doc/design_review.rst`, with the review round F1 to F5 on the
+  floorplan changes and one on the fit change), flow and integration notes.
 - Bit-exact reference model (`model/`) and the case files it writes
   (`tests/cases/`, generated by `model/gen_cases.py`).
-- The whole RTL: four lanes with their 20 SRAM macros, and the top.
-- The self-checking bench (`tb/`), with mutants and coverage in CI.
-- The lane's floorplan (review finding L1) and the top's spine of 74 rows
-  (L2).
-- Both levels from RTL to GDS through make, each with a repair stage on its
-  extracted routed database, the views for the level above (LEF, Liberty
-  slow, typical and fast, one corner a session) and the hand-off folder.
-- Whole sign-off runs of both levels: `SIGNOFF PASS`, no pending row.
-- The top's timing (`runs/top_backend.rst`): a register on the report's
-  context write (RTL change after freeze), no second long-wire buffering at
-  global route (it led wires of over 1 pF round the lanes), each lane's scan
-  ports at its own corner, and the corners' RC spread in the top's stages.
-- The own checks run in `make signoff`, each seen to fail on a bad input
-  (`runs/sim_checks.rst`, `runs/timing_checks.rst`): scan shift through all
-  20 chains, four-state reset run, flat timing, utilisation and channels,
-  global route against extraction, stage margins.
+- The whole RTL: four lanes with their 20 SRAM macros, and the top. The fit's
+  correlation is resolved in two registered cycles with no change to the
+  schedule (RTL change after freeze).
+- The self-checking bench (`tb/`) and a lane bench, with mutants and
+  coverage in CI; directed cases for the rescan after a subtraction (F5) and
+  for a context write in the cycle a report's update lands.
+- Both levels from RTL to GDS through make, with every stage at the corners'
+  RC spread from placement on, timing views written from each corner's
+  spread, and the hand-off (`make handoff`, with a manifest).
+- The RC table (`flow/rc_table.tcl`), fitted by least squares on both
+  levels' routed nets against OpenRCX and read by every stage
+  (`runs/rc_fit.rst`). Global route against extraction of the same netlist
+  passes at both levels.
+- The own checks run in `make signoff`, each seen to fail on a bad input.
 
 Open:
-- Flat timing: inside each lane, setup -0.129 ns at the slow corner with the
-  RC spread (1.12 times the nominal capacitance) and the kit's Liberty files
-  (revision 0.1.4), on the least-squares fit's correlation path. The lane's
-  sign-off run, with the same spread but the OpenROAD platform's Liberty files
-  (0.1.3), reads +0.080 ns. A trial with the spread in the lane's own stages
-  ended at -0.198 ns (`runs/lane_backend.rst`), so closing it needs a
-  shorter fit path in the RTL. The lane's flow still works on nominal wires;
-  the top's works at the spread.
-- Global route against extraction fails at both levels (lane mean -0.345 ns,
-  30 endpoints beyond 8%; top mean -0.183 ns, 13 beyond), and the stage
-  margins derived from the lane are missed at every lane stage and at the
-  top's synthesis and placement. The stages still repair towards +0.05 ns
-  rather than towards their margins.
-- The lane's and top's timing views are written from nominal wires at every
-  corner, while sign-off times each level at the spread.
-- `make signoff` from a clean checkout of `9dee899` rebuilt both levels,
-  ended `SIGNOFF PASS` at both, and failed as it should on the open own
-  checks (`runs/make_signoff.rst`, 5,374 s). The target has since been made
-  to run each level's correlation and margin check apart, which that run did
-  not do for the top.
-- `BUTTERFLIES` = 1 synthesises (14,501 cells against 27,867 at 2) but does
-  not compute correct results, since the schedule assumes two butterflies.
-  The specification already states that only 2 meets it.
+- Lane setup: build B's lane misses sign-off by 0.016 ns on one endpoint,
+  and by 0.193 ns with the kit's Liberty files (flat timing). The limit is
+  butterfly 1's final 33-bit add and the rounding after it, which ABC maps
+  as a chain of 28 small cells (`runs/lane_backend.rst`). ABC's delay target
+  does not change it. The lane's repair stage overstated its gain because
+  the resized nets lost their parasitics; with the global route as the
+  estimate source its figure is honest and it finds nothing more. Closing
+  the lane needs a synthesis that keeps the adder's parallel prefix, or a
+  placement of butterfly 1's adder that keeps it together.
+- Stage margins: derived per level from its own run, the stages miss them
+  at both levels. Repair aimed at them in build B.
+- Flat timing inside the lanes, as above. The lane's views and the top's
+  stages read the spread, so the top's own paths pass in the top's flow.
+- Lane mutants: survivor 1 (`demod_report.v:51`) needs the interface to say
+  when THRESHOLD is sampled for a symbol in flight; survivor 106
+  (`demod_sequencer.v:267`) appears to be equivalent at the ports, but the
+  proof times out.
+- `BUTTERFLIES` = 1 synthesises but does not compute correct results, since
+  the schedule assumes two butterflies. The specification states that only 2
+  meets it.
 - The kit's flops with a reset do not simulate in Verilator, so the
-  synchronisers are inferred flops in their wrappers rather than
-  instantiated kit cells. Synthesis maps them to `sg13g2_dfrbpq_1`.
-- The near-far range holds at 6 dB with eight users (15 dB with two), as the
-  model's worst-phase search found. The specification states these figures.
+  synchronisers are inferred flops in their wrappers. Synthesis maps them to
+  `sg13g2_dfrbpq_1`.
 - A table word of -32,768 in a twiddle is outside the specification. The RTL
   wraps it where the model does not.
 - The lane's `cfg_threshold` enters a compare with no port register, within
   a 30% port budget.
-- The fixes of L1 (lane floorplan) and L2 (the top's spine, 74 rows in
-  place of 200 um) change the plan's floorplans and have not been through
-  a review round.
-- No directed test aims at a register write to the context table in the
-  cycle in which a report's update lands; the bench's context race test
-  writes around each report and passes.
+- Release 1.0 (issue 10) waits for closure.
 
 ## Use
 
@@ -141,11 +133,12 @@ command), `yosys` with `read_slang`, `openroad`, `klayout`, `iverilog`,
 |---|---|
 | `make test` | the test command: model tests, function checks with mutants and coverage, the lane through placement with the floorplan check, the top placed on views of the placed lane, early runs of both levels |
 | `make signoff` | every level from its sources to GDS, the hand-off views, a whole sign-off run of each level, and the own checks |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and constraints of each level in `build/handoff/` |
+| `make handoff` | database, GDS, LEF, Liberty at three corners, netlist, SPEF of each corner and constraints of each level, the cell list, RC table and margins, with a manifest, in `build/handoff/` |
 | `make lane-gds`, `make lane-views` | the lane to GDS, and its views from the routed lane |
 | `make lane-place`, `make top-place` | one level through placement, each stage in its own database |
-| `make check-utilisation`, `check-correlation`, `check-stage-margins`, `check-flat-timing`, `check-scan-shift`, `check-xprop` | the own checks; `check-timing-cases` and `check-sim-bad` run them on their bad inputs |
+| `make check-utilisation`, `check-correlation`, `check-stage-margins`, `derive-margins-LEVEL`, `check-flat-timing`, `check-port-clocks`, `check-scan-shift`, `check-xprop` | the own checks; `check-timing-cases` and `check-sim-bad` run them on their bad inputs |
 | `make synth-count` | cell counts at both values of `BUTTERFLIES` |
+| `make rc-table` | the RC table fitted again from the routed databases, in `build/rc_fit/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `signoff run signoff/demod_lane.toml` | sign-off of the lane; `signoff/demod.toml` for the top |
 
