@@ -89,7 +89,8 @@ The lane's whole sign-off run::
 
 Every other check of the lane passes, among them LVS, DRC, antennas,
 equivalence, gate-level runs, IR drop (VDD 0.05%, VSS 0.08%) and mutants
-(29 of 30 and 19 of 20). ``record`` fails because the lane's figures differ
-from those recorded for ``9dee899``, and they were not recorded again since
+(29 of 30 and 19 of 20). Hold is +0.058 ns and power 70.0 mW. ``record``
+fails on the wire length, 2,367,300 um against 2,313,800 um recorded for
+``9dee899`` (tolerance 46,300 um). The figures were not recorded again, since
 the lane is not signed off. The limiting endpoint is in butterfly 1 (record
 "The lane on the fitted RC table at the spread" in ``lane_backend.rst``).
