@@ -94,3 +94,24 @@ fails on the wire length, 2,367,300 um against 2,313,800 um recorded for
 ``9dee899`` (tolerance 46,300 um). The figures were not recorded again, since
 the lane is not signed off. The limiting endpoint is in butterfly 1 (record
 "The lane on the fitted RC table at the spread" in ``lane_backend.rst``).
+
+The top's whole sign-off run, with the four lanes of this build::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail demod_lane: .../signoff/demod_lane/report.json says FAIL
+    FAIL  record       15 of 17 items passed, 0 s
+            fail excepted_endpoints: 3248, recorded as 3256 (within 0.02)
+            fail setup_slack_ns: 0.13456, recorded as 0.3478 (within 0.15)
+    SIGNOFF FAIL demod (not signed off): 29 passed; failed: levels, record; not applicable: frozen, rebuilt, faults
+
+Setup is +0.135 ns, hold +0.092 ns and power 294.8 mW. DRC, LVS, IR drop and
+every other check pass. Flat timing of both netlists::
+
+    flat func slow: setup WNS -0.193 ns TNS -3.780 ns failing 36 (hold WNS 0.153 ns TNS 0.000 ns failing 0) FAIL
+    flat func fast: hold WNS 0.029 ns TNS 0.000 ns failing 0 (setup WNS 2.562 ns TNS 0.000 ns failing 0) PASS
+
+The top's own paths read +0.013 ns at the slow corner, and the 36 failing
+endpoints are butterfly 1's, nine in each lane. Shift mode passes at the slow
+corner. The port-clock check passes at both corners (``clk`` skew at the port
+registers 0.330 ns at slow and 0.187 ns at fast, through the hierarchy). The
+remaining own checks of this run had not ended at this landing.

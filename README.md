@@ -17,7 +17,9 @@ commit `96f0cf7` (record `runs/make_signoff.rst`) built both levels on the
 fitted RC table with every stage at the corners' RC spread. The lane's whole
 `signoff` run passes every check but one: setup at the slow corner misses by
 0.016 ns on one endpoint in butterfly 1 (`post2[0]` to `first3[0]`). The
-previous lane, closed on nominal wires, had passed (`9dee899`). Own checks
+top's run passes every check but `levels`, which waits for the lane, and
+`record`. The previous layouts, with the lane closed on nominal wires, had
+passed at both levels (`9dee899`). Own checks
 still open: flat timing inside the lanes and the stage margins. Global route
 against extraction now passes at both levels.
 
@@ -56,7 +58,7 @@ signed-off layouts and their figures stay in `runs/signoff.csv` (`9dee899`).
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane 14 runs and top 15 pass (with `rescan`, `meet` and the lane bench's `busy_port` and `abort`), 99.9% lines, 99.7% branches; lane 29 of 30 and 19 of 20 mutants (90% of control by the main bench alone), top 30 of 30 and 20 of 20 | met, two lane survivors listed below |
 | Core setup at placement | WNS no worse than -0.38 ns | lane -0.221 ns, top +0.230 ns (build B, slow corner with the RC spread) | met |
 | Lane, signed off | every check | setup -0.016 ns at slow on one endpoint; every other check passes (LVS, IR, antennas, equivalence, gate-level runs) | open |
-| Top, signed off | every check | TOPSO | TOPSTATE |
+| Top, signed off | every check | every check passes (setup +0.135 ns, hold +0.092 ns, DRC and LVS clean, power 294.8 mW) but `levels`, which fails while the lane is not signed off, and `record` (setup differs from the recorded +0.348 ns) | open |
 | Placed cells | about 16,500 a lane and 12,500 at the top, 78,500 in all (plan; corrected in the specification for two butterflies) | lane 35,656, top 12,370 of which 1,262 antenna diodes, block 155,000 (final netlists) | over the plan, reason in `doc/spec.rst` |
 | Static IR drop | 3% of 1.2 V per rail for the block | lane VDD 0.05%, VSS 0.08% (build B); top and lane together in `doc/integration.rst` | met |
 | Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
@@ -68,7 +70,7 @@ signed-off layouts and their figures stay in `runs/signoff.csv` (`9dee899`).
 | No unknown control output after reset | four-state run | passes (`make check-xprop`, CI) | met |
 | Pre-route against extracted slack | mean within 3% of the period, none beyond 8% | same netlist at the slow spread, run on the fitted table: lane mean -0.105 ns, 0 beyond 0.601 ns; top mean +0.045 ns, 0 beyond (`runs/timing_checks.rst`) | met |
 | Stage margins | each stage meets its margin | margins derived per level (`doc/flow.rst`); on the run they came from, every stage of both levels is below its margin | open |
-| Flat timing across the hierarchy | setup and hold met in both modes | inside each lane setup -0.193 ns at slow with the kit's Liberty (build B's lane, flow figure); the previous layouts read -0.129 ns | open |
+| Flat timing across the hierarchy | setup and hold met in both modes | build B: top paths +0.013 ns setup; inside each lane -0.193 ns at slow (9 endpoints a lane, butterfly 1); fast corner hold +0.029 ns and shift mode pass | open |
 
 ## Closed and open
 
