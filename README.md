@@ -20,8 +20,9 @@ fitted RC table with every stage at the corners' RC spread. The lane's whole
 top's run passes every check but `levels`, which waits for the lane, and
 `record`. The previous layouts, with the lane closed on nominal wires, had
 passed at both levels (`9dee899`). Own checks
-still open: flat timing inside the lanes and the stage margins. Global route
-against extraction now passes at both levels.
+still open: flat timing inside the lanes, the stage margins, and global
+route against extraction, whose means now pass at both levels but where one
+endpoint a level lies beyond 8%.
 
 ![Routed top](runs/demod.png)
 
@@ -68,7 +69,7 @@ signed-off layouts and their figures stay in `runs/signoff.csv` (`9dee899`).
 | Plain channel between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks (CI floorplan check) | met |
 | Scan shift, every chain | each pattern out one chain length later | all 20 chains pass on the routed top of `63db381` with the lanes | met (`63db381`) |
 | No unknown control output after reset | four-state run | passes (`make check-xprop`, CI) | met |
-| Pre-route against extracted slack | mean within 3% of the period, none beyond 8% | same netlist at the slow spread, run on the fitted table: lane mean -0.105 ns, 0 beyond 0.601 ns; top mean +0.045 ns, 0 beyond (`runs/timing_checks.rst`) | met |
+| Pre-route against extracted slack | mean within 3% of the period, none beyond 8% | build B: lane mean -0.155 ns, 1 beyond 0.601 ns (+0.695 ns at `r0_operand[134]`); top mean +0.071 ns, 1 beyond (+0.612 ns at `response_data[9]`). The run on the fitted table before it passed at both levels (lane -0.105, top +0.045, none beyond; `runs/timing_checks.rst`) | open |
 | Stage margins | each stage meets its margin | margins derived per level (`doc/flow.rst`); on the run they came from, every stage of both levels is below its margin | open |
 | Flat timing across the hierarchy | setup and hold met in both modes | build B: top paths +0.013 ns setup; inside each lane -0.193 ns at slow (9 endpoints a lane, butterfly 1); fast corner hold +0.029 ns and shift mode pass | open |
 
@@ -92,7 +93,7 @@ Closed:
 - The RC table (`flow/rc_table.tcl`), fitted by least squares on both
   levels' routed nets against OpenRCX and read by every stage
   (`runs/rc_fit.rst`). Global route against extraction of the same netlist
-  passes at both levels.
+  passed at both levels on the first run on it.
 - The own checks run in `make signoff`, each seen to fail on a bad input.
 
 Open:
@@ -107,6 +108,8 @@ Open:
   placement of butterfly 1's adder that keeps it together.
 - Stage margins: derived per level from its own run, the stages miss them
   at both levels. Repair aimed at them in build B.
+- Correlation: in build B one endpoint a level lies beyond 0.601 ns (lane
+  +0.695 ns, top +0.612 ns, both optimistic), though both means pass.
 - Flat timing inside the lanes, as above. The lane's views and the top's
   stages read the spread, so the top's own paths pass in the top's flow.
 - Lane mutants: survivor 1 (`demod_report.v:51`) needs the interface to say
