@@ -48,7 +48,7 @@ endef
 define level
 $(BUILD)/$(2)/1_synth.inputs: FORCE $(KIT)/kit.tcl
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ flow/scripts/synth.tcl flow/margins.tcl flow/$(2)/settings.tcl $(KIT)/kit.tcl designs/$(2).json $$(call rtl_files,$(2))
+	@$(STAMP) $$@ flow/scripts/synth.tcl flow/scripts/abc_delay.abc flow/margins.tcl flow/$(2)/settings.tcl $(KIT)/kit.tcl designs/$(2).json $$(call rtl_files,$(2))
 
 $(BUILD)/$(2)/1_synth.v: $(BUILD)/$(2)/1_synth.inputs
 	@echo "$(2): 1_synth"

@@ -57,3 +57,26 @@ check-sim-bad:
 	@grep -q '^xprop: s_axis_tready X or Z' $(BAD)/xprop.log \
 		|| { echo "check-sim-bad: xprop failed without an unknown s_axis_tready"; exit 1; }
 	@echo "check-sim-bad: both checks fail on their bad inputs"
+
+# BUTTERFLY EQUIVALENCE
+# The butterfly against its copy from before the rounding offsets were registered a cycle early (commit 04512d0),
+# and a bad case: a copy whose 13-bit rounding shifts by 14, which must fail.
+BUTTERFLY_EQUIV := REFERENCE=tests/cases/butterfly_equiv/reference_butterfly.v PRODUCTS=rtl/lane/demod_product_sum.v
+
+.PHONY: check-butterfly-equiv
+check-butterfly-equiv:
+	@mkdir -p $(SIMCHECKS)/butterfly_equiv
+	@$(BUTTERFLY_EQUIV) CANDIDATE=rtl/lane/demod_butterfly.v yosys -q -c flow/checks/butterfly_equiv.tcl \
+		-l $(SIMCHECKS)/butterfly_equiv/rtl.log > /dev/null || { tail -3 $(SIMCHECKS)/butterfly_equiv/rtl.log; exit 1; }
+	@grep "^butterfly equivalence\|^BUTTERFLY" $(SIMCHECKS)/butterfly_equiv/rtl.log
+	@sed 's/#(.SHIFT(13)) u_real_first_13/#(.SHIFT(14)) u_real_first_13/' rtl/lane/demod_butterfly.v \
+		> $(SIMCHECKS)/butterfly_equiv/bad_butterfly.v
+	@! cmp -s rtl/lane/demod_butterfly.v $(SIMCHECKS)/butterfly_equiv/bad_butterfly.v \
+		|| { echo "check-butterfly-equiv: the bad copy is not changed"; exit 1; }
+	@if $(BUTTERFLY_EQUIV) CANDIDATE=$(SIMCHECKS)/butterfly_equiv/bad_butterfly.v yosys -q -c flow/checks/butterfly_equiv.tcl \
+		-l $(SIMCHECKS)/butterfly_equiv/bad.log > /dev/null; then \
+		echo "check-butterfly-equiv: the bad copy passed"; exit 1; fi
+	@grep -q "^BUTTERFLY EQUIVALENCE FAIL" $(SIMCHECKS)/butterfly_equiv/bad.log \
+		|| { tail -3 $(SIMCHECKS)/butterfly_equiv/bad.log; echo "check-butterfly-equiv: the bad copy failed for another reason"; exit 1; }
+	@grep "^butterfly equivalence" $(SIMCHECKS)/butterfly_equiv/bad.log | sed 's/^/bad copy: /'
+	@echo "check-butterfly-equiv: the butterfly equals its reference, and the bad copy fails"

@@ -25,7 +25,11 @@ proc mission {on} {
 # database it works on. Each corner reads the kit's nominal wires at its spread (rc_spread.tcl): on the first
 # routed top the slow corner's 12% more capacitance turned +0.012 ns into -0.286 ns at sign-off, on a context
 # gate's enable.
+# The nets that repair touches are estimated from their global route at the same spread until they are routed
+# again; without that source a resized net lost its parasitics and timed as a bare pin (runs/lane_backend.rst).
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
+spread_estimates
+estimate_parasitics -global_routing
 proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1

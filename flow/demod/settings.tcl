@@ -2,6 +2,8 @@
 set clock_period 7.51
 set synth_adders kogge-stone
 set synth_blackboxes {demod_lane}
+# The top keeps Yosys's own ABC script; its paths are set by wires, not by logic depth.
+set synth_abc_script ""
 
 # FLOORPLAN
 set site CoreSite

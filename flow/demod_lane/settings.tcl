@@ -2,6 +2,11 @@
 set clock_period 7.51
 set synth_adders kogge-stone
 set synth_blackboxes {}
+# ABC maps the lane for delay from its structural choices, without Yosys's default area rewriting first (fraig,
+# scorr, dc2). That rewriting folds the prefix adders back into carry ripples: butterfly 1's rounding adder came out
+# as a chain of 16 AOI and OAI cells, 1.417 ns of synthesis slack, against 2.267 ns with this script, for 21% more
+# cells (mostly inverters and two-input gates) and 2.5% more area (runs/lane_backend.rst, "ABC scripts").
+set synth_abc_script flow/scripts/abc_delay.abc
 
 # FLOORPLAN
 set site CoreSite

@@ -9,9 +9,13 @@ file mkdir $reports
 # EXTRACTION
 # Extraction runs in a session of its own on the written database, since it drops the router's patches from the
 # database it works on. Each corner reads the kit's nominal wires at its spread (rc_spread.tcl), and the nets that
-# repair touches are estimated at the same spread until they are routed again.
+# repair touches are estimated from their global route at the same spread until they are routed again. The global
+# route is set as the estimate's source before the SPEF is read: with the SPEF alone, a net whose pins repair resized
+# or swapped lost its parasitics and timed as a bare pin, and the stage's own figure read 0.38 ns better than the
+# extraction after routing; with the source set, the two agreed to 21 ps (runs/lane_backend.rst).
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 spread_estimates
+estimate_parasitics -global_routing
 proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1
@@ -40,9 +44,9 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Hold first with delay cells and a small margin, then setup by sizing and swapping alone, since the buffer move
 # stops on the routed lane (RSZ-0074, a global route tree that reaches one of two pins). The touched
-# nets lose their extracted wires and are timed on the global route's estimate until they are routed again, and
-# at a margin of zero the lane's butterfly adder came back from routing 0.245 ns short of what the repair had
-# reached, so setup repair keeps 0.15 ns in hand.
+# nets lose their extracted wires and are timed on the global route's estimate until they are routed again. At a
+# margin of zero, before the estimate's source was set, the lane's butterfly adder came back from routing 0.245 ns
+# short of what the repair had reached; setup repair keeps 0.15 ns in hand for the detours that routing adds.
 global_route -start_incremental
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5

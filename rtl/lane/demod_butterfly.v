@@ -28,11 +28,14 @@ module demod_butterfly #(
   reg [TAG_WIDTH-1:0] tag3;
   reg [1:0]           post0;
   reg [1:0]           post1;
-  reg [1:0]           post2;
   reg [127:0]         operand0;
   reg [31:0]          addend0;
   reg [31:0]          addend1;
-  reg [31:0]          addend2;
+  reg [35:0]          real_first_offset2;
+  reg [35:0]          imag_first_offset2;
+  reg [35:0]          real_second_offset2;
+  reg [35:0]          imag_second_offset2;
+  reg [2:0]           shift2;
   reg [32:0]          real_sum1;
   reg [32:0]          real_carry1;
   reg [32:0]          imag_sum1;
@@ -102,35 +105,16 @@ module demod_butterfly #(
     post1       <= post0;
   end
 
-  // FINAL ADD
-  always @(posedge clk) begin
-    real2   <= real_sum1 + real_carry1;
-    imag2   <= imag_sum1 + imag_carry1;
-    addend2 <= addend1;
-    post2   <= post1;
-  end
-
-  // ROUNDING
-  function automatic [15:0] saturate;
-    input signed [35:0] value;
-    begin
-      if (value > 36'sd32767)
-        saturate = 16'h7FFF;
-      else if (value < -36'sd32768)
-        saturate = 16'h8000;
-      else
-        saturate = value[15:0];
-    end
-  endfunction
-
+  // ROUNDING OFFSETS
   // The three roundings share one adder: the butterfly adds a*2**15 + 2**15
-  // and drops 16 bits, the others add half of the dropped weight.
-  function automatic [15:0] round_first;
+  // and drops 16 bits, the others add half of the dropped weight. Each offset
+  // depends only on the post-processing and the addend, so it is formed in
+  // the final add's cycle and registered beside the product; the rounding
+  // cycle then starts its adder at registers.
+  function automatic [35:0] first_offset;
     input [1:0]         post;
-    input signed [32:0] product;
     input signed [15:0] addend;
     reg signed [35:0]   offset;
-    reg signed [35:0]   total;
     begin
       if (post == POST_BUTTERFLY)
         offset = $signed({{4{addend[15]}}, addend, 16'd0}) >>> 1;
@@ -140,29 +124,75 @@ module demod_butterfly #(
         offset = 36'sd16384;
       if (post == POST_BUTTERFLY)
         offset = offset + 36'sd32768;
-      total = offset + $signed({{3{product[32]}}, product});
-      if (post == POST_BUTTERFLY)
-        round_first = saturate(total >>> 16);
-      else if (post == POST_ROUND13)
-        round_first = saturate(total >>> 13);
-      else
-        round_first = saturate(total >>> 15);
+      first_offset = offset;
     end
   endfunction
 
-  function automatic [15:0] round_second;
-    input signed [32:0] product;
+  function automatic [35:0] second_offset;
     input signed [15:0] addend;
     begin
-      round_second = saturate(($signed({{5{addend[15]}}, addend, 15'd0}) - $signed({{3{product[32]}}, product}) + 36'sd32768) >>> 16);
+      second_offset = $signed({{5{addend[15]}}, addend, 15'd0}) + 36'sd32768;
     end
   endfunction
 
+  // The rounding's right shift: 16 bits after the butterfly, 13 after ROUND13, 15 otherwise, one-hot.
+  function automatic [2:0] first_shift;
+    input [1:0] post;
+    begin
+      if (post == POST_BUTTERFLY)
+        first_shift = 3'b001;
+      else if (post == POST_ROUND13)
+        first_shift = 3'b010;
+      else
+        first_shift = 3'b100;
+    end
+  endfunction
+
+  // FINAL ADD
   always @(posedge clk) begin
-    first3[15:0]   <= round_first(post2, real2, addend2[15:0]);
-    first3[31:16]  <= round_first(post2, imag2, addend2[31:16]);
-    second3[15:0]  <= round_second(real2, addend2[15:0]);
-    second3[31:16] <= round_second(imag2, addend2[31:16]);
+    real2               <= real_sum1 + real_carry1;
+    imag2               <= imag_sum1 + imag_carry1;
+    real_first_offset2  <= first_offset(post1, addend1[15:0]);
+    imag_first_offset2  <= first_offset(post1, addend1[31:16]);
+    real_second_offset2 <= second_offset(addend1[15:0]);
+    imag_second_offset2 <= second_offset(addend1[31:16]);
+    shift2              <= first_shift(post1);
+  end
+
+  // ROUNDING
+  // Each sum is shifted right and saturated to 16 bits. The shifted value
+  // fits when the sum's bits from 15 plus the shift up to the sign are all
+  // equal, which needs no compare across the whole sum.
+  wire [35:0] real_first_total  = real_first_offset2 + {{3{real2[32]}}, real2};
+  wire [35:0] imag_first_total  = imag_first_offset2 + {{3{imag2[32]}}, imag2};
+  wire [35:0] real_second_total = real_second_offset2 - {{3{real2[32]}}, real2};
+  wire [35:0] imag_second_total = imag_second_offset2 - {{3{imag2[32]}}, imag2};
+
+  wire [15:0] real_first_16;
+  wire [15:0] real_first_13;
+  wire [15:0] real_first_15;
+  wire [15:0] imag_first_16;
+  wire [15:0] imag_first_13;
+  wire [15:0] imag_first_15;
+  wire [15:0] real_second_16;
+  wire [15:0] imag_second_16;
+
+  demod_round_shift #(.SHIFT(16)) u_real_first_16  (.total(real_first_total),  .rounded(real_first_16));
+  demod_round_shift #(.SHIFT(13)) u_real_first_13  (.total(real_first_total),  .rounded(real_first_13));
+  demod_round_shift #(.SHIFT(15)) u_real_first_15  (.total(real_first_total),  .rounded(real_first_15));
+  demod_round_shift #(.SHIFT(16)) u_imag_first_16  (.total(imag_first_total),  .rounded(imag_first_16));
+  demod_round_shift #(.SHIFT(13)) u_imag_first_13  (.total(imag_first_total),  .rounded(imag_first_13));
+  demod_round_shift #(.SHIFT(15)) u_imag_first_15  (.total(imag_first_total),  .rounded(imag_first_15));
+  demod_round_shift #(.SHIFT(16)) u_real_second_16 (.total(real_second_total), .rounded(real_second_16));
+  demod_round_shift #(.SHIFT(16)) u_imag_second_16 (.total(imag_second_total), .rounded(imag_second_16));
+
+  always @(posedge clk) begin
+    first3[15:0]   <= ({16{shift2[0]}} & real_first_16) | ({16{shift2[1]}} & real_first_13)
+                    | ({16{shift2[2]}} & real_first_15);
+    first3[31:16]  <= ({16{shift2[0]}} & imag_first_16) | ({16{shift2[1]}} & imag_first_13)
+                    | ({16{shift2[2]}} & imag_first_15);
+    second3[15:0]  <= real_second_16;
+    second3[31:16] <= imag_second_16;
   end
 
   assign r0_tag     = tag0;
@@ -173,5 +203,23 @@ module demod_butterfly #(
   assign r3_tag     = tag3;
   assign r3_first   = first3;
   assign r3_second  = second3;
+
+endmodule
+
+// Arithmetic right shift of a 36-bit sum by SHIFT bits, saturated to 16 bits.
+module demod_round_shift #(
+  parameter SHIFT = 16
+) (
+  input  [35:0] total,
+  output [15:0] rounded
+);
+
+  // Bits 15+SHIFT to 34 must all equal the sign for the shifted sum to fit.
+  wire [19-SHIFT:0] high = total[34:15+SHIFT];
+  wire              sign = total[35];
+
+  assign rounded = (!sign && (|high))  ? 16'h7FFF :
+                   ( sign && !(&high)) ? 16'h8000 :
+                                         total[15+SHIFT:SHIFT];
 
 endmodule

@@ -1,0 +1,7 @@
+strash
+dch -f
+map {D}
+buffer
+upsize {D}
+dnsize {D}
+stime -p
