@@ -127,8 +127,8 @@ check-floorplan: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
 
 # TEST
 # What CI runs on every landing: the model's tests, the function checks of both levels with mutants and coverage,
-# the lane through placement with the floorplan check, the four-state reset run, and the early constraint runs of
-# both placed levels.
+# the lane through placement with the floorplan check, the four-state reset run, the butterfly's equivalence with its
+# previous RTL, and the early constraint runs of both placed levels.
 .PHONY: test
 test:
 	python3 tests/test_model.py
@@ -137,7 +137,7 @@ test:
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/demod_lane.toml --only lock,design,bench -j 8
 	$(MAKE) ci-flow check-floorplan top-place LANE_VIEWS_FROM=7_place
-	$(MAKE) check-xprop
+	$(MAKE) check-xprop check-butterfly-equiv
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
 include flow/backend.mk
@@ -196,7 +196,7 @@ signoff: handoff
 	signoff run signoff/demod_lane.toml -j 8 || status=1; \
 	signoff run signoff/demod.toml -j 8 || status=1; \
 	for check in check-floorplan check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
-		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop \
+		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop check-butterfly-equiv \
 		check-sim-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \

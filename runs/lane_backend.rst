@@ -427,3 +427,61 @@ finds nothing more by sizing. The flow's repair stages of both levels still
 read the SPEF alone, and the top's stage keeps a setup margin of 0.1 ns for
 the same reason. Setting the source there is the next change to the flow; it
 makes the figures honest but does not close the lane.
+
+Butterfly rounding and ABC scripts
+----------------------------------
+
+The lane's last failing paths (build B) ran through butterfly 1's rounding
+stage, ``post2`` to ``first3``: the offset was chosen from ``post2`` and the
+addend, added to the product, shifted by one of three amounts and then
+compared against both saturation bounds. Two changes attack it.
+
+- RTL (``3249cd9``): the offsets and a one-hot shift select are formed in the
+  final add's cycle and registered beside the product, and saturation is read
+  from the sum's top bits (equal to the sign or not) in place of a compare of
+  the shifted value. Every output is unchanged in every cycle, proven by
+  ``make check-butterfly-equiv`` against the previous module.
+- Synthesis: with Yosys's default ABC script the rounding adder still came out
+  as a chain of 16 AOI and OAI cells after the RTL change, since its area
+  rewriting (``fraig``, ``scorr``, ``dc2``) folds the Kogge-Stone prefix back
+  into a ripple before mapping. The lane now maps with ``strash; dch -f; map``
+  and ABC's delay target (``flow/scripts/abc_delay.abc``).
+
+Synthesis of the lane, timed as the stage-margin session times it (slow
+corner, no wires, nets above 64 loads ideal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, ABC script
+     - Cells
+     - Area (um2)
+     - Lane WNS (ns)
+     - Butterfly 1 ``first3`` (ns)
+   * - previous RTL, Yosys default
+     - 29,402
+     - 894,129
+     - +0.951
+     - +1.427
+   * - new RTL, Yosys default
+     - 29,151
+     - 894,844
+     - +1.194
+     - +1.417
+   * - previous RTL, ``dch -f; map``
+     - 35,198
+     - 913,880
+     - +1.055
+     - +1.888
+   * - new RTL, ``dch -f; map``
+     - 35,325
+     - 917,064
+     - +1.158
+     - +2.267
+
+Two other scripts were tried on the new RTL and not taken: ``&dch -f; &nf``
+without the rewriting (+2.159 ns on ``first3`` but +0.672 ns on the lane's
+worst path) and ``dch; map -B 0.9`` with buffering by ABC (+1.235 ns, 45,564
+cells). The extra cells of the chosen script are mostly inverters and
+two-input NANDs and NORs (3,109 and 2,951 more), in place of 1,161 fewer
+``mux2`` cells and fewer XORs.

@@ -52,6 +52,36 @@ set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 set_dont_use $kit(dont_use,place)
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
+
+# WEAK DRIVERS
+# The kit has its and-or-invert cells in one size only, so sizing can't mend one that drives a long routed wire: an
+# o21ai_1 over 0.075 pF (1.15 ns of slew) held the lane's last failing path. A buffer beside each driver of more than
+# 0.6 ns of slew on a path below the repair margin takes the wire over, and sizing runs once more.
+set weak [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_buf_(4|8|16)$} [get_property $cell ref_name]]} {
+            continue
+        }
+        dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $cell]
+    }
+}
+set count 0
+dict for {name found} $weak {
+    lassign $found net cell
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_weak_$count -net_name eco_weak_net_$count
+    incr count
+}
+puts "eco: $count weak drivers buffered"
+if {$count > 0} {
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

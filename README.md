@@ -36,7 +36,9 @@ a report, a review or a failing test. Since the freeze:
 | `319615e` | a report's context update is registered when its header leaves and written one cycle later; a register write to the table waits that cycle | `runs/top_backend.rst`: mission setup -0.80 ns on the context entries' clock gates behind `m_axis_tready`, which see the clock about 1.2 ns before their registers |
 | `faa8338` | the fit's correlation accumulator is resolved in two registered cycles split at bit 17, with the rounding half taken as the first step's carry-in; the correlation lands in a cycle that was spare, so cycles a peak, interval (1,397) and latency (5,000) are unchanged, and an assertion guards the gain step's read | flat timing at the slow corner with the RC spread (`doc/flow.rst`, Liberty revisions): -0.129 ns from `u_fit.carry_imag` to `u_fit.correlation`, 26 cells; a lane trial at the spread ended there at -0.198 ns (`runs/lane_backend.rst`); the longest half is now 16 cells |
 
-The outlines below did not change with it.
+| `3249cd9` | the butterfly's rounding offsets and a one-hot shift select are formed in the final add's cycle and registered beside the product, and saturation is read from the rounding sum's top bits; every output is unchanged in every cycle (`make check-butterfly-equiv`) | flat timing at the slow corner with the RC spread: -0.193 ns on butterfly 1's rounding stage (`post2` to `first3`), 9 endpoints a lane, in the clean `make signoff` of `96f0cf7` (`runs/make_signoff.rst`, `runs/lane_backend.rst`) |
+
+The outlines below did not change with these changes.
 
 | Level | Die (um) | Die area (mm2) | Core (um) | Utilisation |
 |---|---|---|---|---|
