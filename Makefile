@@ -101,19 +101,26 @@ lane-views: $(LANE_VIEWS)
 $(eval $(call level,top,demod,$(LANE_VIEWS)))
 
 # CELL COUNTS
-# The count at BUTTERFLIES = 1 synthesises a scratch copy of the lane whose default is changed there.
+# The lane refuses BUTTERFLIES = 1, since its schedule needs two butterflies. A scratch copy whose default is
+# changed there must stop at elaboration with the lane's message, and the target fails if that copy elaborates.
 COUNT := $(BUILD)/synth_count
+BUTTERFLIES_MESSAGE := demod_lane: BUTTERFLIES must be 2
 synth-count: $(BUILD)/demod_lane/1_synth.v $(BUILD)/demod/1_synth.v
 	@rm -rf $(COUNT) && mkdir -p $(COUNT)/rtl $(COUNT)/lane_b1
 	@cp $(call rtl_files,demod_lane) $(COUNT)/rtl/
 	@sed -i 's/parameter BUTTERFLIES = 2/parameter BUTTERFLIES = 1/' $(COUNT)/rtl/demod_lane.v
 	@grep -q 'parameter BUTTERFLIES = 1' $(COUNT)/rtl/demod_lane.v
-	@DESIGN=demod_lane STAGE_DIR=$(COUNT)/lane_b1 RTL_FILES="$(addprefix $(COUNT)/rtl/,$(notdir $(call rtl_files,demod_lane)))" \
-		$(YOSYS) flow/scripts/synth.tcl -l $(COUNT)/lane_b1/1_synth.log > /dev/null
+	@if DESIGN=demod_lane STAGE_DIR=$(COUNT)/lane_b1 RTL_FILES="$(addprefix $(COUNT)/rtl/,$(notdir $(call rtl_files,demod_lane)))" \
+		$(YOSYS) flow/scripts/synth.tcl -l $(COUNT)/lane_b1/1_synth.log > /dev/null 2>&1; then \
+		echo "synth-count: the lane elaborated at BUTTERFLIES = 1"; exit 1; \
+	fi
+	@grep -q '$$fatal encountered: $(BUTTERFLIES_MESSAGE)' $(COUNT)/lane_b1/1_synth.log \
+		|| { echo "synth-count: elaboration at BUTTERFLIES = 1 stopped without the lane's message"; tail -5 $(COUNT)/lane_b1/1_synth.log; exit 1; }
+	@grep -o '$(BUTTERFLIES_MESSAGE).*' $(COUNT)/lane_b1/1_synth.log | head -1 | sed 's/^/lane, BUTTERFLIES = 1: stopped at elaboration: /' \
+		| tee $(COUNT)/counts.txt
 	@python3 flow/scripts/cell_count.py \
 		"lane, BUTTERFLIES = 2" $(BUILD)/demod_lane/synth_stat.json \
-		"lane, BUTTERFLIES = 1" $(COUNT)/lane_b1/synth_stat.json \
-		"top without lanes" $(BUILD)/demod/synth_stat.json | tee $(COUNT)/counts.txt
+		"top without lanes" $(BUILD)/demod/synth_stat.json | tee -a $(COUNT)/counts.txt
 
 # CHECKS
 # The lane through global placement. Each stage stops on its own failures: a constraint that names nothing or an

@@ -386,9 +386,9 @@ module demod_lane #(
     .r3_second    (r3_second[0])
   );
 
-  // The second butterfly is left out when BUTTERFLIES is 1. That build is
-  // kept for sizing only: the schedule assumes two butterflies, so a lane
-  // with one does not produce correct results.
+  // Elaboration stops at any BUTTERFLIES other than 2, because the schedule
+  // issues to two butterflies and a lane without the second computes wrong
+  // results.
   generate
     if (BUTTERFLIES == 2) begin : g_second
     demod_operands #(
@@ -440,19 +440,8 @@ module demod_lane #(
       .r3_first     (r3_first[1]),
       .r3_second    (r3_second[1])
     );
-    end else begin : g_single
-      assign r0_tag[1]     = {TAG_WIDTH{1'b0}};
-      assign r0_operand[1] = 128'd0;
-      assign r2_tag[1]     = {TAG_WIDTH{1'b0}};
-      assign r2_real[1]    = 33'd0;
-      assign r2_imag[1]    = 33'd0;
-      assign r3_tag[1]     = {TAG_WIDTH{1'b0}};
-      assign r3_first[1]   = 32'd0;
-      assign r3_second[1]  = 32'd0;
-      assign tag_next[1]     = {TAG_WIDTH{1'b0}};
-      assign post_next[1]    = 2'd0;
-      assign operand_next[1] = 128'd0;
-      assign addend_next[1]  = 32'd0;
+    end else begin : g_unsupported
+      $fatal(1, "demod_lane: BUTTERFLIES must be 2, because the schedule issues every cycle to two butterflies");
     end
   endgenerate
 
