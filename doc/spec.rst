@@ -67,11 +67,43 @@ With ``q = k[9:8]`` and ``u = k[7:0]``:
 - ``u`` < 128: ``(c0, s0)`` = table word ``u``.
 - ``u`` >= 128: ``(c0, s0)`` = ``(s', c')`` where ``(c', s')`` is word
   ``256 - u`` (the constant for ``u`` = 128).
-- ``q`` = 0: ``(c0, s0)``; 1: ``(-s0, c0)``; 2: ``(-c0, -s0)``; 3: ``(s0, -c0)``.
 
-The folding negates table values, so every twiddle half-word must lie
-within -32,767 .. 32,767. A table that holds -32,768 there is outside this
-specification.
+The fold negates in 16 bits. ``neg16(v)`` is ``-v``, except that
+``neg16(-32768)`` is -32,768. ``tw(k)`` also gives ``sn``, the value that a
+product takes for ``-s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - ``c``
+     - ``s``
+     - ``sn``
+   * - 0
+     - ``c0``
+     - ``s0``
+     - ``neg16(s0)``
+   * - 1
+     - ``neg16(s0)``
+     - ``c0``
+     - ``neg16(c0)``
+   * - 2
+     - ``neg16(c0)``
+     - ``neg16(s0)``
+     - ``s0``
+   * - 3
+     - ``s0``
+     - ``neg16(c0)``
+     - ``c0``
+
+Wherever ``rot`` or a butterfly takes its twiddle from ``tw``, ``-s`` in
+its definition is replaced by ``sn``, so Q = ``rnd15(xq*c + xi*sn)``. With
+every half-word within -32,767 .. 32,767, as in the standard table, ``sn``
+is ``-s`` and the fold is exact. A half-word of -32,768 is accepted. Its
+negation stays -32,768, so that twiddle is not the rotation that the word
+suggests, and the result follows the rule above bit for bit. The fit and
+the subtraction take their rotations from the constants ``P[i]`` and never
+meet this case.
 
 Dechirp and pre-twiddle
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,7 +134,7 @@ order. Stage ``s`` (0 to 7) has span ``h = 2**s``. For every ``g`` that is a
 multiple of ``2h`` and ``j`` = 0 .. ``h-1``, with ``a`` at position ``g+j``,
 ``b`` at ``g+j+h`` and ``(c, s) = tw(512*j/h)``:
 
-- ``ti = bi*c + bq*s``, ``tq = bq*c - bi*s`` (full precision)
+- ``ti = bi*c + bq*s``, ``tq = bq*c + bi*sn`` (full precision)
 - position ``g+j`` gets ``sat16((a*2**15 + t + 2**15) >> 16)`` per component
 - position ``g+j+h`` gets ``sat16((a*2**15 - t + 2**15) >> 16)`` per component
 
@@ -325,12 +357,13 @@ without back-pressure a lane is busy 576 + 5,000 + 9 + a few cycles of
 dispatch, about 5,590 cycles a symbol. Four lanes give one symbol every
 1,398 cycles (limit 1,408), about 95,200 symbols a second.
 
-With ``BUTTERFLIES`` = 1 the transform alone takes 4,096 cycles after the
-last sample. With the peak loop, the latency is at least 6,944 cycles
-against 5,700, and a lane takes about 10,000 cycles a symbol (2,500 a symbol
-for the block, against 1,920). The RTL keeps the value 1 buildable, but only
-2 meets this specification. The cell counts at both values are in
-:ref:`sizing`.
+The lane's parameter ``BUTTERFLIES`` accepts only 2, and elaboration
+stops with a message at any other value. The schedule issues work to both
+butterflies in every phase, so a lane built without the second one computed
+wrong results. One butterfly would also miss the latency: the transform
+alone would take 4,096 cycles after the last sample, and with the peak loop
+the latency would be at least 6,944 cycles against 5,700, with about 10,000
+cycles a symbol in a lane (2,500 a symbol for the block, against 1,920).
 
 Each pipeline stage added inside the peak loop costs 24 cycles (three drains
 a peak, eight peaks). The reserve between 4,980 and the lane's schedule
@@ -403,7 +436,9 @@ Sizing
 ------
 
 The first synthesis of the full RTL (commit ``935936b``, counted without
-ABC buffers and tie cells) gives the counts below.
+ABC buffers and tie cells) gives the counts below. The row at
+``BUTTERFLIES`` = 1 comes from that commit's RTL, which still elaborated at
+that value. The present RTL stops there, so it can no longer be counted.
 
 .. list-table::
    :header-rows: 1
@@ -414,19 +449,19 @@ ABC buffers and tie cells) gives the counts below.
    * - Lane, ``BUTTERFLIES`` = 2
      - 27,867
      - 3,905
-   * - Lane, ``BUTTERFLIES`` = 1
+   * - Lane, ``BUTTERFLIES`` = 1 (commit ``935936b`` only)
      - 14,501
      - 2,583
    * - Top without lanes
      - 5,834
      - 1,971
 
-The value 1 comes nearer the planned 16,500 cells a lane, but it cannot meet
-the latency of 5,700 cycles (at least 6,944) nor the interval of 1,408 cycles,
-and this RTL's schedule computes correct results only with two butterflies.
-We therefore keep ``BUTTERFLIES`` = 2. Its size comes mostly from the
-registers around the eight multipliers, which need an enable multiplexer
-each because the kit has no enable flop.
+The value 1 came nearer the planned 16,500 cells a lane, but it cannot meet
+the latency of 5,700 cycles (at least 6,944) nor the interval of 1,408
+cycles, and the schedule computes correct results only with two butterflies.
+The lane is therefore built with ``BUTTERFLIES`` = 2 alone. Its size comes
+mostly from the registers around the eight multipliers, which need an enable
+multiplexer each because the kit has no enable flop.
 
 The plan estimated about 16,500 cells a lane and 12,500 at the top, 78,500
 placed in all. That estimate holds for one butterfly, not for the two that

@@ -26,10 +26,17 @@ def rnd15(value, point="rot"):
     return sat16((np.asarray(value, dtype=np.int64) + (1 << 14)) >> 15, point)
 
 
-def rot(xi, xq, c, s, point="rot"):
+def negate16(value):
+    """Negation in 16 bits, as the twiddle fold forms it: -32768 stays -32768."""
+    value = np.asarray(value, dtype=np.int64)
+    return np.where(value == -32768, -32768, -value)
+
+
+def rot(xi, xq, c, s, point="rot", minus_s=None):
     xi = np.asarray(xi, dtype=np.int64)
     xq = np.asarray(xq, dtype=np.int64)
-    return rnd15(xi * c + xq * s, point), rnd15(xq * c - xi * s, point)
+    minus_s = -np.asarray(s, dtype=np.int64) if minus_s is None else minus_s
+    return rnd15(xi * c + xq * s, point), rnd15(xq * c + xi * minus_s, point)
 
 
 def rotc(xi, xq, c, s, point="rotc"):
@@ -63,9 +70,14 @@ class Tables:
             word = self.words[192 + o // 2]
             kernel.append(from_word16(word >> (16 * (o % 2))))
         self.kernel = np.array(kernel, dtype=np.int64)
-        pairs = [self.tw(k) for k in range(BINS)]
-        self.tw_cos = np.array([pair[0] for pair in pairs], dtype=np.int64)
-        self.tw_sin = np.array([pair[1] for pair in pairs], dtype=np.int64)
+        twiddles = [self.tw(k) for k in range(BINS)]
+        self.tw_cos = np.array([twiddle[0] for twiddle in twiddles], dtype=np.int64)
+        self.tw_sin = np.array([twiddle[1] for twiddle in twiddles], dtype=np.int64)
+        self.tw_minus_sin = np.array([twiddle[2] for twiddle in twiddles], dtype=np.int64)
+
+    @staticmethod
+    def negate(value):
+        return int(negate16(value))
 
     def tw(self, k):
         quadrant = (k >> 8) & 3
@@ -77,13 +89,15 @@ class Tables:
         else:
             c_mirror, s_mirror = self.octant[256 - u]
             c0, s0 = s_mirror, c_mirror
+        # (c, s) and the value that the products take for -s
+        negate = self.negate
         if quadrant == 0:
-            return c0, s0
+            return c0, s0, negate(s0)
         if quadrant == 1:
-            return -s0, c0
+            return negate(s0), c0, negate(c0)
         if quadrant == 2:
-            return -c0, -s0
-        return s0, -c0
+            return negate(c0), negate(s0), s0
+        return s0, negate(c0), c0
 
 
 DEFAULT_TABLES = None
@@ -105,13 +119,14 @@ def dechirp(sample_i, sample_q, offset, phase, tables):
 
     acc = (phase + n * offset) % 65536
     idx = ((acc + tables.chirp * 256) % 65536) >> 6
-    y0 = rot(xi, xq, tables.tw_cos[idx], tables.tw_sin[idx], "dechirp")
+    y0 = rot(xi, xq, tables.tw_cos[idx], tables.tw_sin[idx], "dechirp", tables.tw_minus_sin[idx])
 
     c = tables.tw_cos[n]
     s = tables.tw_sin[n]
-    y1 = rot(y0[0], y0[1], c, s, "pretwiddle")
-    y2 = rot(y1[0], y1[1], c, s, "pretwiddle")
-    y3 = rot(y2[0], y2[1], c, s, "pretwiddle")
+    minus_s = tables.tw_minus_sin[n]
+    y1 = rot(y0[0], y0[1], c, s, "pretwiddle", minus_s)
+    y2 = rot(y1[0], y1[1], c, s, "pretwiddle", minus_s)
+    y3 = rot(y2[0], y2[1], c, s, "pretwiddle", minus_s)
 
     inputs_i = np.stack([y0[0], y1[0], y2[0], y3[0]])
     inputs_q = np.stack([y0[1], y1[1], y2[1], y3[1]])
@@ -128,9 +143,10 @@ def bitrev8(n):
     return result
 
 
-def butterfly(ai, aq, bi, bq, c, s):
+def butterfly(ai, aq, bi, bq, c, s, minus_s=None):
+    minus_s = -np.asarray(s, dtype=np.int64) if minus_s is None else minus_s
     ti = bi * c + bq * s
-    tq = bq * c - bi * s
+    tq = bq * c + bi * minus_s
     upper_i = sat16((ai * (1 << 15) + ti + (1 << 15)) >> 16, "butterfly")
     upper_q = sat16((aq * (1 << 15) + tq + (1 << 15)) >> 16, "butterfly")
     lower_i = sat16((ai * (1 << 15) - ti + (1 << 15)) >> 16, "butterfly")
@@ -154,7 +170,8 @@ def sub_transforms(inputs_i, inputs_q, tables):
         k = np.tile(j * (512 // span), group.size)
         c = tables.tw_cos[k]
         s = tables.tw_sin[k]
-        upper_i, upper_q, lower_i, lower_q = butterfly(data_i[:, top], data_q[:, top], data_i[:, bottom], data_q[:, bottom], c, s)
+        minus_s = tables.tw_minus_sin[k]
+        upper_i, upper_q, lower_i, lower_q = butterfly(data_i[:, top], data_q[:, top], data_i[:, bottom], data_q[:, bottom], c, s, minus_s)
         data_i[:, top] = upper_i
         data_q[:, top] = upper_q
         data_i[:, bottom] = lower_i

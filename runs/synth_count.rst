@@ -6,8 +6,9 @@ The counts below come from ``make synth-count`` on the RTL of commit
 the 7.51 ns period at the slow corner. The counts leave out the buffers that
 ABC adds, which the floorplan removes before placement repair, and the tie
 cells. The flops are still plain flops, since scan flops enter after the
-floorplan. The count at ``BUTTERFLIES`` = 1 comes from a scratch copy of the
-lane whose default was changed there.
+floorplan. The count at ``BUTTERFLIES`` = 1 came from a scratch copy of the
+lane whose default was changed there. That row holds only for the RTL of
+commit ``935936b``, which still elaborated at 1.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ lane whose default was changed there.
      - 1,681
      - 5
      - 441,758
-   * - Lane, ``BUTTERFLIES`` = 1
+   * - Lane, ``BUTTERFLIES`` = 1 (commit ``935936b`` only)
      - 14,501
      - 2,583
      - 793
@@ -43,3 +44,19 @@ sign-off limits expect 33,000 and 25,000 synthesised cells (the ``cells``
 setting, of which the size check allows 1.5 times), so the lane stands at 84%
 of that figure and the top at 23%. With one butterfly the
 lane keeps two banks and the table, and holds about half the cells.
+
+The lane now stops at elaboration for any ``BUTTERFLIES`` other than 2, so
+``make synth-count`` no longer counts the value 1. It synthesises the same
+scratch copy, fails if that copy elaborates, and checks that Yosys stopped
+with the lane's message. The run on this branch printed:
+
+.. code-block:: text
+
+   lane, BUTTERFLIES = 1: stopped at elaboration: demod_lane: BUTTERFLIES must be 2, because the schedule issues every cycle to two butterflies
+   design                     cells   flops  buffers  ties  macros  cell area um2
+   lane, BUTTERFLIES = 2      33659    4059     1659     2       5         467439
+   top without lanes           5963    2009      489     2       4         148697
+
+The counts at 2 and of the top are those of the present RTL, not of commit
+``935936b``. On the RTL before the stop was added, the same target failed
+with ``synth-count: the lane elaborated at BUTTERFLIES = 1``.

@@ -1252,6 +1252,23 @@ module demod_tb;
     if (lanes_reported != 4'b1111)
       fail($sformatf("saturating case reached lanes %b only", lanes_reported));
 
+    // Twiddle half-words of -32,768
+    // The fold negates them in 16 bits, so they stay at -32,768 wherever the twiddle takes -c or -s.
+    set_enable(1'b0);
+    poll_idle(400);
+    load_case_table("wrap");
+    dut_load_table();
+    check_table_sample();
+    reg_expect(A_TABLE + 12'(4*64), table_words[64], "TABLE[64] of lane 0 after a write of two -32,768 halves");
+    load_case("wrap");
+    setup_case();
+    set_enable(1'b1);
+    for (int b = 0; b < burst_count; b++)
+      void'(queue_tail(b, 0, 12));
+    total += burst_count;
+    wait_drain(burst_count * 6000 + 12000);
+    check_contexts();
+
     // Standard table again
     set_enable(1'b0);
     poll_idle(400);

@@ -74,9 +74,9 @@ def scalar_rnd15(value):
     return scalar_sat16((value + (1 << 14)) >> 15)
 
 
-def scalar_rot(x, pair):
-    c, s = pair
-    return scalar_rnd15(x[0] * c + x[1] * s), scalar_rnd15(x[1] * c - x[0] * s)
+def scalar_rot(x, twiddle):
+    c, s, minus_s = twiddle
+    return scalar_rnd15(x[0] * c + x[1] * s), scalar_rnd15(x[1] * c + x[0] * minus_s)
 
 
 def signed16(value):
@@ -93,7 +93,10 @@ def scalar_tw(words, k):
         c0, s0 = 23170, 23170
     else:
         c0, s0 = signed16(words[256 - u] >> 16), signed16(words[256 - u])
-    return [(c0, s0), (-s0, c0), (-c0, -s0), (s0, -c0)][q]
+    def neg16(v):
+        return -32768 if v == -32768 else -v
+
+    return [(c0, s0, neg16(s0)), (neg16(s0), c0, neg16(c0)), (neg16(c0), neg16(s0), s0), (s0, neg16(c0), c0)][q]
 
 
 def scalar_spectrum(words, sample_i, sample_q, offset, phase):
@@ -122,8 +125,8 @@ def scalar_spectrum(words, sample_i, sample_q, offset, phase):
                 for j in range(h):
                     a = data[g + j]
                     b = data[g + j + h]
-                    c, s = scalar_tw(words, 512 * j // h)
-                    t = (b[0] * c + b[1] * s, b[1] * c - b[0] * s)
+                    c, s, minus_s = scalar_tw(words, 512 * j // h)
+                    t = (b[0] * c + b[1] * s, b[1] * c + b[0] * minus_s)
                     data[g + j] = tuple(scalar_sat16((a[m] * 32768 + t[m] + 32768) >> 16) for m in range(2))
                     data[g + j + h] = tuple(scalar_sat16((a[m] * 32768 - t[m] + 32768) >> 16) for m in range(2))
         for m in range(256):
@@ -163,7 +166,8 @@ class ConstantsTest(unittest.TestCase):
     def test_twiddles_follow_cos_sin(self):
         tables = model.Tables()
         for k in range(1024):
-            c, s = tables.tw(k)
+            c, s, minus_s = tables.tw(k)
+            self.assertEqual(minus_s, -s, k)
             self.assertLessEqual(abs(c - 32767 * math.cos(2 * math.pi * k / 1024)), 0.5001, k)
             self.assertLessEqual(abs(s - 32767 * math.sin(2 * math.pi * k / 1024)), 0.5001, k)
 
@@ -184,8 +188,7 @@ class ConstantsTest(unittest.TestCase):
         tables = model.Tables(words)
         self.assertEqual(tables.kernel.tolist(), constants.SK)
         self.assertEqual(tables.chirp.tolist(), constants.CHIRP)
-        with open(os.path.join(CASES, "table.hex")) as handle:
-            self.assertEqual([int(line, 16) for line in handle.read().split()], words)
+        self.assertEqual(read_words("table.hex"), words)
 
 
 # TRANSFORM
@@ -467,7 +470,7 @@ class ContextTest(unittest.TestCase):
 
 def read_words(name):
     with open(os.path.join(CASES, name)) as handle:
-        return [int(line, 16) for line in handle.read().split()]
+        return [int(line, 16) for line in handle.read().splitlines() if not line.startswith("//")]
 
 
 class CaseFileTest(unittest.TestCase):
@@ -632,9 +635,9 @@ class SaturateCaseTest(unittest.TestCase):
             return plain_sat16(value, point)
 
         # Sub-transforms 1 and 3 run on the second butterfly, so their sums are counted apart.
-        def counting_butterfly(ai, aq, bi, bq, c, s):
+        def counting_butterfly(ai, aq, bi, bq, c, s, minus_s):
             ti = bi * c + bq * s
-            tq = bq * c - bi * s
+            tq = bq * c + bi * minus_s
             for a, t in ((ai, ti), (aq, tq)):
                 upper = (a * (1 << 15) + t + (1 << 15)) >> 16
                 lower = (a * (1 << 15) - t + (1 << 15)) >> 16
@@ -642,7 +645,7 @@ class SaturateCaseTest(unittest.TestCase):
                 tally("lower", lower)
                 tally("upper_odd", upper[[1, 3]])
                 tally("lower_odd", lower[[1, 3]])
-            return plain_butterfly(ai, aq, bi, bq, c, s)
+            return plain_butterfly(ai, aq, bi, bq, c, s, minus_s)
 
         tables = model.Tables(read_words("saturate_table.hex"))
         context_words, _, bursts = self.case_inputs()
@@ -658,6 +661,89 @@ class SaturateCaseTest(unittest.TestCase):
         self.assertEqual(counts.get(("dechirp", 1), 0) + counts.get(("dechirp", -1), 0), 0)
         # With no kernel word at -32768, D cannot clip either.
         self.assertEqual(counts.get(("subtract_d", 1), 0) + counts.get(("subtract_d", -1), 0), 0)
+
+
+# TWIDDLE HALF-WORDS OF -32,768
+
+class ExactNegationTables(model.Tables):
+    """Tables whose fold negates without the 16-bit wrap, as the specification read before it stated the wrap."""
+
+    @staticmethod
+    def negate(value):
+        return -value
+
+
+def case_bursts(name):
+    inputs = read_words(name + "_in.hex")
+    bursts = []
+    for b in range(inputs[0]):
+        words = inputs[1 + 264 * b:265 + 264 * b]
+        samples = np.array(words[1:257], dtype=np.int64)
+        sample_i = ((samples & 0xFFFFFF) ^ 0x800000) - 0x800000
+        sample_q = (((samples >> 24) & 0xFFFFFF) ^ 0x800000) - 0x800000
+        bursts.append(((words[0] >> 32) & 0xFF, sample_i, sample_q))
+    return inputs, bursts
+
+
+class WrapCaseTest(unittest.TestCase):
+    def setUp(self):
+        self.words = read_words("wrap_table.hex")
+        self.tables = model.Tables(self.words)
+        self.context_words = read_words("wrap_ctx.hex")
+        self.inputs, self.bursts = case_bursts("wrap")
+
+    def test_table(self):
+        self.assertEqual(self.words, gen_cases.wrapping_table())
+        minimum = [(w, half) for w in range(128) for half in (0, 1) if signed16(self.words[w] >> (16 * half)) == -32768]
+        self.assertEqual(sorted(minimum), sorted(gen_cases.WRAP_HALVES))
+        changed = [w for w in range(256) if self.words[w] != constants.TABLE[w]]
+        self.assertEqual(changed, sorted(set(w for w, _ in gen_cases.WRAP_HALVES)))
+
+    def test_wrap_reaches_every_quadrant(self):
+        # Each quadrant holds a twiddle whose -s or c comes out of a wrapped negation.
+        wrapped = set()
+        for k in range(1024):
+            c, s, minus_s = self.tables.tw(k)
+            exact = ExactNegationTables(self.words).tw(k)
+            if (c, s, minus_s) != exact:
+                wrapped.add(k >> 8)
+                self.assertIn(-32768, (c, s, minus_s), k)
+        self.assertEqual(wrapped, {0, 1, 2, 3})
+
+    def test_matches_scalar_transcription(self):
+        tag, sample_i, sample_q = self.bursts[0]
+        offset, phase = model.split_context(self.context_words[tag])
+        spectrum_i, spectrum_q = model.spectrum(sample_i, sample_q, offset, phase, self.tables)
+        reference = scalar_spectrum(self.words, sample_i, sample_q, offset, phase)
+        self.assertEqual([(int(i), int(q)) for i, q in zip(spectrum_i, spectrum_q)], reference)
+
+    def test_files_match_model(self):
+        expected = read_words("wrap_exp.hex")
+        reports, _ = model.run_block(self.bursts, self.context_words[:32], self.context_words[32], self.tables)
+        self.assertEqual(len(expected), 10 * len(reports))
+        for b, report in enumerate(reports):
+            block = expected[10 * b:10 * b + 10]
+            self.assertEqual(block[:8], report.beats, b)
+            self.assertEqual(block[8], model.context_word(report.new_offset, report.new_phase))
+            self.assertEqual(block[9], model.context_word(report.offset, report.phase))
+            self.assertEqual(self.inputs[1 + 264 * b] & 0xFFFFFFFF, (report.offset << 16) | report.phase)
+
+    def test_case_depends_on_the_wrap(self):
+        # Exact negation in the ingest alone, and in the transform alone, must change every burst's report.
+        exact = ExactNegationTables(self.words)
+        plain_spectrum = model.spectrum
+        for stage, use_exact in (("ingest", "dechirp"), ("transform", "sub_transforms")):
+            plain = getattr(model, use_exact)
+
+            def swapped(*args, plain=plain):
+                return plain(*args[:-1], exact)
+
+            with unittest.mock.patch.object(model, use_exact, swapped):
+                reports, _ = model.run_block(self.bursts, self.context_words[:32], self.context_words[32], self.tables)
+            expected = read_words("wrap_exp.hex")
+            for b, report in enumerate(reports):
+                self.assertNotEqual(expected[10 * b:10 * b + 8], report.beats, (stage, b))
+        self.assertIs(model.spectrum, plain_spectrum)
 
 
 def main():
