@@ -292,6 +292,24 @@ read 0 and ignore writes, with no error.
      - ``w`` = 0 to 255: written to all four lanes' tables, read from
        ``TABLE_LANE``
 
+Each lane reads ``THRESHOLD`` once a burst. Its copy of the register is
+loaded every cycle, and the context update uses the copy in the cycle in
+which the first scan of the burst ends. That copy holds the value that the
+``THRESHOLD`` register had one cycle earlier, so the register's value two
+cycles before the first scan ends decides the update. A write has no other
+effect on a burst. Because an APB write lands in the ``clk`` domain a
+variable number of cycles after the access, ``THRESHOLD`` must be held
+stable from the acceptance of a burst's first sample until its report's
+header leaves. Writing it only while ``IDLE`` is high meets this for every
+burst.
+
+A ``TABLE`` word is stored as written and reads back unchanged. A twiddle
+half-word (words 0 to 127) may hold -32,768 (``0x8000``). Wherever the fold
+negates it, the negation is taken in 16 bits and stays -32,768, so the
+twiddle is not the rotation that the word suggests. The reports then follow
+the specification's ``tw`` with ``neg16`` bit for bit. The standard table
+holds no such half-word.
+
 ``IDLE`` is high when ``ENABLE`` is low, no burst is in progress, no lane is
 busy and no report is pending. Clearing ``ENABLE`` stops dispatch at the next
 burst boundary. A burst that has started finishes, its lane runs and its

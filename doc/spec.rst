@@ -212,6 +212,17 @@ carries the symbol's data value:
 The report header carries the offset and phase that were applied, so the
 frame tracker sees each frequency step.
 
+``THRESHOLD`` is static configuration. It is written during set-up, while
+``IDLE`` is high, and holds for many bursts. The top's register therefore
+drives the four lanes' ``cfg_threshold`` directly, and the lane gives it no
+port register at its edge as it does the stream and table inputs. The report
+logic takes ``cfg_threshold`` into a plain register every cycle, and the
+compare with ``mag[k0]`` reads that copy. The path is still timed in every
+cycle. Its budget gives 30% of the period to the route from the register
+block to the farthest lane and leaves the rest inside the lane. When the
+lane samples the value, and how long it must be held, is given in
+:doc:`interface`.
+
 Constants
 ~~~~~~~~~
 
