@@ -294,10 +294,10 @@ read 0 and ignore writes, with no error.
 
 Each lane reads ``THRESHOLD`` once a burst. Its copy of the register is
 loaded every cycle, and the context update uses the copy in the cycle in
-which the first scan of the burst ends. That copy holds the value that the
-``THRESHOLD`` register had one cycle earlier, so the register's value two
-cycles before the first scan ends decides the update. A write has no other
-effect on a burst. Because an APB write lands in the ``clk`` domain a
+which the first peak is found (the first gather step after the first scan).
+That copy holds the value that the ``THRESHOLD`` register had in the cycle
+before, which alone decides the update. A write has no other effect on a
+burst. Because an APB write lands in the ``clk`` domain a
 variable number of cycles after the access, ``THRESHOLD`` must be held
 stable from the acceptance of a burst's first sample until its report's
 header leaves. Writing it only while ``IDLE`` is high meets this for every
