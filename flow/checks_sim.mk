@@ -60,23 +60,27 @@ check-sim-bad:
 
 # BUTTERFLY EQUIVALENCE
 # The butterfly against its copy from before the rounding offsets were registered a cycle early (commit 04512d0),
-# and a bad case: a copy whose 13-bit rounding shifts by 14, which must fail.
+# and three bad copies that must fail: a rounding shifted by 14 in place of 13, an output held by a register without
+# reset, and an unknown value on an output.
 BUTTERFLY_EQUIV := REFERENCE=tests/cases/butterfly_equiv/reference_butterfly.v PRODUCTS=rtl/lane/demod_product_sum.v
+BUTTERFLY_BAD := shift held_flop unknown
 
 .PHONY: check-butterfly-equiv
 check-butterfly-equiv:
-	@mkdir -p $(SIMCHECKS)/butterfly_equiv
+	@rm -rf $(SIMCHECKS)/butterfly_equiv && mkdir -p $(SIMCHECKS)/butterfly_equiv
 	@$(BUTTERFLY_EQUIV) CANDIDATE=rtl/lane/demod_butterfly.v yosys -q -c flow/checks/butterfly_equiv.tcl \
 		-l $(SIMCHECKS)/butterfly_equiv/rtl.log > /dev/null || { tail -3 $(SIMCHECKS)/butterfly_equiv/rtl.log; exit 1; }
 	@grep "^butterfly equivalence\|^BUTTERFLY" $(SIMCHECKS)/butterfly_equiv/rtl.log
-	@sed 's/#(.SHIFT(13)) u_real_first_13/#(.SHIFT(14)) u_real_first_13/' rtl/lane/demod_butterfly.v \
-		> $(SIMCHECKS)/butterfly_equiv/bad_butterfly.v
-	@! cmp -s rtl/lane/demod_butterfly.v $(SIMCHECKS)/butterfly_equiv/bad_butterfly.v \
-		|| { echo "check-butterfly-equiv: the bad copy is not changed"; exit 1; }
-	@if $(BUTTERFLY_EQUIV) CANDIDATE=$(SIMCHECKS)/butterfly_equiv/bad_butterfly.v yosys -q -c flow/checks/butterfly_equiv.tcl \
-		-l $(SIMCHECKS)/butterfly_equiv/bad.log > /dev/null; then \
-		echo "check-butterfly-equiv: the bad copy passed"; exit 1; fi
-	@grep -q "^BUTTERFLY EQUIVALENCE FAIL" $(SIMCHECKS)/butterfly_equiv/bad.log \
-		|| { tail -3 $(SIMCHECKS)/butterfly_equiv/bad.log; echo "check-butterfly-equiv: the bad copy failed for another reason"; exit 1; }
-	@grep "^butterfly equivalence" $(SIMCHECKS)/butterfly_equiv/bad.log | sed 's/^/bad copy: /'
-	@echo "check-butterfly-equiv: the butterfly equals its reference, and the bad copy fails"
+	@for bad in $(BUTTERFLY_BAD); do \
+		mkdir -p $(SIMCHECKS)/butterfly_equiv/$$bad/rtl/lane; \
+		cp rtl/lane/demod_butterfly.v $(SIMCHECKS)/butterfly_equiv/$$bad/rtl/lane/; \
+		patch -s -d $(SIMCHECKS)/butterfly_equiv/$$bad -p1 < tests/cases/butterfly_equiv/$$bad.patch \
+			|| { echo "check-butterfly-equiv: $$bad.patch does not apply"; exit 1; }; \
+		if $(BUTTERFLY_EQUIV) CANDIDATE=$(SIMCHECKS)/butterfly_equiv/$$bad/rtl/lane/demod_butterfly.v \
+			yosys -q -c flow/checks/butterfly_equiv.tcl -l $(SIMCHECKS)/butterfly_equiv/$$bad.log > /dev/null; then \
+			echo "check-butterfly-equiv: the bad copy $$bad passed"; exit 1; fi; \
+		grep -q "^BUTTERFLY EQUIVALENCE FAIL" $(SIMCHECKS)/butterfly_equiv/$$bad.log \
+			|| { tail -3 $(SIMCHECKS)/butterfly_equiv/$$bad.log; echo "check-butterfly-equiv: $$bad failed for another reason"; exit 1; }; \
+		grep "^butterfly equivalence" $(SIMCHECKS)/butterfly_equiv/$$bad.log | sed "s/^/bad copy $$bad: /"; \
+	done
+	@echo "check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails"

@@ -1,29 +1,45 @@
-# STAGE SETUP MARGINS
-# The worst setup slack at the slow corner, with the 5% derate and the RC spread in, that each stage must show for
-# the extracted slack to meet. Each stage's repair aims at its margin, and synthesis gives ABC the period less its
-# margin. The derate and the corners already carry local and global variation, so a margin holds only what the
-# stage's estimate still lacks against the final extraction: the wires, the clock tree before it exists, and the
-# buffer trees of the nets that synthesis timing holds ideal. Each figure is the larger of the stage's WNS less the
-# extracted WNS and the 90th percentile of the same difference per endpoint, over the 500 worst extracted
-# endpoints, rounded up to 10 ps and never below zero. Each level's figures come from its own routed run on the
-# fitted RC table (make derive-margins-LEVEL; record "Stage margins" in runs/timing_checks.rst).
-set stage_margins(demod_lane) {
+# STAGE TARGETS AND MARGINS
+# Every stage is timed at the slow corner with the 5% derate and the RC spread in. The derate and the corners carry
+# local and global variation, so neither figure holds variation a second time: each holds what the stage's estimate
+# still lacks against the final extraction (the wires, the clock tree before it exists, and the buffer trees of the
+# nets that synthesis timing holds ideal). A stage's margin is its WNS less the extracted WNS of the level's routed
+# run, rounded up to 10 ps, and is negative where the stage's estimate is pessimistic; the stage meets it when its
+# WNS is at least the margin. ABC and each stage's repair aim higher, at a target that also covers the 90th
+# percentile of the same loss over the 500 worst extracted endpoints, never below zero, since the endpoints that
+# bind after routing are seldom the stage's own worst (make derive-margins-LEVEL; doc/flow.rst).
+# Targets from build B, the clean make signoff of 96f0cf7.
+set stage_targets(demod_lane) {
     synth 2.74
     place 0.28
     cts 0.23
     groute 0.00
 }
-set stage_margins(demod) {
+set stage_targets(demod) {
     synth 3.42
     place 0.87
     cts 0.42
     groute 0.31
 }
 
-proc stage_margin {design stage} {
-    global stage_margins
-    if {![info exists stage_margins($design)] || ![dict exists $stage_margins($design) $stage]} {
-        error "stage margins: no margin for $design $stage"
+proc stage_target {design stage} {
+    global stage_targets
+    if {![info exists stage_targets($design)] || ![dict exists $stage_targets($design) $stage]} {
+        error "stage targets: no target for $design $stage"
     }
-    return [dict get $stage_margins($design) $stage]
+    return [dict get $stage_targets($design) $stage]
+}
+
+# Margins from the runs of 02aff90, the lane at eight threads and the top at six (record "Stage margins" in
+# runs/timing_checks.rst).
+set stage_margins(demod_lane) {
+    synth 1.13
+    place -0.02
+    cts -0.05
+    groute -0.12
+}
+set stage_margins(demod) {
+    synth 2.15
+    place 0.29
+    cts 0.22
+    groute 0.07
 }

@@ -1,8 +1,9 @@
 # BUTTERFLY EQUIVALENCE
-# The butterfly's outputs against a reference copy of the module, cycle by cycle from any common state: Yosys
-# matches the registers and ports of equal names (the operand, product, sum and output registers), proves the
-# matched signals equal through two cycles of unmatched registers (the rounding offsets, which the new RTL forms one
-# cycle early), and then by induction. Every signal must be proven; one left unproven fails the check.
+# The butterfly's outputs against a reference copy of the module, read by the same front end as synthesis. Yosys
+# matches the registers and ports of equal names and proves each matched signal from the matched signals of up to
+# two cycles before, through the registers that only one side has (the rounding offsets, which the new RTL forms a
+# cycle early). Unknown values are modelled, and there is no induction step: a register that never reaches a matched
+# signal stays free, so the proof holds from any state in which the matched registers agree.
 yosys -import
 set reference $::env(REFERENCE)
 set candidate $::env(CANDIDATE)
@@ -10,7 +11,7 @@ set products $::env(PRODUCTS)
 
 foreach {name file} [list gold $reference gate $candidate] {
     design -reset
-    read_verilog -sv $file $products
+    read_slang --top demod_butterfly --ignore-assertions $file $products
     hierarchy -top demod_butterfly
     yosys proc
     flatten
@@ -25,8 +26,7 @@ equiv_make gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_struct
-equiv_simple -seq 2
-equiv_induct
+equiv_simple -undef -seq 2
 set status [tee -q -s result.string equiv_status]
 if {![regexp {Of those cells (\d+) are proven and (\d+) are unproven} $status -> proven unproven]} {
     error "butterfly equivalence: no status line in equiv_status's output"

@@ -85,17 +85,21 @@ def margins(args):
             print(f"FAIL {stage}: only {len(pairs)} extracted endpoints are in {path}")
             return 1
         differences = [difference for name, difference in pairs]
+        # The margin is what the stage's WNS lacks against the extracted WNS, and is negative where the stage's
+        # estimate is pessimistic. The target that the stage's repair aims at also covers nine in ten of the
+        # critical endpoints' own losses.
         offset = estimate_worst - extracted_worst
         spread = percentile(differences, args.fraction)
-        margin = math.ceil(max(0.0, offset, spread) * 100.0) / 100.0
+        margin = math.ceil(offset * 100.0) / 100.0
+        target = math.ceil(max(0.0, offset, spread) * 100.0) / 100.0
         rows.append((stage, estimate_worst, offset, sum(differences) / len(differences), spread,
-                     max(differences), len(missing), margin))
+                     max(differences), len(missing), margin, target))
     print(f"extracted WNS {extracted_worst:.3f} ns over the {args.count} worst endpoints")
     print("stage   WNS      WNS offset  mean offset  "
-          f"{args.fraction:.0%} offset  largest  passed over  margin")
-    for stage, estimate_worst, offset, mean, spread, largest, missing, margin in rows:
+          f"{args.fraction:.0%} offset  largest  passed over  margin  target")
+    for stage, estimate_worst, offset, mean, spread, largest, missing, margin, target in rows:
         print(f"{stage:7} {estimate_worst:+7.3f}  {offset:+7.3f}     {mean:+7.3f}      {spread:+7.3f}     "
-              f"{largest:+7.3f}  {missing:7d}      {margin:+.2f}")
+              f"{largest:+7.3f}  {missing:7d}      {margin:+.2f}   {target:+.2f}")
     return 0
 
 

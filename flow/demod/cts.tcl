@@ -192,14 +192,14 @@ report_mission_setup 8_cts_built
 set_dont_use $kit(dont_use,place)
 repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin [stage_margin $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 set_dont_use $kit(dont_use,place)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin [stage_margin $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 detailed_placement
 optimize_mirroring

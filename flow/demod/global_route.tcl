@@ -95,7 +95,7 @@ set clk_flow_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis
 set_dont_use $kit(dont_use,place)
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin [stage_margin $design groute] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $kit(dont_use,place)
 # Flat timing counts the lanes' registers into the mean clock arrival that the port budgets start from, and at

@@ -36,10 +36,8 @@ set block_libs [list slow $lane_views/demod_lane_slow.lib typ $lane_views/demod_
 set max_supply_layer TopMetal2
 
 # PLACEMENT
-set threads 8
-if {[info exists ::env(THREADS)]} {
-    set threads $::env(THREADS)
-}
+# The top runs at six threads, so that it fits beside a lane run of eight; results repeat only at a fixed count.
+set threads 6
 set place_density 0.5
 
 # SCAN

@@ -118,12 +118,12 @@ report_stage 8_cts_built
 # both corners at once and keeps a margin for the extracted wires.
 set_dont_use $kit(dont_use,place)
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin [stage_margin $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 set_dont_use $kit(dont_use,place)
-repair_timing -setup -setup_margin [stage_margin $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

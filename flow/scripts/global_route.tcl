@@ -29,7 +29,7 @@ set_placement_padding -global -left 1 -right 1
 set_dont_use $kit(dont_use,place)
 global_route -start_incremental
 repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin [stage_margin $design groute] -repair_tns 100
+repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Rebuffering is left out: on this kit it strings dozens of buffers along side paths that then become critical.
-repair_timing -setup -setup_margin [stage_margin $design place] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -setup -setup_margin [stage_target $design place] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

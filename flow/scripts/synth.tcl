@@ -56,7 +56,7 @@ puts $handle "set_load 0.006"
 close $handle
 source $::env(FLOW_DIR)/margins.tcl
 # A level may give its own ABC script ({D} stands for the delay target); without one, Yosys's default runs.
-set abc_args [list -liberty $cell_lib {*}$dont_use -constr $constraints -D [expr {int(($clock_period - [stage_margin $design synth]) * 1000)}]]
+set abc_args [list -liberty $cell_lib {*}$dont_use -constr $constraints -D [expr {int(($clock_period - [stage_target $design synth]) * 1000)}]]
 if {$synth_abc_script ne ""} {
     lappend abc_args -script $synth_abc_script
 }

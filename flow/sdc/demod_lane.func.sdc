@@ -52,7 +52,7 @@ set_output_delay {*}$outside -max $top_share $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
 # THRESHOLD comes straight from a register in the spine's register block and changes only between bursts. Its
-# route to the farthest lane needs 30% of the period, and the lane keeps the rest for its compare.
+# route to the farthest lane needs 30% of the period, and the lane keeps the rest to reach its copy register.
 set_input_delay {*}$outside -max [expr {0.3 * $clk_period}] $static_inputs
 set_input_delay {*}$outside -min 0.0 $static_inputs
 
