@@ -88,7 +88,7 @@ registers need less than a third.
    * - ``cfg_threshold``
      - 2.25 ns
      - 5.26 ns
-     - a static register that the lane compares without a port register
+     - a static register, taken into a plain register inside the lane
    * - ``rst_n``
      - 3.00 ns
      - 4.51 ns
@@ -186,54 +186,74 @@ Stage margins
 
 Every stage is timed at the slow corner with the 5% derate and the slow
 corner's RC spread, so the corners carry global variation and the derate
-local variation. A stage's margin holds only what its estimate still lacks
+local variation. A stage's figures hold only what its estimate still lacks
 against the final extraction: the wires before routing, the clock tree before
 it exists, hold buffers, and the buffer trees of nets that synthesis timing
 holds ideal (nets of more than 64 loads, such as the resets, which placement
-always buffers). We take the 500 worst extracted endpoints of a level's routed
-run and, for each stage, the difference between the stage's slack and the
-extracted slack at each endpoint. The margin is the larger of the stage's WNS
-less the extracted WNS and the 90th percentile of those differences, rounded
-up to 10 ps and never below zero (``make derive-margins-LEVEL``). Each level's
-margins come from its own run on the fitted RC table, the lane's with
-extracted WNS -0.225 ns and the top's with +0.145 ns:
+always buffers).
+
+We derive two figures a stage from a level's routed run
+(``make derive-margins-LEVEL``), over the 500 worst extracted endpoints:
+
+- The margin is the stage's WNS less the extracted WNS, rounded up to 10 ps.
+  It is negative where the stage's estimate is pessimistic. A stage meets its
+  margin when its WNS is at least the margin (``make check-stage-margins``).
+- The target is the larger of that offset and the 90th percentile of the
+  per-endpoint differences, never below zero. ABC's delay target is the
+  period less the synthesis target, and placement, the clock tree and global
+  route repair setup to theirs.
+
+The two differ because the endpoints that bind after routing are seldom a
+stage's own worst. At the lane's synthesis the worst paths are the
+sequencer's and the ingest counter's, which lose about 1.1 ns to the end,
+while the butterflies' operand and rounding paths, which bind after routing,
+lose 2 to 3 ns. A target at the percentile makes ABC and the repairs work on
+the second kind. A margin at the percentile would ask the stage's WNS to
+carry losses that its own worst paths do not have, and build B missed such
+margins at every stage of both levels.
+
+The margins come from the runs of commit ``02aff90`` (the lane at eight
+threads, extracted WNS +0.033 ns; the top at six, +0.052 ns). The targets
+come from build B (``96f0cf7``). The runs of ``02aff90`` would move them by
+-0.06 to +0.34 ns (lane 3.08, 0.42, 0.27 and 0.02 ns; top 3.36, 1.00, 0.39
+and 0.28 ns). They stay as they are, so that the flow on which the margins
+were derived does not change.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Lane WNS, WNS offset, 90% offset
-     - Lane margin
+     - Lane margin, target
      - Top WNS, WNS offset, 90% offset
-     - Top margin
+     - Top margin, target
    * - Synthesis
-     - +0.743, +0.968, +2.731 ns
-     - 2.74 ns
-     - +2.194, +2.049, +3.417 ns
-     - 3.42 ns
+     - +1.158, +1.125, +3.078 ns
+     - +1.13, 2.74 ns
+     - +2.194, +2.142, +3.353 ns
+     - +2.15, 3.42 ns
    * - Placement
-     - -0.252, -0.028, +0.280 ns
-     - 0.28 ns
-     - +0.226, +0.081, +0.864 ns
-     - 0.87 ns
+     - +0.013, -0.021, +0.417 ns
+     - -0.02, 0.28 ns
+     - +0.334, +0.281, +0.998 ns
+     - +0.29, 0.87 ns
    * - Clock tree
-     - -0.320, -0.096, +0.226 ns
-     - 0.23 ns
-     - +0.090, -0.055, +0.416 ns
-     - 0.42 ns
+     - -0.021, -0.054, +0.266 ns
+     - -0.05, 0.23 ns
+     - +0.269, +0.216, +0.389 ns
+     - +0.22, 0.42 ns
    * - Global route
-     - -0.465, -0.241, -0.038 ns
-     - 0.00 ns
-     - +0.099, -0.046, +0.308 ns
-     - 0.31 ns
+     - -0.095, -0.128, +0.014 ns
+     - -0.12, 0.00 ns
+     - +0.119, +0.067, +0.274 ns
+     - +0.07, 0.31 ns
 
-Synthesis gives ABC the period less its margin as the delay target, and
-placement, the clock tree and global route repair setup to their margins. The
-global route estimate reads pessimistic at the lane (mean offset -0.169 ns
-over the 500 endpoints) and about right at the top (-0.023 ns), so the lane's
-global-route margin is zero. ABC's delay target changes little
-here: the lane synthesised at targets of 6.3, 5.5 and 4.5 ns gave the same
-29,402 cells and a synthesis WNS of +0.743, +0.824 and +0.951 ns.
+The lane's estimates from placement to global route read slightly
+pessimistic on the worst path (negative offsets), and the top's slightly
+optimistic. With the lane mapped for delay (``flow/scripts/abc_delay.abc``),
+ABC's delay target now changes the netlist, which Yosys's default script did
+not: its area rewriting had folded the prefix adders into ripples before
+mapping (``runs/lane_backend.rst``, "Butterfly rounding and ABC scripts").
 
 Liberty revisions
 -----------------

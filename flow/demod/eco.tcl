@@ -41,6 +41,13 @@ extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
 report_stage 11_eco_before
 report_mission_setup 11_eco_before
 
+# PORT HOLD
+# With the lanes' registers in view, the flat link finds the mean clock arrival, and so the inputs' reference, 0.13 ns
+# earlier at the fast corner than the top alone does, and s_axis_tlast missed hold there by 10 ps. The clk inputs are
+# judged and repaired for hold as if they changed 0.15 ns before the top's own reference.
+set clk_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
+set_input_delay {*}[at_mean_arrival clk] -min -0.15 $clk_inputs
+
 mission 1
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 mission 0
@@ -66,6 +73,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $clk_inputs
 set_dont_use $kit(dont_use,place)
 # A routed net whose slew passes 1.5 ns at the slow corner, 60% of the Liberty limit, is a weak driver on a long
 # wire, such as the o21ai_1 above: a buffer beside the driver mends it where setup repair's own buffering gave up
