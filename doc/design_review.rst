@@ -15,9 +15,19 @@ taken as the first step's carry gives the specification's result at every
 extreme and at 200,000 random cases, and the cycle budget still adds up. The
 specification gives no cycle-by-cycle schedule of the fit, so the claim that
 the correlation lands in a spare cycle was not checked by that round. The
-lane's ``correlation_landed`` assertion and the bit-exact bench cover it. The table keeps the failing case, the
-fix and the test or run that covers it. A cover marked "planned" is not yet
-run.
+lane's ``correlation_landed`` assertion and the bit-exact bench cover it.
+
+The butterfly's rounding from registers (``3249cd9``, an RTL change after
+freeze for flat timing) had one review round by a reader given the
+requirements, the specification and the change. It found no failing case in
+the butterfly: the old and new modules side by side in Icarus, with post
+codes 0 to 3, addend and product extremes, products within two of every
+saturation and rounding boundary, random clears and resets, agreed in every
+output over 66,000 cycles, and the new module matched the specification's
+rounding in 44,881 checked results. It found two faults in
+``make check-butterfly-equiv``, G1 and G2 below. The table keeps the failing
+case, the fix and the test or run that covers it. A cover marked "planned" is
+not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +214,20 @@ run.
        subtracted bins are the first that the next scan reads, besides the
        lane's assertion.
      - directed bench case, lane assertion
+   * - G1
+     - ``make check-butterfly-equiv`` passes a copy whose output is inverted
+       by a register without reset that holds its value, because the
+       induction step assumes the matched signals equal for four cycles.
+     - high
+     - The proof has no induction step. Every matched signal must be proven
+       from the matched signals of up to two cycles before, so a register
+       that never reaches one stays free.
+     - bad copy ``held_flop.patch`` in ``make check-butterfly-equiv``
+   * - G2
+     - The same check passes a copy that drives an unknown value on an
+       output, since the proof models x as 0. The proof also read the RTL
+       with Yosys's own parser rather than the one that synthesis uses.
+     - high
+     - The proof models unknown values (``-undef``) and reads the RTL with
+       ``read_slang``, as synthesis does.
+     - bad copy ``unknown.patch`` in ``make check-butterfly-equiv``

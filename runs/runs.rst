@@ -251,3 +251,23 @@ not reach.
      - 0
      - lane DRC and LVS clean
      - lane 28 passed, slack and record fail (``make_signoff.rst``)
+   * - Lane with rounding from registers and ABC mapped for delay
+     - 3249cd9 (repair stage of 02aff90)
+     - lane
+     - GDS, whole sign-off run
+     - +0.033 (slow, spread, kit Liberty); +0.173 (sign-off)
+     - 0
+     - +0.031 (fast, flow); +0.055 (sign-off)
+     - 0
+     - 0 router violations, DRC clean
+     - 28 passed, slack and record fail only on their pending rows, which are removed (``lane_backend.rst``)
+   * - Top on that lane, six threads
+     - 02aff90 (repair stage of c629567 run after it on a copy)
+     - top
+     - GDS, sign-off run
+     - +0.052 (mission, flow); +0.037 with the inputs' hold held early
+     - 0
+     - +0.053 (fast, flow)
+     - 0
+     - 0 router violations
+     - flat timing passes in both modes and corners; correlation fails on one endpoint (``timing_checks.rst``)

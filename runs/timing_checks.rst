@@ -458,3 +458,62 @@ its new margin, since the lane's extracted WNS is negative. Every stage of
 the top is below its margin too, since each stage's 90th-percentile offset
 is larger than its WNS. The run of ``make signoff`` that follows is the
 first with repair aimed at these margins.
+
+On the runs of 02aff90
+----------------------
+
+The lane was built from the synthesis of ``3249cd9`` (rounding from
+registers, ABC mapped for delay) with the repair stage of ``02aff90``, and
+the top at six threads on its views. The checks below read those builds; the
+top's flat timing reads the top's repair stage of ``c629567`` (inputs held
+against the earlier reference), run on the same routed top.
+
+Flat timing (``make check-flat-timing``)::
+
+    flat func slow: setup WNS 0.033 ns TNS 0.000 ns failing 0 (hold WNS 0.118 ns TNS 0.000 ns failing 0) PASS
+    flat func fast: hold WNS 0.031 ns TNS 0.000 ns failing 0 (setup WNS 2.619 ns TNS 0.000 ns failing 0) PASS
+    flat shift slow: setup WNS 23.497 ns TNS 0.000 ns failing 0 (hold WNS 0.118 ns TNS 0.000 ns failing 0) PASS
+    flat shift fast: hold WNS 0.031 ns TNS 0.000 ns failing 0 (setup WNS 27.391 ns TNS 0.000 ns failing 0) PASS
+
+Before the top's repair stage held its inputs against the earlier reference,
+fast hold failed on three endpoints behind ``s_axis_tlast`` (-0.010 ns). The
+signoff library's port reference (``at_mean_arrival``) picks the register
+whose clock arrival lies nearest the mean. With the lanes' registers in the
+flat link that mean lies 0.13 ns earlier at the fast corner (1.307 ns against
+1.434 ns), so the inputs' hold budget shrinks by as much. The top alone read
++0.117 ns on the same path.
+
+Correlation (``make check-correlation``)::
+
+    demod_lane global route: estimate less extracted, mean -0.131 ns (limit 0.225), mean magnitude 0.180 ns, largest -0.677 ns at u_butterfly0.imag_sum1[21]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 73 endpoints optimistic, 427 pessimistic, 0 equal, 2 beyond 0.601 ns
+    demod global route: estimate less extracted, mean +0.074 ns (limit 0.225), mean magnitude 0.151 ns, largest +0.681 ns at u_context_table.entry[20].u_clock_gate.u_gate/GATE (limit 0.601)
+    demod global route: 341 endpoints optimistic, 159 pessimistic, 0 equal, 1 beyond 0.601 ns
+
+The means pass at both levels, and three endpoints in 1,000 lie beyond the
+limit. Each of them runs through a weak driver of a long net, where the delay
+grows fastest with the wire's capacitance. On the lane's worst,
+``u_butterfly0.imag_sum1[21]``, the global route gives an ``a21oi_1`` 0.075 pF
+(0.98 ns of slew, 0.836 ns) where the extraction gives 0.055 pF (0.73 ns,
+0.640 ns), and an ``xnor2_1`` 0.065 pF against 0.059 pF. The top's is the
+``o21ai_1`` on a context gate's enable over 0.146 pF (2.2 ns of slew), which
+the repair stage buffers after routing. The RC table fits the wires on
+average, so what is left is each net's guide against its routed length.
+
+Stage margins (``make check-stage-margins``, margins derived from these runs
+as ``doc/flow.rst`` describes)::
+
+    demod_lane synth  WNS +1.158 ns, margin +1.13 ns, meets it
+    demod_lane place  WNS +0.013 ns, margin -0.02 ns, meets it, the stage reported +0.012 ns
+    demod_lane cts    WNS -0.021 ns, margin -0.05 ns, meets it, the stage reported -0.021 ns
+    demod_lane groute WNS -0.095 ns, margin -0.12 ns, meets it, the stage reported -0.095 ns
+    demod synth  WNS +2.194 ns, margin +2.15 ns, meets it
+    demod place  WNS +0.334 ns, margin +0.29 ns, meets it, the stage reported -0.164 ns
+    demod cts    WNS +0.269 ns, margin +0.22 ns, meets it, the stage reported -3.272 ns
+    demod groute WNS +0.119 ns, margin +0.07 ns, meets it, the stage reported -3.051 ns
+
+The top's stage reports include the shift paths that mission mode holds off;
+the check's figures are in mission mode. The margins were derived on these
+same runs, so a stage that meets its margin here shows only that the stage's
+WNS moved with the final one. They serve as the budgets for the next run and
+the next block on the flow.
