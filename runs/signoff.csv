@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_report_latency_cycles,5000
 demod,bench_symbol_interval_cycles,1397
-demod,cell_area_um2,290250
+demod,cell_area_um2,292821
 demod,core_area_um2,9.3733e+06
 demod,die_area_um2,9.73038e+06
-demod,excepted_endpoints,3256
+demod,excepted_endpoints,3252
 demod,exceptions,16
-demod,hold_slack_ns,0.08365
+demod,hold_slack_ns,0.07458
 demod,max_delays_ns,47.51
 demod,period_ns,7.51
-demod,power_mw,292.869
-demod,setup_slack_ns,0.3478
+demod,power_mw,302.98
+demod,setup_slack_ns,0.156156
 demod,synth_cells,6454
-demod,timed_endpoints,12424
-demod,wire_length_um,2.03575e+06
+demod,timed_endpoints,12422
+demod,wire_length_um,2.06087e+06
 demod_lane,bench_report_latency_cycles,5000
 demod_lane,bench_symbol_interval_cycles,1397
 demod_lane,cell_area_um2,653329

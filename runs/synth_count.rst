@@ -48,7 +48,7 @@ lane keeps two banks and the table, and holds about half the cells.
 The lane now stops at elaboration for any ``BUTTERFLIES`` other than 2, so
 ``make synth-count`` no longer counts the value 1. It synthesises the same
 scratch copy, fails if that copy elaborates, and checks that Yosys stopped
-with the lane's message. The run on this branch printed:
+with the lane's message. The run on commit ``11b8183`` printed:
 
 .. code-block:: text
 
@@ -58,5 +58,9 @@ with the lane's message. The run on this branch printed:
    top without lanes           5963    2009      489     2       4         148697
 
 The counts at 2 and of the top are those of the present RTL, not of commit
-``935936b``. On the RTL before the stop was added, the same target failed
+``935936b``. The lane's count rose from 27,867 to 33,659 cells mostly with the
+delay-mapped ABC script of ``3249cd9`` (``lane_backend.rst``, "Butterfly
+rounding and ABC scripts"), and its area by 5.8%. It is now 2% over the
+33,000 cells that the sign-off limits expect, and within the 1.5 times that
+their size check allows (the sign-off run counts 35,320 with the buffers). On the RTL before the stop was added, the same target failed
 with ``synth-count: the lane elaborated at BUTTERFLIES = 1``.

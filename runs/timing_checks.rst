@@ -517,3 +517,47 @@ the check's figures are in mission mode. The margins were derived on these
 same runs, so a stage that meets its margin here shows only that the stage's
 WNS moved with the final one. They serve as the budgets for the next run and
 the next block on the flow.
+
+Slews held at global route (trial, lane)
+----------------------------------------
+
+The three endpoints beyond the correlation's limit all run through weak
+drivers at 1 ns of slew or more. A trial held every slew of the lane's
+global-route stage to 1.0 ns (``set_max_transition 1.0`` ahead of its
+``repair_design``, 20% slew margin), from the clock-tree database of the
+lane's run of ``02aff90``, at six threads and outside the flow. At the
+stage's estimate 381 pins were above 0.9 ns before it. Its global route and
+its own routed extraction were then compared as ``make check-correlation``
+does::
+
+    demod_lane global route: extracted WNS -0.003 ns, estimate WNS -0.087 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod_lane global route: estimate less extracted, mean -0.128 ns (limit 0.225), mean magnitude 0.154 ns, largest -0.574 ns at g_second.u_operands1.apply_operand[7]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 80 endpoints optimistic, 420 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod_lane global route: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, run of ``02aff90``
+     - Flow as it stands
+     - Slews held to 1.0 ns at global route
+   * - Global route WNS (estimate)
+     - -0.095 ns
+     - -0.087 ns
+   * - Extracted WNS before the repair stage
+     - -0.428 ns
+     - -0.003 ns
+   * - Correlation mean, largest, beyond 0.601 ns
+     - -0.131 ns, -0.677 ns, 2
+     - -0.128 ns, -0.574 ns, 0
+   * - Design area after detailed routing
+     - 1,087,759 um2
+     - 1,091,863 um2
+
+The change is not in the flow of this release: the clean ``make signoff``
+had to start before the trial ended, and the lane's repair, fill and final
+stages and the top on its views were not run with it. The top's global-route
+stage was not tried with a slew limit. Its own record says that buffering
+there on routed lengths once put 350 buffers on 249 nets and made the second
+route detour, so its one endpoint beyond the limit (the context gate enable,
+which the repair stage buffers after routing) stays as it is.
