@@ -554,10 +554,34 @@ does::
      - 1,087,759 um2
      - 1,091,863 um2
 
-The change is not in the flow of this release: the clean ``make signoff``
-had to start before the trial ended, and the lane's repair, fill and final
-stages and the top on its views were not run with it. The top's global-route
-stage was not tried with a slew limit. Its own record says that buffering
-there on routed lengths once put 350 buffers on 249 nets and made the second
-route detour, so its one endpoint beyond the limit (the context gate enable,
-which the repair stage buffers after routing) stays as it is.
+The top was tried the same way from its clock-tree database of the same
+run, with slews held to 1.5 ns (the 60% of the Liberty limit that its repair
+stage already buffers to), since its own record says that buffering every
+long routed wire there once put 350 buffers on 249 nets and made the second
+route detour. Overflow stayed at 0::
+
+    demod global route: extracted WNS 0.009 ns, estimate WNS 0.393 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod global route: estimate less extracted, mean +0.037 ns (limit 0.225), mean magnitude 0.124 ns, largest +0.542 ns at response_data[27]$_DFFE_PP_/D (limit 0.601)
+    demod global route: 327 endpoints optimistic, 173 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod global route: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, run of ``02aff90``
+     - Flow as it stands
+     - Slews held to 1.5 ns at global route
+   * - Global route mission WNS (estimate)
+     - +0.119 ns
+     - +0.356 ns
+   * - Extracted mission WNS before the repair stage
+     - -0.405 ns
+     - +0.009 ns
+   * - Correlation mean, largest, beyond 0.601 ns
+     - +0.074 ns, +0.681 ns, 1
+     - +0.037 ns, +0.542 ns, 0
+
+Neither change is in the flow of the clean ``make signoff`` that follows,
+which had started before the trials ended. The repair, fill and final stages
+were not run after either trial, nor the top on lane views from such a lane,
+so their effect on the final timing and on the stage margins is not known.
