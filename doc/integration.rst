@@ -8,10 +8,9 @@ RC spread) and the SDC of each mode. ``make handoff`` collects them with a
 manifest of the stage, corner and commit of every file. The four lanes
 inside the top are hardened partitions and are not seen at the chip level.
 
-The figures below come from the routed build of commit ``3116b41`` and the
-sign-off runs on it (``signoff run signoff/demod.toml`` and
-``signoff run signoff/demod_lane.toml``), whose input hashes equal those in
-the hand-off manifest that ``make handoff`` writes.
+The figures below come from the clean ``make signoff`` of commit
+``8878f9f`` (``runs/make_signoff.rst``), whose sign-off runs and own checks
+read the same build as the hand-off that it writes.
 
 Pins
 ----
@@ -78,15 +77,15 @@ grid, each from the sign-off IR check at the workload's power:
      - Block
      - Left for the chip
    * - ``VDD``
-     - 0.503 mV
-     - 0.433 mV
-     - 0.936 mV
-     - 35.06 mV (2.92%)
+     - 0.621 mV
+     - 0.884 mV
+     - 1.505 mV
+     - 34.50 mV (2.87%)
    * - ``VSS``
-     - 0.523 mV
-     - 0.690 mV
-     - 1.213 mV
-     - 34.79 mV (2.90%)
+     - 0.544 mV
+     - 1.521 mV
+     - 2.065 mV
+     - 33.94 mV (2.83%)
 
 Each level is held to 1.5% by its own sign-off limits.
 
@@ -111,7 +110,7 @@ whose ``D`` is fed from an input port or whose output reaches an output
 port. Insertion is the arrival at the register less the arrival at the
 clock pin, with the 5% derate (late for setup, early for hold), and skew is
 the spread of the late insertion over those registers. On the build of
-commit ``3116b41``:
+commit ``8878f9f``:
 
 .. list-table::
    :header-rows: 1
@@ -124,33 +123,32 @@ commit ``3116b41``:
      - Skew
    * - ``clk``
      - slow
-     - 337 (321, 16)
-     - 3.433 to 3.718 ns
-     - 3.056 to 3.315 ns
-     - 0.285 ns
+     - 338 (322, 16)
+     - 3.457 to 3.936 ns
+     - 3.075 to 3.509 ns
+     - 0.479 ns
    * - ``clk``
      - fast
-     - 337 (321, 16)
-     - 1.423 to 1.574 ns
-     - 1.256 to 1.392 ns
-     - 0.151 ns
+     - 338 (322, 16)
+     - 1.432 to 1.674 ns
+     - 1.263 to 1.481 ns
+     - 0.242 ns
    * - ``pclk``
      - slow
      - 79 (79, 0)
-     - 1.179 to 1.195 ns
-     - 1.050 to 1.064 ns
+     - 1.337 to 1.354 ns
+     - 1.188 to 1.202 ns
      - 0.016 ns
    * - ``pclk``
      - fast
      - 79 (79, 0)
-     - 0.469 to 0.479 ns
-     - 0.414 to 0.423 ns
+     - 0.535 to 0.544 ns
+     - 0.471 to 0.479 ns
      - 0.010 ns
 
 The 16 lane registers are the last flops of the lanes' scan chains, which
 drive ``scan_out`` directly. The sign-off command's own figures count the
-top's registers alone (mean ``clk`` arrival 3.489 ns at slow, port skew
-0.074 ns).
+top's registers alone.
 
 Port budgets
 ------------

@@ -478,9 +478,13 @@ The plan estimated about 16,500 cells a lane and 12,500 at the top, 78,500
 placed in all. That estimate holds for one butterfly, not for the two that
 the schedule needs. With two, a lane synthesises to about twice its estimate,
 and placement, scan, the clock tree, hold repair and antenna diodes add about
-30% more. We therefore plan the block at about 36,000 placed cells a lane
-and 12,300 at the top, some 156,000 in all. The measured counts of each
-level are in the README's table of targets. The sign-off limits expect 33,000
+30% more. We therefore planned the block at about 36,000 placed cells a
+lane and 12,300 at the top, some 156,000 in all. Since the lane is mapped for
+delay (commit ``3249cd9``) it synthesises to 33,659 cells (4,059 flops) where
+it gave 27,867, for 5.8% more cell area, because ABC now keeps the prefix
+adders as many small gates. The plan is therefore about 42,000 placed cells
+a lane and 12,400 at the top, some 180,000 in all. The measured counts of
+each level are in the README's table of targets. The sign-off limits expect 33,000
 synthesised cells a lane and 25,000 at the top, and their size check allows
 1.5 times that.
 

@@ -485,3 +485,34 @@ worst path) and ``dch; map -B 0.9`` with buffering by ABC (+1.235 ns, 45,564
 cells). The extra cells of the chosen script are mostly inverters and
 two-input NANDs and NORs (3,109 and 2,951 more), in place of 1,161 fewer
 ``mux2`` cells and fewer XORs.
+
+The lane built with both changes (run of ``02aff90``) came out of global
+route at -0.095 ns and of extraction at -0.428 ns, on the sequencer's operand
+selects into ``r0_operand``, before the repair stage. The repair stage, with
+the global route now the estimate's source, sized and swapped cells and then
+found one path held by an ``o21ai_1`` over 0.075 pF (1.15 ns of slew), a
+cell that the kit has in one size only. The stage now puts a buffer beside
+each driver of more than 0.6 ns of slew on a path below its margin (one on
+this lane), sizes again, and routes the touched nets again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, slow corner with the spread, kit Liberty
+     - Build B (``96f0cf7``)
+     - Run of ``02aff90``
+   * - Placement
+     - -0.221 ns
+     - +0.012 ns
+   * - Global route
+     - -0.576 ns
+     - -0.095 ns
+   * - Extracted, before and after the repair stage
+     - -0.351 ns, -0.193 ns
+     - -0.428 ns, +0.033 ns
+   * - Sign-off setup (platform Liberty)
+     - -0.016 ns
+     - +0.173 ns
+
+A first try of the repair stage without the weak-driver buffer ended at
+-0.064 ns on that one endpoint.

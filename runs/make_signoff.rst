@@ -115,3 +115,76 @@ endpoints are butterfly 1's, nine in each lane. Shift mode passes at the slow
 corner. The port-clock check passes at both corners (``clk`` skew at the port
 registers 0.330 ns at slow and 0.187 ns at fast, through the hierarchy). The
 remaining own checks of this run had not ended at this landing.
+
+make signoff of 8878f9f
+-----------------------
+
+``make handoff`` ran on a clone of commit ``11b8183`` with an empty build
+folder (its ``build/`` a link to a fresh folder), the lane at eight threads
+and the top at six. It took 3,652 s. The clone was then fast-forwarded to
+``8878f9f``, which changes only records, the pending list and the
+``signoff`` target of the Makefile, and ``make signoff`` ran there. It remade
+no stage, since no stage's inputs changed. The lane's and the top's netlists
+equal those of the runs of ``02aff90`` (lane) and of the top's repair stage
+of ``c629567`` that ``runs/timing_checks.rst`` reads, byte for byte.
+
+Lane sign-off::
+
+    PASS  slack        42 of 42 items passed, 303 s
+    PASS  drc          3 of 3 items passed, 1936 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.173 ns at the slow corner, hold +0.055 ns at the fast corner,
+72.06 mW on the workload, IR drop 0.074% on VDD and 0.127% on VSS, 41,576
+placed cells.
+
+The top's run (beside the lane's and the own checks, ``-j 6``) had passed 26
+checks when this commit landed, 80 minutes in::
+
+    PASS  slack        39 of 39 items passed, 139 s
+    PASS  bench        15 of 15 items passed, 253 s
+    PASS  ir           2 of 2 items passed, 470 s
+    PASS  gatesim      22 of 22 items passed, 517 s
+    PASS  mutants      2 of 2 items passed, 981 s
+
+Its timing reports give setup +0.141 ns at the slow corner and hold
++0.075 ns at the fast corner in the functional mode, and its IR logs a worst
+drop of 0.621 mV on VDD and 0.544 mV on VSS. Its DRC was still running: two
+of its decks had taken over 75 minutes each, so DRC, LVS and the ``levels``,
+``goals`` and ``record`` checks that follow are not judged at this commit, and
+the run was ended with the session. The sign-off command's release bars were
+run on the lane alone (``signoff run signoff/demod_lane.toml --release``)::
+
+    SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the lane's mutant survivors are 1
+(``demod_report.v:51``) and, among the control mutants, 107 and 108
+(``demod_sequencer.v:267`` and ``:419``), within the limits.
+
+Own checks, as the target printed them::
+
+    utilisation check: clean (lane 50.5% placed, 54.3% final)
+    flat func slow: setup WNS 0.033 ns TNS 0.000 ns failing 0 (hold WNS 0.118 ns TNS 0.000 ns failing 0) PASS
+    flat func fast: hold WNS 0.031 ns TNS 0.000 ns failing 0 (setup WNS 2.619 ns TNS 0.000 ns failing 0) PASS
+    flat shift slow: setup WNS 23.497 ns TNS 0.000 ns failing 0 (hold WNS 0.118 ns TNS 0.000 ns failing 0) PASS
+    flat shift fast: hold WNS 0.031 ns TNS 0.000 ns failing 0 (setup WNS 27.391 ns TNS 0.000 ns failing 0) PASS
+    port clocks slow: clock drivers without parasitics 0, PASS
+    port clocks fast: clock drivers without parasitics 0, PASS
+    demod_lane global route: 73 endpoints optimistic, 427 pessimistic, 0 equal, 2 beyond 0.601 ns
+    demod_lane global route: FAIL
+    demod global route: 341 endpoints optimistic, 159 pessimistic, 0 equal, 1 beyond 0.601 ns
+    demod global route: FAIL
+    stage margins: demod_lane meets every margin
+    stage margins: demod meets every margin
+    timing cases: every check failed where it should and passed where it should
+    SCAN SHIFT PASS (lane, 4 chains)
+    SCAN SHIFT PASS (top with its lanes, 20 chains)
+    XPROP PASS
+    check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails
+    check-sim-bad: both checks fail on their bad inputs
+
+The correlation is the one own check that fails, at both levels, and is the
+one open row of ``signoff/pending``. The trials in ``timing_checks.rst``
+("Slews held at global route") pass it at both levels but are not in this
+flow.

@@ -271,3 +271,13 @@ not reach.
      - 0
      - 0 router violations
      - flat timing passes in both modes and corners; correlation fails on one endpoint (``timing_checks.rst``)
+   * - make signoff from a clean checkout
+     - 8878f9f (built at 11b8183, same stage inputs)
+     - both
+     - GDS, whole sign-off runs, own checks
+     - lane +0.173, top +0.141 (sign-off)
+     - 0
+     - lane +0.055, top +0.075 (sign-off)
+     - 0
+     - lane DRC and LVS clean; top DRC and LVS unfinished at landing
+     - lane SIGNOFF PASS (30 passed, and under the release bars); every own check passes but the correlation (``make_signoff.rst``)
