@@ -140,7 +140,7 @@ Setup +0.173 ns at the slow corner, hold +0.055 ns at the fast corner,
 placed cells.
 
 The top's run (beside the lane's and the own checks, ``-j 6``) had passed 26
-checks when this commit landed, 80 minutes in::
+checks when these records landed, 100 minutes in::
 
     PASS  slack        39 of 39 items passed, 139 s
     PASS  bench        15 of 15 items passed, 253 s
@@ -150,10 +150,10 @@ checks when this commit landed, 80 minutes in::
 
 Its timing reports give setup +0.141 ns at the slow corner and hold
 +0.075 ns at the fast corner in the functional mode, and its IR logs a worst
-drop of 0.621 mV on VDD and 0.544 mV on VSS. Its DRC was still running: two
-of its decks had taken over 75 minutes each, so DRC, LVS and the ``levels``,
-``goals`` and ``record`` checks that follow are not judged at this commit, and
-the run was ended with the session. The sign-off command's release bars were
+drop of 0.621 mV on VDD and 0.544 mV on VSS. Its DRC was still running: one
+of its decks had taken over 95 minutes and two had only started. DRC, LVS and
+the ``levels``, ``goals`` and ``record`` checks that follow are therefore not
+judged for this top, and the run was ended with the session. The sign-off command's release bars were
 run on the lane alone (``signoff run signoff/demod_lane.toml --release``)::
 
     SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults

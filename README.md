@@ -110,12 +110,12 @@ Open:
   (`signoff/pending`). Holding slews to 1.0 ns (lane) and 1.5 ns (top) at
   global route passed at both levels in a trial, with better extracted
   slack; it was not run to the final stages and is not in the flow.
-- The top's sign-off at this commit: its DRC (about 60 minutes a deck for
-  the largest decks here) had not ended when this commit landed, so DRC, LVS,
-  `levels`, `goals` and `record` are not judged at this commit. The top of
+- The top's sign-off of `8878f9f`: its DRC (one deck over 95 minutes, two
+  only started) had not ended when these records landed, so DRC, LVS,
+  `levels`, `goals` and `record` are not judged for this top. The top of
   `9dee899` passed both.
-- Release 1.0: the `--release` runs of the sign-off command were not made at
-  both levels at this commit (`runs/make_signoff.rst`).
+- Release 1.0 is not made: the top's `--release` run was not made, and the
+  lane's passed (`runs/make_signoff.rst`).
 - Lane mutant survivor 1 (`demod_report.v:51`, `above_threshold` updated in
   every cycle) is not caught by any test. The interface now states when
   THRESHOLD is sampled; a directed test is still to be written.
