@@ -196,14 +196,15 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod
 
 # SIGN-OFF
 # Every level from its sources to GDS, a whole run of the sign-off command on each, and the project's own checks.
-# The top's run, whose DRC takes over an hour, goes on beside the lane's run and the own checks. It reads the lane's
-# report in its levels check, which runs after its DRC, long after the lane's run has ended. Every step runs, each
-# level's checks apart, and the target fails at the end if one of them failed.
+# The lane's run comes first, since the top's LVS and levels checks read the lane's report (a top run started beside
+# the lane's ended in an ERROR of its lvs check: nothing yet showed the lane's GDS clean). The top's run, whose DRC
+# takes over an hour and a half, then goes on beside the own checks. Every step runs, each level's checks apart,
+# and the target fails at the end if one of them failed.
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
-	( signoff run signoff/demod.toml -j 6 > $(BUILD)/signoff_demod.log 2>&1; echo $$? > $(BUILD)/signoff_demod.status ) & \
-	signoff run signoff/demod_lane.toml -j 6 || status=1; \
+	signoff run signoff/demod_lane.toml -j 12 || status=1; \
+	( signoff run signoff/demod.toml -j 8 > $(BUILD)/signoff_demod.log 2>&1; echo $$? > $(BUILD)/signoff_demod.status ) & \
 	for check in check-floorplan check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
 		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop check-butterfly-equiv \
 		check-sim-bad; do \

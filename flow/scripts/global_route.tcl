@@ -24,10 +24,14 @@ report_stage 9_groute_first
 # TIMING REPAIR
 # The routed wires replace the placement's estimate, and nets that detour round the banks come out far longer
 # than placement saw them. Repair buffers every wire over 400 um and may rebuffer setup paths here. The cells
-# it touches are legalised and their nets routed again.
+# it touches are legalised and their nets routed again. Slews are held to 1.0 ns here, below the Liberty limit:
+# the global route's estimate of a weak single-size driver on a long net read up to 0.68 ns worse than its own
+# extraction (make check-correlation, run of 02aff90), all on drivers at 1 ns of slew or more; held to 1.0 ns,
+# no endpoint of the same lane read beyond 0.601 ns (trial record in runs/timing_checks.rst).
 set_placement_padding -global -left 1 -right 1
 set_dont_use $kit(dont_use,place)
 global_route -start_incremental
+set_max_transition 1.0 [current_design]
 repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100
 unset_dont_use $kit(dont_use,place)
