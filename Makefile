@@ -191,7 +191,7 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod
 	@python3 flow/scripts/cell_list.py $(KIT) $(HANDOFF)/kit/cells.txt \
 		demod_lane $(BUILD)/demod_lane/final.v demod $(BUILD)/demod/final.v
 	@cp $(RC_TABLE) $(HANDOFF)/kit/rc_table.tcl
-	@cp runs/rc_fit.rst flow/margins.tcl $(HANDOFF)/kit/
+	@cp runs/rc_fit.rst flow/margins.tcl flow/stage_margins.tcl $(HANDOFF)/kit/
 	@python3 flow/scripts/manifest.py $(HANDOFF)
 
 # SIGN-OFF

@@ -88,7 +88,7 @@ stage-slack-$(1):
 	@$(call slack_session,$(1),cts,$(CHECK_OUT)/$(1),RC_SPREAD=1)
 	@$(call slack_session,$(1),groute,$(CHECK_OUT)/$(1),RC_SPREAD=1)
 
-# The margins of flow/margins.tcl come from this: each stage's endpoints against the final extraction's.
+# The margins of flow/stage_margins.tcl come from this: each stage's endpoints against the final extraction's.
 derive-margins-$(1): stage-slack-$(1)
 	@$(call slack_session,$(1),final,$(CHECK_OUT)/$(1),RC_SPREAD=1)
 	@python3 flow/checks/correlation.py margins $(CHECK_OUT)/$(1)/final.slack --stages synth place cts groute \

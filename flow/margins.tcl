@@ -1,12 +1,11 @@
-# STAGE TARGETS AND MARGINS
+# STAGE TARGETS
 # Every stage is timed at the slow corner with the 5% derate and the RC spread in. The derate and the corners carry
 # local and global variation, so neither figure holds variation a second time: each holds what the stage's estimate
 # still lacks against the final extraction (the wires, the clock tree before it exists, and the buffer trees of the
-# nets that synthesis timing holds ideal). A stage's margin is its WNS less the extracted WNS of the level's routed
-# run, rounded up to 10 ps, and is negative where the stage's estimate is pessimistic; the stage meets it when its
-# WNS is at least the margin. ABC and each stage's repair aim higher, at a target that also covers the 90th
-# percentile of the same loss over the 500 worst extracted endpoints, never below zero, since the endpoints that
-# bind after routing are seldom the stage's own worst (make derive-margins-LEVEL; doc/flow.rst).
+# nets that synthesis timing holds ideal). ABC and each stage's repair aim at the target, which covers the 90th
+# percentile of that loss over the 500 worst extracted endpoints and is never below zero, since the endpoints that
+# bind after routing are seldom the stage's own worst. The margins that the stages must meet are in
+# stage_margins.tcl (make derive-margins-LEVEL; doc/flow.rst).
 # Targets from build B, the clean make signoff of 96f0cf7.
 set stage_targets(demod_lane) {
     synth 2.74
@@ -27,19 +26,4 @@ proc stage_target {design stage} {
         error "stage targets: no target for $design $stage"
     }
     return [dict get $stage_targets($design) $stage]
-}
-
-# Margins from the runs of 02aff90, the lane at eight threads and the top at six (record "Stage margins" in
-# runs/timing_checks.rst).
-set stage_margins(demod_lane) {
-    synth 1.13
-    place -0.02
-    cts -0.05
-    groute -0.12
-}
-set stage_margins(demod) {
-    synth 2.15
-    place 0.29
-    cts 0.22
-    groute 0.07
 }

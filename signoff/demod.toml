@@ -112,3 +112,8 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts"
+
+# The kit's extra rules are left out at the top, as a release of over 10,000 cells leaves them out. At the top's
+# core two of their decks ran over 95 minutes each (make signoff of 8878f9f). The lane's runs keep them.
+[decks]
+extra_rules = false

@@ -1,4 +1,4 @@
-source $::env(FLOW_DIR)/margins.tcl
+source $::env(FLOW_DIR)/stage_margins.tcl
 set design $::env(DESIGN)
 set slack_dir $::env(SLACK_DIR)
 set stage_dir $::env(STAGE_DIR)
@@ -31,7 +31,7 @@ proc reported_worst {stage} {
 }
 
 if {![info exists stage_margins($design)]} {
-    error "stage margins: flow/margins.tcl has no margins for $design"
+    error "stage margins: flow/stage_margins.tcl has no margins for $design"
 }
 
 # STAGE MARGINS

@@ -92,13 +92,13 @@ report_mission_setup 9_groute_first
 set clk_flow_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready scan_en scan_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-# Slews are held to 1.5 ns here, 60% of the Liberty limit of 2.51 ns (the lane holds 1.0 ns; the top was tried
-# at 1.5 ns only, since buffering its long wires between lanes once made the second route detour, as above): a
-# context entry's clock-gate enable at 2.2 ns of slew read 0.68 ns better at global route than in its own
-# extraction (make check-correlation, run of 02aff90); held to 1.5 ns, no endpoint read beyond 0.601 ns (trial
-# record in runs/timing_checks.rst).
+# Slews are held to 1.0 ns here, as in the lane. The global route's estimate of a single-size and-or-invert cell
+# on a long net reads far better than its own extraction: at 1.5 ns, an a221oi_1 at 1.23 ns of slew on a 277 um
+# net to the APB response register came out of detailed routing with 40% more wire capacitance, and the endpoint
+# read 0.81 ns better at global route (make check-correlation). Held to 1.0 ns, 103 buffers went into 57 nets,
+# no endpoint read beyond 0.601 ns and the extracted slack rose from -0.12 to +0.24 ns (runs/timing_checks.rst).
 set_dont_use $kit(dont_use,place)
-set_max_transition 1.5 [current_design]
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"

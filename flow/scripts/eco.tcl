@@ -26,10 +26,28 @@ proc extract_routed {odb spef} {
 extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
 report_stage 11_eco_before
 
+# OVERLOADED PINS
+# Detailed routing can take a net past a pin's capacitance limit that global route kept it under: a table SRAM's
+# data output came to 72 fF against its 64 fF. Each such pin gets a buffer beside it below.
+with_output_to_variable capacitance {
+    report_check_types -max_capacitance -violators -digits 3
+}
+set overloaded {}
+foreach line [split $capacitance "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "eco: capacitance report names $name, which the timer can't find"
+        }
+        lappend overloaded $pin
+    }
+}
+
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: extracted setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d pins over their capacitance" $setup_worst $hold_worst \
+    [llength $overloaded]]
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && ![llength $overloaded]} {
     puts "eco: nothing to repair"
     write_db $stage_dir/11_eco.odb
     exit
@@ -56,8 +74,12 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 # WEAK DRIVERS
 # The kit has its and-or-invert cells in one size only, so sizing can't mend one that drives a long routed wire: an
 # o21ai_1 over 0.075 pF (1.15 ns of slew) held the lane's last failing path. A buffer beside each driver of more than
-# 0.6 ns of slew on a path below the repair margin takes the wire over, and sizing runs once more.
+# 0.6 ns of slew on a path below the repair margin takes the wire over, and sizing runs once more. The overloaded
+# pins get the same buffer. Each buffer is placed at its driver's pin, since an SRAM's origin lies far from it.
 set weak [dict create]
+foreach pin $overloaded {
+    dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
+}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
@@ -67,13 +89,13 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.15 -group_path_
         if {[regexp {^sg13g2_buf_(4|8|16)$} [get_property $cell ref_name]]} {
             continue
         }
-        dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $cell]
+        dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
     }
 }
 set count 0
 dict for {name found} $weak {
-    lassign $found net cell
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    lassign $found net pin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] placed x y
     insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_weak_$count -net_name eco_weak_net_$count
     incr count

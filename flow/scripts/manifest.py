@@ -32,7 +32,8 @@ files += [
     ("kit/cells.txt", "kit set-up", "-"),
     ("kit/rc_table.tcl", "rc fit", "nominal"),
     ("kit/rc_fit.rst", "rc fit record", "nominal"),
-    ("kit/margins.tcl", "stage margins", "slow"),
+    ("kit/margins.tcl", "stage targets", "slow"),
+    ("kit/stage_margins.tcl", "stage margins", "slow"),
 ]
 
 missing = [path for path, _, _ in files if not os.path.isfile(os.path.join(folder, path))]
