@@ -137,16 +137,17 @@ The lane's back end runs one stage a session, as the front end does:
        the registers' mean, and repairs setup and hold.
    * - Global route
      - ``global_route.tcl``
-     - Routes, repairs long wires, setup and hold on the routed estimate,
-       and puts in antenna diodes.
+     - Routes, repairs long wires and slews over 1.0 ns, setup and hold on
+       the routed estimate, and puts in antenna diodes.
    * - Detailed route
      - ``detail_route.tcl``
      - Routes, then repairs antennas for up to three rounds.
    * - Repair
      - ``eco.tcl``
      - Extracts the routed lane in a session of its own and repairs hold
-       with delay cells and setup by sizing alone, then routes the touched
-       nets again. With nothing to repair it passes the database on.
+       with delay cells and setup by sizing alone, buffers weak drivers and
+       pins over their capacitance limit, then routes the touched nets
+       again. With nothing to repair it passes the database on.
    * - Fill, final
      - ``fill.tcl``, ``final.tcl``
      - Plain fillers, then the database, DEF and netlist, and the SPEF.
@@ -422,6 +423,11 @@ The settings that differ from the tools' defaults, by stage:
        margin, hold margin 0.05 ns
      - Nets that detour round the banks are far longer than placement saw.
    * - Global route
+     - Slews held to 1.0 ns at both levels (the Liberty limit is 2.51 ns)
+     - The estimate of a single-size and-or-invert cell on a long net read
+       up to 0.8 ns off its extraction, always above 1 ns of slew
+       (``runs/timing_checks.rst``).
+   * - Global route
      - Antenna diodes with a 20% ratio margin, five rounds
      - Diodes go beside the gates of long nets before detailed routing.
    * - Detailed route
@@ -429,10 +435,12 @@ The settings that differ from the tools' defaults, by stage:
      - A net that still breaks the rule gets a diode and is routed again.
    * - Repair
      - Extraction in a session of its own, hold margin 0.02 ns, setup by
-       sizing and swapping alone with 0.15 ns in hand (lane)
+       sizing and swapping alone with 0.15 ns in hand (lane), a buffer at
+       each pin over its capacitance limit
      - Extraction drops the router's patches, the buffer move stops on the
        routed lane (RSZ-0074), and touched nets come back from routing
-       slower than the repair saw them.
+       slower than the repair saw them. Detailed routing took a table
+       SRAM's output net past its 64 fF limit that global route had kept.
    * - Fill
      - Filler cells only, no decap cells
      - The kit's decap cells break the Metal1 spacing rule beside routed

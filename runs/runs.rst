@@ -281,3 +281,23 @@ not reach.
      - 0
      - lane DRC and LVS clean; top DRC and LVS unfinished at landing
      - lane SIGNOFF PASS (30 passed, and under the release bars); every own check passes but the correlation (``make_signoff.rst``)
+   * - Slews held at global route, lane 1.0 ns and top 1.5 ns
+     - 27a6a28
+     - both
+     - GDS; lane sign-off stopped in DRC
+     - lane +0.076 (slow, flow); top mission +0.128 (flow)
+     - 0
+     - lane +0.043, top +0.045 (fast, flow)
+     - 0
+     - 0 router violations
+     - lane correlation passes, top fails on one endpoint; lane sign-off fails one capacitance item (``timing_checks.rst``)
+   * - Top slews held to 1.0 ns (trial from that run's clock tree)
+     - 27a6a28 with the top's limit at 1.0 ns
+     - top
+     - detailed route
+     - mission +0.293 at global route, +0.238 extracted
+     -
+     - +0.061 (fast, global route)
+     - 0
+     - 0 router violations
+     - correlation passes, 0 beyond 0.601 ns (``timing_checks.rst``)

@@ -585,3 +585,73 @@ Neither change is in the flow of the clean ``make signoff`` that follows,
 which had started before the trials ended. The repair, fill and final stages
 were not run after either trial, nor the top on lane views from such a lane,
 so their effect on the final timing and on the stage margins is not known.
+
+Slews held at global route, in the flow
+---------------------------------------
+
+Commit ``27a6a28`` put the trials' slew limits into both global-route
+stages (1.0 ns in the lane, 1.5 ns at the top). Both levels were then run
+from the clock-tree stage on in the working build folder, the lane at eight
+threads and the top at six on the new lane's views. The lane's correlation
+passes as in its trial::
+
+    demod_lane global route: extracted WNS -0.003 ns, estimate WNS -0.087 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod_lane global route: estimate less extracted, mean -0.128 ns (limit 0.225), mean magnitude 0.154 ns, largest -0.574 ns at g_second.u_operands1.apply_operand[7]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 80 endpoints optimistic, 420 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod_lane global route: PASS
+
+The lane's final setup was +0.076 ns at the slow corner (flow, kit
+Liberty). Its sign-off run, stopped in DRC once this was seen, failed one
+item at two corners in each mode::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_table.u_ram/A_DOUT[14] 72.02 fF (at most 64)
+
+Global route had kept that net within the limit, and detailed routing took
+it over. The repair stage read the same pin at 0.07 pF but had no step for
+it. From ``4c89d0a`` on, the repair stage buffers every pin over its
+capacitance limit beside the pin, as it does weak drivers. On the same
+routed lane it found one such pin and buffered two nets. It ended at setup
++0.075 ns and hold +0.043 ns, with no electrical violation.
+
+The top at 1.5 ns failed the correlation on one endpoint::
+
+    demod global route: extracted WNS -0.123 ns, estimate WNS 0.300 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod global route: estimate less extracted, mean +0.069 ns (limit 0.225), mean magnitude 0.237 ns, largest +0.813 ns at response_data[9]$_DFFE_PP_/D (limit 0.601)
+    demod global route: FAIL
+
+We timed that path in both sessions. It loses 0.33 ns of the difference in
+one cell, an ``a221oi_1`` (the kit's only size) that drives a 277 um net to
+the APB response multiplexer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net ``_3836_``
+     - Global route
+     - Extraction
+   * - Wire capacitance
+     - 0.057 pF
+     - 0.080 pF
+   * - Slew at the driver
+     - 1.233 ns
+     - 1.667 ns
+   * - Cell delay
+     - 1.049 ns
+     - 1.375 ns
+
+This is the lane's cause again: a weak driver on a long net, whose routed
+wire came out 40% heavier than its estimate, with the slew between the
+top's limit of 1.5 ns and the repair's 20% margin below it. A trial held the
+top's slews to 1.0 ns, from the clock-tree database of the same run, on the
+same lane views. Repair put 103 buffers into 57 nets (41 into 28 at 1.5 ns),
+the route ended with no overflow, and the mission setup at global route was
++0.293 ns (+0.329 ns at 1.5 ns). Detailed routing ended with no violation::
+
+    demod global route: extracted WNS 0.238 ns, estimate WNS 0.286 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod global route: estimate less extracted, mean +0.008 ns (limit 0.225), mean magnitude 0.182 ns, largest +0.542 ns at response_data[20]$_DFFE_PP_/D (limit 0.601)
+    demod global route: 221 endpoints optimistic, 279 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod global route: PASS
+
+Commit ``4c89d0a`` holds the top to 1.0 ns as well. The clean ``make
+signoff`` in ``make_signoff.rst`` is the first full run of both levels with
+both changes.
