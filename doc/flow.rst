@@ -213,12 +213,13 @@ the second kind. A margin at the percentile would ask the stage's WNS to
 carry losses that its own worst paths do not have, and build B missed such
 margins at every stage of both levels.
 
-The margins come from the runs of commit ``02aff90`` (the lane at eight
-threads, extracted WNS +0.033 ns; the top at six, +0.052 ns). The targets
-come from build B (``96f0cf7``). The runs of ``02aff90`` would move them by
--0.06 to +0.34 ns (lane 3.08, 0.42, 0.27 and 0.02 ns; top 3.36, 1.00, 0.39
-and 0.28 ns). They stay as they are, so that the flow on which the margins
-were derived does not change.
+The margins come from the clean ``make handoff`` of commit ``4c89d0a``
+(the lane at eight threads, extracted WNS +0.075 ns; the top at six,
++0.335 ns), the first run with slews held to 1.0 ns at global route. The
+targets come from build B (``96f0cf7``) and stay as they are, so that the
+flow on which the margins were derived does not change. That run would move
+them by -0.21 to +0.43 ns (lane 2.89, 0.39, 0.27 and 0.02 ns; top 3.85,
+0.79, 0.21 and 0.30 ns).
 
 .. list-table::
    :header-rows: 1
@@ -229,29 +230,31 @@ were derived does not change.
      - Top WNS, WNS offset, 90% offset
      - Top margin, target
    * - Synthesis
-     - +1.158, +1.125, +3.078 ns
-     - +1.13, 2.74 ns
-     - +2.194, +2.142, +3.353 ns
-     - +2.15, 3.42 ns
+     - +1.158, +1.083, +2.890 ns
+     - +1.09, 2.74 ns
+     - +2.194, +1.858, +3.846 ns
+     - +1.86, 3.42 ns
    * - Placement
-     - +0.013, -0.021, +0.417 ns
-     - -0.02, 0.28 ns
-     - +0.334, +0.281, +0.998 ns
-     - +0.29, 0.87 ns
+     - +0.013, -0.063, +0.384 ns
+     - -0.06, 0.28 ns
+     - +0.409, +0.074, +0.785 ns
+     - +0.08, 0.87 ns
    * - Clock tree
-     - -0.021, -0.054, +0.266 ns
-     - -0.05, 0.23 ns
-     - +0.269, +0.216, +0.389 ns
-     - +0.22, 0.42 ns
+     - -0.021, -0.096, +0.262 ns
+     - -0.09, 0.23 ns
+     - -0.329, -0.664, +0.208 ns
+     - -0.66, 0.42 ns
    * - Global route
-     - -0.095, -0.128, +0.014 ns
-     - -0.12, 0.00 ns
-     - +0.119, +0.067, +0.274 ns
-     - +0.07, 0.31 ns
+     - -0.087, -0.163, +0.016 ns
+     - -0.16, 0.00 ns
+     - +0.440, +0.105, +0.294 ns
+     - +0.11, 0.31 ns
 
 The lane's estimates from placement to global route read slightly
-pessimistic on the worst path (negative offsets), and the top's slightly
-optimistic. With the lane mapped for delay (``flow/scripts/abc_delay.abc``),
+pessimistic on the worst path (negative offsets). The top's placement and
+global route read slightly optimistic, and its clock-tree stage 0.66 ns
+pessimistic (WNS -0.329 ns, which the global-route stage's repair took to
++0.440 ns). With the lane mapped for delay (``flow/scripts/abc_delay.abc``),
 ABC's delay target now changes the netlist, which Yosys's default script did
 not: its area rewriting had folded the prefix adders into ripples before
 mapping (``runs/lane_backend.rst``, "Butterfly rounding and ABC scripts").
