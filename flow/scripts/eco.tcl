@@ -43,6 +43,30 @@ foreach line [split $capacitance "\n"] {
     }
 }
 
+# SRAM OUTPUTS
+# The kit's SRAMs allow 64 fF on every output. A table SRAM output that this stage left at 64.9 fF at the slow
+# corner passed the stage's own capacitance report and failed sign-off's electrical check at 64.7 fF. Each SRAM
+# output's net is therefore read at the slow corner and buffered above 90% of the limit.
+set sram_limit 57.6e-15
+set slow_scene [sta::find_scene slow]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} {
+            error "eco: the timer can't find [$iterm getName]"
+        }
+        if {[[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_limit && $pin ni $overloaded} {
+            lappend overloaded $pin
+        }
+    }
+}
+
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d pins over their capacitance" $setup_worst $hold_worst \
