@@ -44,7 +44,7 @@ $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(basename $(2)).inputs
 		|| { tail -30 $(BUILD)/$(1)/$(basename $(2)).log; exit 1; }
 endef
 
-# Arguments: short name, design, views the floorplan reads.
+# Arguments: short name, design, views that every stage reads.
 define level
 $(BUILD)/$(2)/1_synth.inputs: FORCE $(KIT)/kit.tcl
 	@mkdir -p $$(@D)
@@ -56,11 +56,11 @@ $(BUILD)/$(2)/1_synth.v: $(BUILD)/$(2)/1_synth.inputs
 		|| { tail -30 $(BUILD)/$(2)/1_synth.log; exit 1; }
 
 $(call stage,$(2),2_floorplan.odb,floorplan.tcl,$(BUILD)/$(2)/1_synth.v flow/$(2)/floorplan.tcl $(3))
-$(call stage,$(2),3_scan.odb,scan.tcl,$(BUILD)/$(2)/2_floorplan.odb)
-$(call stage,$(2),4_grid.odb,grid.tcl,$(BUILD)/$(2)/3_scan.odb flow/$(2)/grid.tcl)
-$(call stage,$(2),5_gplace.odb,global_place.tcl,$(BUILD)/$(2)/4_grid.odb)
-$(call stage,$(2),6_stitch.odb,scan_stitch.tcl,$(BUILD)/$(2)/5_gplace.odb)
-$(call stage,$(2),7_place.odb,place.tcl,$(BUILD)/$(2)/6_stitch.odb)
+$(call stage,$(2),3_scan.odb,scan.tcl,$(BUILD)/$(2)/2_floorplan.odb $(3))
+$(call stage,$(2),4_grid.odb,grid.tcl,$(BUILD)/$(2)/3_scan.odb flow/$(2)/grid.tcl $(3))
+$(call stage,$(2),5_gplace.odb,global_place.tcl,$(BUILD)/$(2)/4_grid.odb $(3))
+$(call stage,$(2),6_stitch.odb,scan_stitch.tcl,$(BUILD)/$(2)/5_gplace.odb $(3))
+$(call stage,$(2),7_place.odb,place.tcl,$(BUILD)/$(2)/6_stitch.odb $(3))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-gplace $(1)-stitch $(1)-place
 $(1)-synth: $(BUILD)/$(2)/1_synth.v

@@ -6,11 +6,12 @@
 TOP := $(BUILD)/demod
 TOP_REPORTS := flow/scripts/reports.tcl flow/demod/reports.tcl
 
+# Every stage reads the lane's views, whose Liberty changes with the routed lane while its LEF stays the same.
 # Arguments: output file, stage script, further inputs.
 define top_stage
-$(TOP)/$(basename $(1)).inputs: FORCE $(3)
+$(TOP)/$(basename $(1)).inputs: FORCE $(3) $(LANE_VIEWS)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $(2) flow/scripts/load.tcl flow/rc_table.tcl flow/margins.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl $(3)
+	@$(STAMP) $$@ $(2) flow/scripts/load.tcl flow/rc_table.tcl flow/margins.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl $(3) $(LANE_VIEWS)
 
 $(TOP)/$(1): $(TOP)/$(basename $(1)).inputs
 	@echo "demod: $(basename $(1))"
