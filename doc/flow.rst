@@ -213,13 +213,13 @@ the second kind. A margin at the percentile would ask the stage's WNS to
 carry losses that its own worst paths do not have, and build B missed such
 margins at every stage of both levels.
 
-The margins come from the clean ``make handoff`` of commit ``4c89d0a``
-(the lane at eight threads, extracted WNS +0.075 ns; the top at six,
-+0.335 ns), the first run with slews held to 1.0 ns at global route. The
-targets come from build B (``96f0cf7``) and stay as they are, so that the
-flow on which the margins were derived does not change. That run would move
-them by -0.21 to +0.43 ns (lane 2.89, 0.39, 0.27 and 0.02 ns; top 3.85,
-0.79, 0.21 and 0.30 ns).
+The margins come from the build of commit ``1b48e8b`` in a clone whose
+build folder started empty at ``4c89d0a`` (the lane at eight threads,
+extracted WNS +0.076 ns; the top at six, +0.246 ns), with slews held to
+1.0 ns at global route. The targets come from build B (``96f0cf7``) and stay
+as they are, so that the flow on which the margins were derived does not
+change. That build would move them by -0.09 to +0.51 ns (lane 2.90, 0.40,
+0.27 and 0.02 ns; top 3.93, 1.11, 0.33 and 0.27 ns).
 
 .. list-table::
    :header-rows: 1
@@ -230,34 +230,34 @@ them by -0.21 to +0.43 ns (lane 2.89, 0.39, 0.27 and 0.02 ns; top 3.85,
      - Top WNS, WNS offset, 90% offset
      - Top margin, target
    * - Synthesis
-     - +1.158, +1.083, +2.890 ns
+     - +1.158, +1.083, +2.891 ns
      - +1.09, 2.74 ns
-     - +2.194, +1.858, +3.846 ns
-     - +1.86, 3.42 ns
+     - +2.194, +1.948, +3.930 ns
+     - +1.95, 3.42 ns
    * - Placement
-     - +0.013, -0.063, +0.384 ns
+     - +0.013, -0.063, +0.393 ns
      - -0.06, 0.28 ns
-     - +0.409, +0.074, +0.785 ns
-     - +0.08, 0.87 ns
+     - +0.410, +0.164, +1.104 ns
+     - +0.17, 0.87 ns
    * - Clock tree
-     - -0.021, -0.096, +0.262 ns
+     - -0.021, -0.097, +0.262 ns
      - -0.09, 0.23 ns
-     - -0.329, -0.664, +0.208 ns
-     - -0.66, 0.42 ns
+     - -0.155, -0.402, +0.324 ns
+     - -0.40, 0.42 ns
    * - Global route
-     - -0.087, -0.163, +0.016 ns
+     - -0.087, -0.163, +0.014 ns
      - -0.16, 0.00 ns
-     - +0.440, +0.105, +0.294 ns
-     - +0.11, 0.31 ns
+     - +0.433, +0.187, +0.267 ns
+     - +0.19, 0.31 ns
 
 The lane's estimates from placement to global route read slightly
 pessimistic on the worst path (negative offsets). The top's placement and
-global route read slightly optimistic, and its clock-tree stage 0.66 ns
-pessimistic (WNS -0.329 ns, which the global-route stage's repair took to
-+0.440 ns). With the lane mapped for delay (``flow/scripts/abc_delay.abc``),
-ABC's delay target now changes the netlist, which Yosys's default script did
-not: its area rewriting had folded the prefix adders into ripples before
-mapping (``runs/lane_backend.rst``, "Butterfly rounding and ABC scripts").
+global route read optimistic, and its clock-tree stage 0.40 ns pessimistic
+(WNS -0.155 ns, which the global-route stage's repair took to +0.433 ns).
+With the lane mapped for delay (``flow/scripts/abc_delay.abc``), ABC's delay
+target now changes the netlist, which Yosys's default script did not: its
+area rewriting had folded the prefix adders into ripples before mapping
+(``runs/lane_backend.rst``, "Butterfly rounding and ABC scripts").
 
 Liberty revisions
 -----------------
