@@ -59,7 +59,8 @@
       "+test=users",
       "+test=disable",
       "+test=rescan",
-      "+test=meet"
+      "+test=meet",
+      "+test=threshold"
     ]
   },
   "spec": "doc/spec.rst",

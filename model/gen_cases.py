@@ -313,8 +313,36 @@ def rescan_case():
     return case
 
 
+# THRESHOLD WRITTEN DURING A BURST
+
+# Relative level of each user. THRESHOLD is set to the first peak's magnitude of the user at level 0.35, so that one
+# burst is updated at exactly the threshold, one stays below it and two are above.
+THRESHOLD_USERS = [(7, 60, 0.5), (13, 140, 0.2), (19, 222, 0.35), (29, 97, 0.6)]
+THRESHOLD_AT = 2
+
+
+def threshold_case():
+    """Single users a quarter to two fifths of a bin off their context offset, so that the update moves the offset."""
+    rng = np.random.default_rng(1111)
+    case = Case("threshold")
+    magnitudes = []
+    for channel, value, level in THRESHOLD_USERS:
+        carrier = rng.uniform(-1.5, 1.5)
+        residual = rng.choice([-1.0, 1.0]) * rng.uniform(0.25, 0.4)
+        phase = int(rng.integers(0, 65536))
+        case.set_context(channel, offset_units(carrier), phase)
+        samples = mix(rng, [(4 * value + carrier + residual, level)], 0.005)
+        case.add(channel, samples)
+        peaks, _, _ = model.process_burst(samples[0], samples[1], offset_units(carrier), phase, 0)
+        if peaks[0].candidate == 4:
+            raise ValueError("threshold case: channel %d has no fraction to apply" % channel)
+        magnitudes.append(peaks[0].magnitude)
+    case.threshold = magnitudes[THRESHOLD_AT]
+    return case
+
+
 CASES = [workload_case, adjacent_case, farnear_case, fullscale_case, eight_case, short_case, saturate_case, rescan_case,
-         wrap_case]
+         wrap_case, threshold_case]
 
 
 def main(directory):

@@ -1592,6 +1592,87 @@ module demod_tb;
     final_checks();
   endtask
 
+  // THRESHOLD WRITTEN DURING A BURST
+  // The lane decides the context update from the THRESHOLD it held in the cycle before it found its first peak,
+  // the first gather step after the first scan. Its fixed schedule puts that step 2,335 cycles after the last
+  // sample is taken at the input, and the first fit's result 47 cycles later.
+  localparam int FIRST_GATHER = 2335;      // last sample to the first gather step
+  localparam int FIRST_FIT_END = 2382;     // last sample to the first fit's result
+  localparam int EARLY_WRITE = 40;         // last sample to a write well before the first scan
+
+  // Runs one burst alone on lane 0 with a THRESHOLD write that turns its decision over. A write served between
+  // the first gather step and the end of the first fit must leave the update as the case expects. An early write
+  // decides it, so an updated burst then keeps its offset. These writes break the interface's rule that THRESHOLD
+  // is held through a burst, on purpose, to show which cycle's value counts.
+  task automatic threshold_trial(int burst, bit early, output bit updated);
+    logic [31:0] applied = applied_header(burst);
+    logic [31:0] after = context_after(burst);
+    logic [31:0] flipped;
+    logic [31:0] data;
+    bit err;
+    bit done;
+    longint start_cyc;
+    longint end_cyc;
+    longint due;
+    longint last;
+    int id;
+    string outcome;
+    updated = after[15:0] != applied[31:16];
+    flipped = updated ? 32'hFFFF_FFFF : 32'h0;
+    id = queue_good(burst, -1, 0);
+    wait_due(id, due);
+    last = due - LATENCY;
+    wait_until_cycle(last + (early ? EARLY_WRITE : FIRST_GATHER + 2));
+    apb_xfer(1'b1, A_THRESHOLD, flipped, data, err, done, start_cyc, end_cyc);
+    if (!done || err)
+      fail($sformatf("THRESHOLD write during burst %0d not served", id));
+    if (early && end_cyc >= last + FIRST_GATHER)
+      fail($sformatf("early THRESHOLD write of burst %0d ended %0d cycles after its last sample; the trial proves nothing",
+                     id, end_cyc - last));
+    if (!early && (start_cyc < last + FIRST_GATHER || end_cyc > last + FIRST_FIT_END))
+      fail($sformatf("THRESHOLD write of burst %0d ran %0d to %0d cycles after its last sample, outside the first gather and fit; the trial proves nothing",
+                     id, start_cyc - last, end_cyc - last));
+    if (early) begin
+      if (!updated)
+        fail($sformatf("case %s burst %0d is not updated, so an early write cannot be checked", case_name, burst));
+      foreach (reports[i])
+        if (reports[i].id == id)
+          reports[i].after = {after[31:16], applied[31:16]};
+    end
+    outcome = early ? "decided by the write" : updated ? "kept" : "still withheld";
+    note($sformatf("burst %0d: THRESHOLD %h written %0d to %0d cycles after its last sample, expected update %s",
+                   id, flipped, start_cyc - last, end_cyc - last, outcome));
+    wait_drain(12000);
+    check_context(burst_tag(burst));
+    reg_expect(A_THRESHOLD, flipped, "THRESHOLD after the write during a burst");
+    reg_write(A_THRESHOLD, ctx_words[32]);
+  endtask
+
+  task automatic test_threshold();
+    bit updated;
+    int kept = 0;
+    int withheld = 0;
+    start_case("threshold");
+    latency_exact = 1'b1;
+    set_enable(1'b1);
+    lanes_reported = '0;
+    for (int b = 0; b < burst_count; b++) begin
+      threshold_trial(b, b == burst_count - 1, updated);
+      if (b < burst_count - 1 && updated)
+        kept++;
+      else if (b < burst_count - 1)
+        withheld++;
+    end
+    if (kept == 0 || withheld == 0)
+      fail($sformatf("case %s: writes during the fit met %0d updated and %0d withheld bursts, need both", case_name,
+                     kept, withheld));
+    if (reports_done != burst_count)
+      fail($sformatf("%0d reports for %0d bursts", reports_done, burst_count));
+    if (lanes_reported != 4'b0001)
+      fail($sformatf("threshold case reached lanes %b, expected lane 0 alone", lanes_reported));
+    final_checks();
+  endtask
+
   // CONTEXT WRITE AGAINST A REPORT'S UPDATE
   localparam int MEET_TRIALS = 8;
   localparam int MEET_LATE = 32;           // header taken this long after the access starts: surely after it
@@ -2138,6 +2219,7 @@ module demod_tb;
       "reset_sweep": test_reset_sweep();
       "rescan": test_rescan();
       "meet": test_meet();
+      "threshold": test_threshold();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -474,7 +474,7 @@ def read_words(name):
 
 
 class CaseFileTest(unittest.TestCase):
-    NAMES = ["workload", "adjacent", "farnear", "fullscale", "eight", "short", "rescan"]
+    NAMES = ["workload", "adjacent", "farnear", "fullscale", "eight", "short", "rescan", "threshold"]
 
     def test_files_match_model(self):
         tables = model.Tables(read_words("table.hex"))
@@ -744,6 +744,47 @@ class WrapCaseTest(unittest.TestCase):
             for b, report in enumerate(reports):
                 self.assertNotEqual(expected[10 * b:10 * b + 8], report.beats, (stage, b))
         self.assertIs(model.spectrum, plain_spectrum)
+
+
+# THRESHOLD WRITTEN DURING A BURST
+
+class ThresholdCaseTest(unittest.TestCase):
+    def setUp(self):
+        self.context_words = read_words("threshold_ctx.hex")
+        self.expected = read_words("threshold_exp.hex")
+        self.inputs, self.bursts = case_bursts("threshold")
+        self.threshold = self.context_words[32]
+
+    def first_peaks(self):
+        peaks = []
+        for tag, sample_i, sample_q in self.bursts:
+            offset, phase = model.split_context(self.context_words[tag])
+            peaks.append(model.process_burst(sample_i, sample_q, offset, phase, 0)[0][0])
+        return peaks
+
+    def test_levels_around_the_threshold(self):
+        magnitudes = [peak.magnitude for peak in self.first_peaks()]
+        self.assertEqual(magnitudes[gen_cases.THRESHOLD_AT], self.threshold)
+        self.assertTrue(any(level < self.threshold for level in magnitudes))
+        self.assertTrue(any(level > self.threshold for level in magnitudes))
+        self.assertGreaterEqual(magnitudes[-1], self.threshold)
+        self.assertEqual(len(set(tag for tag, _, _ in self.bursts)), len(self.bursts))
+
+    def test_every_burst_turns_over(self):
+        # THRESHOLD at all ones or at zero reverses each burst's update, so a write that counts shows in the context.
+        for b, ((tag, sample_i, sample_q), peak) in enumerate(zip(self.bursts, self.first_peaks())):
+            self.assertNotEqual(peak.candidate, 4, b)
+            offset, phase = model.split_context(self.context_words[tag])
+            updated = self.expected[10 * b + 8] & 0xFFFF != offset
+            self.assertEqual(updated, peak.magnitude >= self.threshold, b)
+            flipped = 0xFFFFFFFF if updated else 0
+            _, new_offset, new_phase = model.process_burst(sample_i, sample_q, offset, phase, flipped)
+            self.assertEqual(new_offset != offset, not updated, b)
+            self.assertEqual(self.expected[10 * b + 8] >> 16, new_phase, b)
+
+            # the bench's expectation for an updated burst whose THRESHOLD rose before its first scan
+            if updated:
+                self.assertEqual(model.context_word(new_offset, new_phase), (self.expected[10 * b + 8] & 0xFFFF0000) | offset)
 
 
 def main():
