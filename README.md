@@ -23,7 +23,8 @@ Global route against extraction is still open: its mean passes at both
 levels, but two of the lane's 500 worst endpoints and one of the top's lie
 beyond 8% of the period. A trial that holds slews at global route passes at
 both levels and is not yet in the flow (`runs/timing_checks.rst`).
-Commits after `8878f9f` change only records and documents.
+Commits after `8878f9f` change only records, documents and the bench (its
+`threshold` run).
 
 ## RTL freeze
 
@@ -65,7 +66,7 @@ are estimates for the macros.
 | Flat timing, both netlists | setup and hold met in both modes and corners | mission slow setup +0.033 ns, fast hold +0.031 ns; shift slow +23.497 ns, fast hold +0.031 ns (`make check-flat-timing`) | met |
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | at most 5,700 cycles | 5,000 cycles, every report (bench) | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane 14 runs and top 15 pass; 99.9% lines, 99.7% branches; lane 29 of 30 and 19 of 20 mutants, top mutants pass (figures in its report, not read at landing) | met, one lane survivor listed below |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane 14 runs and top 15 pass; 99.9% lines, 99.7% branches; lane 29 of 30 and 19 of 20 mutants, top mutants pass (figures in its report, not read at landing); with the `threshold` run the lane's mutants give 30 of 30 and 19 of 20 | met, lane survivors listed below |
 | APB uncertainty and delays | 0.6 ns, 10 ns in and out | in `flow/sdc/demod.func.sdc`, held by sign-off's `sdc` and `constrained` checks | met |
 | Stream delays | west input 3.0 ns, east output 3.4 ns | in `flow/sdc/demod.func.sdc` | met |
 | Lane utilisation | 52% at RTL freeze | outline sized for 52% at freeze; on this RTL 50.5% placed, 54.3% final (`make check-utilisation`) | met at freeze |
@@ -116,9 +117,12 @@ Open:
   `9dee899` passed both.
 - Release 1.0 is not made: the top's `--release` run was not made, and the
   lane's passed (`runs/make_signoff.rst`).
-- Lane mutant survivor 1 (`demod_report.v:51`, `above_threshold` updated in
-  every cycle) is not caught by any test. The interface now states when
-  THRESHOLD is sampled; a directed test is still to be written.
+- Lane mutants 107 (`demod_sequencer.v:267`) and 108 (`:419`) survive under
+  the release bars. Mutant 107 changes no port output and is taken as
+  equivalent. Mutant 108 is caught by the lane's own bench, which does not
+  count at a release, and cannot show through the top (record "Mutant
+  survivors of the lane"). Survivor 1 of `8878f9f` is now caught by the
+  bench's `threshold` run.
 - Verilator, as the sign-off bench builds it (`-Wno-fatal`), prints the
   elaboration stop at `BUTTERFLIES` = 1 as a warning and goes on. Yosys and
   Icarus Verilog stop.
