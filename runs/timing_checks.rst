@@ -655,3 +655,27 @@ the route ended with no overflow, and the mission setup at global route was
 Commit ``4c89d0a`` holds the top to 1.0 ns as well. The clean ``make
 signoff`` in ``make_signoff.rst`` is the first full run of both levels with
 both changes.
+
+The top rebuilt on the repaired lane
+------------------------------------
+
+The top of ``4c89d0a`` passed the correlation with no endpoint beyond
+0.601 ns (mean +0.023 ns, largest +0.531 ns). Commit ``1b48e8b`` remade the
+top on the views of the lane whose SRAM outputs the repair stage now
+buffers, and one endpoint came out beyond the limit::
+
+    demod global route: extracted WNS 0.085 ns, estimate WNS 0.433 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod global route: estimate less extracted, mean +0.073 ns (limit 0.225), mean magnitude 0.153 ns, largest +0.631 ns at response_data[24]$_DFFE_PP_/D (limit 0.601)
+    demod global route: 298 endpoints optimistic, 202 pessimistic, 0 equal, 1 beyond 0.601 ns
+    demod global route: FAIL
+
+The endpoint has 0.825 ns of extracted slack. Its path is the APB read of
+the context table, from ``context_access`` through a ``mux2_1`` of fanout
+seven and a ``nand3_1``. Both drive nets that detailed routing made heavier
+than their estimate (0.114 to 0.137 pF and 0.051 to 0.068 pF), and the
+cells lose 0.095 ns and 0.189 ns. Every slew on the path stays below the
+0.8 ns that the 1.0 ns limit with its 20% margin repairs to, so the limit
+does not reach it. The row stays in ``signoff/pending``. The slew limit cut
+the top's worst difference from +0.81 ns to between +0.53 and +0.63 ns over
+three top builds, but it does not bound the scatter of weak cells whose
+slews are under 0.8 ns. No further attempt was run.
