@@ -150,12 +150,16 @@ global_route -end_incremental
 # DETAILED ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
+# Three rounds took the top's breaks from 10 to 1, and the last (an input's hold buffer at a ratio of 423) reached
+# the GDS. Repair goes on for up to six rounds, and the stage fails on a break that is left.
 unset_dont_use sg13g2_antennanp
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+for {set round 0} {$round < 6 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $reports/11_eco.antennas
+if {[check_antennas -report_file $reports/11_eco.antennas] > 0} {
+    error "eco: antenna rules are still broken after $round rounds ($reports/11_eco.antennas)"
+}
 global_connect
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
