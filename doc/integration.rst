@@ -8,9 +8,9 @@ RC spread) and the SDC of each mode. ``make handoff`` collects them with a
 manifest of the stage, corner and commit of every file. The four lanes
 inside the top are hardened partitions and are not seen at the chip level.
 
-The figures below come from the clean ``make signoff`` of commit
-``8878f9f`` (``runs/make_signoff.rst``), whose sign-off runs and own checks
-read the same build as the hand-off that it writes.
+The figures below come from the sign-off of commit ``11c83db``
+(``runs/make_signoff.rst``), whose sign-off runs and own checks read the
+same build as the hand-off written at that commit.
 
 Pins
 ----
@@ -77,15 +77,15 @@ grid, each from the sign-off IR check at the workload's power:
      - Block
      - Left for the chip
    * - ``VDD``
-     - 0.621 mV
-     - 0.884 mV
-     - 1.505 mV
-     - 34.50 mV (2.87%)
+     - 0.637 mV
+     - 0.836 mV
+     - 1.473 mV
+     - 34.53 mV (2.88%)
    * - ``VSS``
-     - 0.544 mV
-     - 1.521 mV
-     - 2.065 mV
-     - 33.94 mV (2.83%)
+     - 0.477 mV
+     - 1.467 mV
+     - 1.944 mV
+     - 34.06 mV (2.84%)
 
 Each level is held to 1.5% by its own sign-off limits.
 
@@ -110,7 +110,7 @@ whose ``D`` is fed from an input port or whose output reaches an output
 port. Insertion is the arrival at the register less the arrival at the
 clock pin, with the 5% derate (late for setup, early for hold), and skew is
 the spread of the late insertion over those registers. On the build of
-commit ``8878f9f``:
+commit ``11c83db``:
 
 .. list-table::
    :header-rows: 1
@@ -123,28 +123,28 @@ commit ``8878f9f``:
      - Skew
    * - ``clk``
      - slow
-     - 338 (322, 16)
-     - 3.457 to 3.936 ns
-     - 3.075 to 3.509 ns
-     - 0.479 ns
+     - 337 (321, 16)
+     - 3.619 to 4.216 ns
+     - 3.223 to 3.762 ns
+     - 0.597 ns
    * - ``clk``
      - fast
-     - 338 (322, 16)
-     - 1.432 to 1.674 ns
-     - 1.263 to 1.481 ns
-     - 0.242 ns
+     - 337 (321, 16)
+     - 1.486 to 1.810 ns
+     - 1.312 to 1.602 ns
+     - 0.324 ns
    * - ``pclk``
      - slow
      - 79 (79, 0)
-     - 1.337 to 1.354 ns
-     - 1.188 to 1.202 ns
-     - 0.016 ns
+     - 1.626 to 1.652 ns
+     - 1.455 to 1.478 ns
+     - 0.026 ns
    * - ``pclk``
      - fast
      - 79 (79, 0)
-     - 0.535 to 0.544 ns
-     - 0.471 to 0.479 ns
-     - 0.010 ns
+     - 0.629 to 0.644 ns
+     - 0.559 to 0.572 ns
+     - 0.015 ns
 
 The 16 lane registers are the last flops of the lanes' scan chains, which
 drive ``scan_out`` directly. The sign-off command's own figures count the
@@ -269,8 +269,8 @@ longest chain takes 977 cycles, 39.1 us.
 Power
 -----
 
-The sign-off power figure is 292.9 mW for the block, of which 278.4 mW is
-the four lanes (69.6 mW each). It is computed at the typical corner with
+The sign-off power figure is 303.2 mW for the block, of which 288.5 mW is
+the four lanes (72.12 mW each). It is computed at the typical corner with
 the typical extraction, and every pin's activity comes from the
 testbench's sustained workload run (``+test=workload``, seed 1, ``clk`` at
 7.51 ns), simulated by the sign-off command on the design's netlist. No pin

@@ -301,3 +301,23 @@ not reach.
      - 0
      - 0 router violations
      - correlation passes, 0 beyond 0.601 ns (``timing_checks.rst``)
+   * - make handoff from a clean checkout, then repairs (``make_signoff.rst``)
+     - 4c89d0a, then eddf670, 1b48e8b, 1356ce3
+     - both
+     - GDS, views, hand-off
+     - lane +0.076 (slow, flow), top mission +0.246 (flow)
+     - 0
+     - lane +0.037, top +0.058 (fast, flow)
+     - 0
+     - 0 router violations, no antenna break left
+     - correlation passes at the lane; at the top it passed on 4c89d0a and misses by one endpoint on 1b48e8b (``timing_checks.rst``)
+   * - Sign-off, steps of make signoff
+     - 11c83db
+     - both
+     - whole sign-off runs, release bars, own checks
+     - lane +0.276, top +0.406 (sign-off)
+     - 0
+     - lane +0.061, top +0.079 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - SIGNOFF PASS at both levels, also under the release bars; every own check passes but the top's correlation (``make_signoff.rst``)
