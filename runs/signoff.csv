@@ -1,7 +1,7 @@
 name,figure,value
 demod,bench_report_latency_cycles,5000
 demod,bench_symbol_interval_cycles,1397
-demod,cell_area_um2,296850
+demod,cell_area_um2,296861
 demod,core_area_um2,9.3733e+06
 demod,die_area_um2,9.73038e+06
 demod,excepted_endpoints,3252
