@@ -243,28 +243,33 @@ are the top's (three on ``clk`` and one on ``pclk``), and
      - Ports
      - Clock
      - Length (flops)
-   * - Top 0, 1, 2
-     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - Top 0
+     - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 628
+     - 640
+   * - Top 1, 2
+     - ``scan_in[2:1]``, ``scan_out[2:1]``
+     - ``clk``
+     - 641
    * - Top 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``pclk``
      - 87
-   * - Lane ``l``, 0 to 2
-     - ``scan_in[4*l+6:4*l+4]``, ``scan_out[4*l+6:4*l+4]``
+   * - Lane ``l``, 0
+     - ``scan_in[4*l+4]``, ``scan_out[4*l+4]``
      - ``clk``
-     - 976
-   * - Lane ``l``, 3
-     - ``scan_in[4*l+7]``, ``scan_out[4*l+7]``
+     - 1,014
+   * - Lane ``l``, 1 to 3
+     - ``scan_in[4*l+7:4*l+5]``, ``scan_out[4*l+7:4*l+5]``
      - ``clk``
-     - 977
+     - 1,015
 
 The lengths are those traced by ``make check-scan-shift`` (record "Scan
 shift and reset simulation"). Shift runs at 25 MHz on both clocks with
 ``scan_mode`` and ``scan_en`` high and both resets inactive, and each
 clock's chains are shifted with the other clock held low. A load of the
-longest chain takes 977 cycles, 39.1 us.
+longest chain takes 1,015 cycles, 40.6 us. The lengths are those of the
+build of commit ``11c83db``.
 
 Power
 -----

@@ -188,3 +188,117 @@ The correlation is the one own check that fails, at both levels, and is the
 one open row of ``signoff/pending``. The trials in ``timing_checks.rst``
 ("Slews held at global route") pass it at both levels but are not in this
 flow.
+
+Sign-off of 11c83db
+-------------------
+
+``make handoff`` ran on a clone of commit ``4c89d0a`` with an empty build
+folder (its ``build/`` a link to a fresh folder), with an empty ``HOME``,
+the lane at eight threads and the top at six. It took 3,579 s. Three faults
+then showed in the results, and each was fixed at its cause in a new
+commit. The clone was fast-forwarded to each, and ``make handoff`` remade
+only the stages whose inputs had changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Fault and fix
+     - Stages remade
+   * - ``eddf670``
+     - The lane's sign-off (``--release``, at ``046bc51``) failed one
+       electrical item, a table SRAM output at 64.7 fF against 64 fF at the
+       slow corner, which the repair stage's own report had passed. The
+       repair stage now reads every SRAM output's net at the slow corner
+       and buffers it above 90% of the limit.
+     - lane from the repair stage on (6 min 56 s)
+   * - ``1b48e8b``
+     - The top's stages after the floorplan did not list the lane's views
+       among their inputs, so the lane's new Liberty remade only the top's
+       floorplan, which came out the same. Every top stage now lists them.
+     - top from the scan stage on (22 min 30 s)
+   * - ``1356ce3``
+     - The top's sign-off failed its antenna check on one net
+       (``s_axis_tdata[28]`` at a hold buffer, ratio 422.88 against 200),
+       which three rounds of the repair stage had left. Repair now runs up
+       to six rounds and the stage fails on a break that is left.
+     - top from the repair stage on (8 min 25 s)
+
+The top's figures in ``signoff.csv`` can be recorded only once the lane's
+run has passed, since the top counts each lane with the power of the lane's
+own run. The steps of ``make signoff`` were therefore run one at a time:
+the lane's figures recorded (``d198382``), the lane's whole run, the top's
+figures recorded after it (``831ec8f``, and ``11c83db`` for the top's cell
+area after the longer antenna repair), then the top's whole run and the own
+checks at ``11c83db``. No stage input differs between ``1356ce3`` and
+``11c83db``.
+
+Lane sign-off (at ``d198382``, whose lane inputs equal ``11c83db``'s)::
+
+    PASS  slack        42 of 42 items passed, 167 s
+    PASS  lvs          11 of 11 items passed, 515 s
+    PASS  drc          3 of 3 items passed, 1415 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.276 ns at the slow corner, hold +0.061 ns at the fast corner,
+72.12 mW on the workload, IR drop 0.836 mV (0.07%) on VDD and 1.47 mV
+(0.12%) on VSS. The run took 23 min 42 s at ``-j 9``.
+
+Top sign-off at ``11c83db`` (``-j 8``, 7 min 21 s, with the kit's extra
+rules left out as ``signoff/demod.toml`` sets)::
+
+    PASS  slack        39 of 39 items passed, 48 s
+    PASS  drc          3 of 3 items passed, 359 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  lvs          10 of 10 items passed, 374 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.406 ns at the slow corner and hold +0.079 ns at the fast corner in
+the functional mode, 303.2 mW with the four lanes, IR drop 0.637 mV (0.05%)
+on VDD and 0.477 mV (0.04%) on VSS, 12,532 placed cells.
+
+The release bars, at ``11c83db`` (``--release``, each with its own
+``--out``)::
+
+    SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+Under them the lane's mutant survivors are 1 (``demod_report.v:51``) and
+control mutant 107 (``demod_sequencer.v:267``), within the limits. The
+bench's ``threshold`` run, which catches survivor 1, came in later commits
+and was not part of these runs (``mutants.rst``). A release of over 10,000
+cells leaves out the extra DRC rules at both levels. The lane's whole run
+above ran them and passed.
+
+Own checks at ``11c83db``, run by hand in the same loop as the ``signoff``
+target, with their result lines (chain counts added in parentheses)::
+
+    floorplan check: clean
+    utilisation check: clean (lane 50.5% placed, 54.5% final)
+    flat func slow: setup WNS 0.076 ns TNS 0.000 ns failing 0 (hold WNS 0.135 ns TNS 0.000 ns failing 0) PASS
+    flat func fast: hold WNS 0.030 ns TNS 0.000 ns failing 0 (setup WNS 2.643 ns TNS 0.000 ns failing 0) PASS
+    flat shift slow: setup WNS 22.844 ns TNS 0.000 ns failing 0 (hold WNS 0.135 ns TNS 0.000 ns failing 0) PASS
+    flat shift fast: hold WNS 0.030 ns TNS 0.000 ns failing 0 (setup WNS 27.122 ns TNS 0.000 ns failing 0) PASS
+    port clocks slow: clock drivers without parasitics 0, PASS
+    port clocks fast: clock drivers without parasitics 0, PASS
+    demod_lane global route: 80 endpoints optimistic, 420 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod_lane global route: PASS
+    demod global route: 298 endpoints optimistic, 202 pessimistic, 0 equal, 1 beyond 0.601 ns
+    demod global route: FAIL
+    stage margins: demod_lane meets every margin
+    stage margins: demod meets every margin
+    timing cases: every check failed where it should and passed where it should
+    SCAN SHIFT PASS (lane, 4 chains of 1,014 and 1,015 flops)
+    SCAN SHIFT PASS (top with its lanes, 20 chains; Icarus simulation 882 s)
+    XPROP PASS
+    check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails
+    check-sim-bad: both checks fail on their bad inputs
+
+The loop ended with one failure, ``check-correlation-demod: FAIL``.
+
+The top's correlation is the one own check that fails, and the one row of
+``signoff/pending`` (``timing_checks.rst``, "The top rebuilt on the repaired
+lane").
