@@ -302,3 +302,10 @@ The loop ended with one failure, ``check-correlation-demod: FAIL``.
 The top's correlation is the one own check that fails, and the one row of
 ``signoff/pending`` (``timing_checks.rst``, "The top rebuilt on the repaired
 lane").
+
+``make signoff`` then ran at ``11c83db`` on the same clone. It remade no
+stage and gave ``SIGNOFF PASS demod_lane: 30 passed`` and ``SIGNOFF PASS
+demod: 31 passed``. Its own checks had passed flat timing, the lane's
+correlation, the stage margins and the timing cases, and failed the top's
+correlation, when these records landed. Its scan shift, four-state and
+bad-input checks were still running and are not judged from that run.
