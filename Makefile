@@ -13,6 +13,11 @@ export TMPDIR := /tmp
 export KIT_DIR := $(KIT)
 export FLOW_DIR := flow
 
+# PRE-ROUTE WIRE MODEL
+# Each level's stages read the RC tables that its settings.tcl names (rc_tables); these names are the stamps' copies.
+RC_TABLE_demod_lane := flow/rc_table.tcl
+RC_TABLE_demod := flow/rc_table.tcl flow/rc_table_demod.tcl
+
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 .PHONY: all FORCE kit synth-count ci-flow check-floorplan
@@ -36,7 +41,7 @@ $(KIT)/kit.tcl: $(KIT)/kit.inputs
 define stage
 $(BUILD)/$(1)/$(basename $(2)).inputs: FORCE $(4)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl flow/rc_table.tcl flow/scripts/rc_spread.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc $(KIT)/kit.tcl $(4)
+	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl $(RC_TABLE_$(1)) flow/scripts/rc_spread.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc $(KIT)/kit.tcl $(4)
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(basename $(2)).inputs
 	@echo "$(1): $(basename $(2))"
@@ -82,7 +87,7 @@ $(eval $(call level,lane,demod_lane,))
 LANE_VIEWS_FROM := final
 LANE_VIEW_INPUTS := $(BUILD)/demod_lane/$(LANE_VIEWS_FROM).odb $(if $(filter final,$(LANE_VIEWS_FROM)),$(BUILD)/demod_lane/final.spef)
 $(BUILD)/demod_lane/views.inputs: FORCE $(LANE_VIEW_INPUTS)
-	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/rc_table.tcl flow/scripts/rc_spread.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(LANE_VIEW_INPUTS)
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl $(RC_TABLE_demod_lane) flow/scripts/rc_spread.tcl flow/demod_lane/settings.tcl flow/sdc/demod_lane.func.sdc $(KIT)/kit.tcl $(LANE_VIEW_INPUTS)
 
 $(LANE_VIEWS) &: $(BUILD)/demod_lane/views.inputs
 	@echo "demod_lane: views from $(LANE_VIEWS_FROM)"
@@ -157,7 +162,7 @@ include flow/rc_table.mk
 # The top's abstract and timing views for the chip, from its routed and extracted database, one corner a session.
 TOP_VIEWS := $(addprefix $(BUILD)/demod/views/demod,.lef _slow.lib _typ.lib _fast.lib)
 $(BUILD)/demod/views.inputs: FORCE $(BUILD)/demod/final.odb $(BUILD)/demod/final.spef $(LANE_VIEWS)
-	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl flow/rc_table.tcl flow/scripts/rc_spread.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl \
+	@$(STAMP) $@ flow/scripts/views.tcl flow/scripts/load.tcl $(RC_TABLE_demod) flow/scripts/rc_spread.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl \
 		$(BUILD)/demod/final.odb $(BUILD)/demod/final.spef $(LANE_VIEWS)
 
 $(TOP_VIEWS) &: $(BUILD)/demod/views.inputs
@@ -175,7 +180,6 @@ $(TOP_VIEWS) &: $(BUILD)/demod/views.inputs
 # and both modes' constraints, and what the next block on this kit starts from: the cell list, the RC table with
 # its fit record and the stage margins. The manifest fails on a file that is missing or not listed.
 HANDOFF := $(BUILD)/handoff
-RC_TABLE := flow/rc_table.tcl
 .PHONY: handoff
 handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod/final.gds $(KIT)/kit.tcl
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/kit
@@ -190,7 +194,7 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod
 	done
 	@python3 flow/scripts/cell_list.py $(KIT) $(HANDOFF)/kit/cells.txt \
 		demod_lane $(BUILD)/demod_lane/final.v demod $(BUILD)/demod/final.v
-	@cp $(RC_TABLE) $(HANDOFF)/kit/rc_table.tcl
+	@cp flow/rc_table.tcl flow/rc_table_demod.tcl $(HANDOFF)/kit/
 	@cp runs/rc_fit.rst flow/margins.tcl flow/stage_margins.tcl $(HANDOFF)/kit/
 	@python3 flow/scripts/manifest.py $(HANDOFF)
 

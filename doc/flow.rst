@@ -351,7 +351,11 @@ lanes and builds its clock as an H.
 
 A new level takes a ``level`` call in the ``Makefile`` and a sign-off
 configuration. The RC table was fitted on this kit's extraction and holds for
-a block that uses the same layers. The stage margins come from the lane and
+a block that uses the same layers. A level whose routing differs, as the
+top's spine of long Metal3 and Metal5 wires does, can take its own layer and
+via values (``make rc-table-demod`` writes ``flow/rc_table_demod.tcl``,
+read after the shared table; ``rc_tables`` in the level's
+``settings.tcl``). The stage margins come from the lane and
 should be measured again with ``make check-stage-margins`` once the new
 block has been routed.
 
@@ -451,6 +455,11 @@ The settings that differ from the tools' defaults, by stage:
    * - All from placement
      - Per-layer wire resistance and capacitance from the RC table
      - The technology LEF gives half the extracted capacitance.
+   * - Top, global route on
+     - Layer and via values fitted on the top alone
+     - The table of both levels left the top's capacitance 4.2% light and
+       its correlation's mean +0.073 ns optimistic, with one endpoint
+       beyond the limit (``runs/rc_fit.rst``).
    * - Both levels, from placement
      - Wire estimates and SPEF read at the RC spread of each corner
      - Sign-off times the slow and fast corners at that spread.

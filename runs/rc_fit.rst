@@ -475,3 +475,120 @@ tree and global route have not yet repaired against it, and the stage
 margins were not re-derived. The correlation at placement and at the clock
 tree was not checked. The former form of the check (``final.odb`` against
 ``9_groute.odb``, nominal) was not re-run.
+
+The top's own layer values
+--------------------------
+
+The table of both levels fits their nets together. On the routed builds of
+``11c83db`` it left each level with a bias of its own: the lane's estimated
+capacitance came out 8.2% heavy and the top's 4.2% light, and the
+correlation's means had opposite signs (lane -0.128 ns, pessimistic; top
++0.073 ns, optimistic). The top's one endpoint beyond the limit
+(``response_data[24]``, +0.631 ns) sat on top of that mean. The top's
+routing differs from the lane's: most of its wire runs west to east in
+the spine, on Metal3 and Metal5, over long nets among other long nets.
+Those nets extract at 0.198 fF/um on Metal5 against the shared table's
+0.184.
+
+``make rc-table-demod`` fits the layer and via values on the top's nets
+alone (``--layers-only``), from the top's ``9_groute.odb``,
+``10_droute.odb`` and ``10_droute.spef`` of the clean-clone build of
+``11c83db``. It writes ``flow/rc_table_demod.tcl``, which the top reads
+after ``flow/rc_table.tcl``. The top's placement keeps the ``set_wire_rc``
+values of both levels, since its stage margins were derived with them. The
+lane is unchanged. The fit (``make rc-table-demod THREADS=4
+RC_FIT_DIR_demod=...``)::
+
+    demod: 11887 nets with an estimate and an extraction, 0 extracted nets without an estimate
+      C fF/um: Metal2 0.1379, Metal3 0.1703, Metal4 0.1598, Metal5 0.1971, TopMetal1 0.1093
+        C: per-net error median +4.1%, 5-95% [-21.8, +98.5]%, sum -0.84%
+      R ohm/um: Metal2 0.4311, Metal3 0.4401, Metal4 0.4341, Metal5 0.4858, TopMetal1 0.0103
+      via ohm: Via1 16.55, Via2 13.11, Via3 18.43, Via4 27.28, TopVia1 4.66
+        R: per-net error median +8.1%, 5-95% [-17.4, +45.2]%, sum +1.81%
+
+.. list-table:: Top layer values
+   :header-rows: 1
+
+   * - Layer
+     - C, both levels (fF/um)
+     - C, top alone (fF/um)
+     - R, both levels (ohm/um)
+     - R, top alone (ohm/um)
+   * - Metal2
+     - 0.1352
+     - 0.1379
+     - 0.573
+     - 0.431
+   * - Metal3
+     - 0.1667
+     - 0.1703
+     - 0.482
+     - 0.440
+   * - Metal4
+     - 0.1511
+     - 0.1598
+     - 0.449
+     - 0.434
+   * - Metal5
+     - 0.1838
+     - 0.1971
+     - 0.491
+     - 0.486
+
+Two runs judged it, both in a scratch build from that build's floorplan
+(``4_grid.odb``) and the lane views it was built on, at the top's six
+threads, through detailed routing and extraction, then ``make
+check-correlation-demod`` and ``make check-stage-margins-demod``.
+
+1. The same netlist, only its estimate re-timed with the new values (the
+   fit's own data, so no test of it): mean +0.029 ns, largest +0.545 ns at
+   ``response_data[24]``, 0 beyond.
+2. The top routed again with the new values, a netlist that the fit had not
+   seen. Timing-driven placement came out slightly different (its second
+   round inserted 363 buffers against 362), so every later stage differs
+   too::
+
+    demod global route: extracted WNS 0.191 ns, estimate WNS 0.282 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod global route: estimate less extracted, mean -0.012 ns (limit 0.225), mean magnitude 0.132 ns, largest -0.439 ns at m_axis_tdata[35]$_DFFE_PN0P_/D (limit 0.601)
+    demod global route: 287 endpoints optimistic, 213 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod global route: PASS
+    demod synth  WNS +2.194 ns, margin +1.95 ns, meets it
+    demod place  WNS +0.384 ns, margin +0.17 ns, meets it, the stage reported +0.111 ns
+    demod cts    WNS -0.239 ns, margin -0.40 ns, meets it, the stage reported -2.992 ns
+    demod groute WNS +0.282 ns, margin +0.19 ns, meets it, the stage reported -2.958 ns
+    stage margins: demod meets every margin
+
+Detailed routing ended with no violation. A first version of the run also
+took the placement's ``set_wire_rc`` values from the top alone (R 0.914
+ohm/um, C 0.1808 fF/um). Its correlation passed too (mean -0.015 ns,
+largest +0.546 ns, 0 beyond), but placement's WNS fell to +0.132 ns, under
+its margin of +0.17 ns, so the placement values stay those of both levels.
+
+.. list-table:: Top correlation
+   :header-rows: 1
+
+   * - Top build
+     - Mean (ns)
+     - Mean magnitude (ns)
+     - Largest (ns)
+     - Beyond 0.601 ns
+   * - ``11c83db``, table of both levels
+     - +0.073
+     - 0.153
+     - +0.631
+     - 1
+   * - Same netlist, top's layer values
+     - +0.029
+     - 0.137
+     - +0.545
+     - 0
+   * - Routed again on the top's layer values
+     - -0.012
+     - 0.132
+     - -0.439
+     - 0
+
+The repair, fill and final stages were not run in that scratch build; the
+clean ``make signoff`` that follows is the first full run with the top's
+own layer values (``make_signoff.rst``). The table's header names the
+sources by their absolute paths in the build folder of that clone.

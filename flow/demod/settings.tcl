@@ -23,6 +23,14 @@ set min_signal_layer Metal2
 set max_signal_layer TopMetal1
 set layer_adjustment {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
 
+# WIRE MODEL
+# The global route's layer and via values are fitted on the top alone (make rc-table-demod), read after the table
+# of both levels, whose placement values the top keeps. The table of both levels left the top's capacitance 4.2%
+# light and the lane's 8.2% heavy, and the correlation's means came out of opposite sign (top +0.073 ns optimistic,
+# lane -0.128 ns pessimistic): a bias of each level, not scatter. The spine's long Metal5 wires extract at
+# 0.198 fF/um against that table's 0.184 (runs/rc_fit.rst, "The top's own layer values").
+set rc_tables {rc_table.tcl rc_table_demod.tcl}
+
 # CHANNEL
 # The nets that enter over the channel between lanes 0 and 1 and run down it to the spine.
 set channel_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr clk pclk rst_n presetn scan_en scan_mode}

@@ -24,6 +24,10 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# WIRE MODEL
+# The lane reads the table fitted on both levels (make rc-table), whose correlation it passes.
+set rc_tables {rc_table.tcl}
+
 # PLACEMENT
 set threads 8
 set place_density 0.62

@@ -76,12 +76,14 @@ proc check_constraints {} {
 # STAGE DATABASE
 # Each stage after the floorplan opens the previous database with its constraints and wire models.
 proc open_stage {odb} {
-    global design layer_adjustment
+    global design layer_adjustment rc_tables
     read_db $odb
     read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
     # The technology LEF gives half the extracted capacitance, so the wire values are fitted to OpenRCX on the routed
-    # levels (make rc-table, record "Pre-route wire model fit").
-    source $::env(FLOW_DIR)/rc_table.tcl
+    # levels (make rc-table, record "Pre-route wire model fit"). Each level's settings name its tables, in order.
+    foreach table $rc_tables {
+        source $::env(FLOW_DIR)/$table
+    }
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }

@@ -30,7 +30,8 @@ for level in ["demod_lane", "demod"]:
     ]
 files += [
     ("kit/cells.txt", "kit set-up", "-"),
-    ("kit/rc_table.tcl", "rc fit", "nominal"),
+    ("kit/rc_table.tcl", "rc fit, both levels", "nominal"),
+    ("kit/rc_table_demod.tcl", "rc fit, top alone, layers and vias", "nominal"),
     ("kit/rc_fit.rst", "rc fit record", "nominal"),
     ("kit/margins.tcl", "stage targets", "slow"),
     ("kit/stage_margins.tcl", "stage margins", "slow"),

@@ -149,6 +149,7 @@ command), `yosys` with `read_slang`, `openroad`, `klayout`, `iverilog`,
 | `make check-utilisation`, `check-correlation`, `check-stage-margins`, `derive-margins-LEVEL`, `check-flat-timing`, `check-port-clocks`, `check-scan-shift`, `check-xprop`, `check-butterfly-equiv` | the own checks; `check-timing-cases` and `check-sim-bad` run them on their bad inputs |
 | `make synth-count` | cell counts of the lane and the top, and the check that `BUTTERFLIES` = 1 stops elaboration |
 | `make rc-table` | the RC table fitted again from the routed databases, in `build/rc_fit/` |
+| `make rc-table-demod` | the top's own layer and via values fitted again from its routed database, in `build/rc_fit_demod/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `signoff run signoff/demod_lane.toml` | sign-off of the lane; `signoff/demod.toml` for the top |
 
