@@ -193,7 +193,7 @@ it exists, hold buffers, and the buffer trees of nets that synthesis timing
 holds ideal (nets of more than 64 loads, such as the resets, which placement
 always buffers).
 
-We derive two figures a stage from a level's routed run
+Two figures a stage are derived from a level's routed run
 (``make derive-margins-LEVEL``), over the 500 worst extracted endpoints:
 
 - The margin is the stage's WNS less the extracted WNS, rounded up to 10 ps.
@@ -265,7 +265,7 @@ Liberty revisions
 The flow reads the kit's own cell Liberty (revision 0.1.4). The sign-off
 command reads the OpenROAD platform's copy (revision 0.1.3). The lane must
 meet timing under both, so it is closed on the kit's files, which are the
-slower of the two. We timed the lane's worst flat-timing path (from
+slower of the two. The lane's worst flat-timing path was timed (from
 ``u_fit.carry_imag[0][2]`` to ``u_fit.correlation[1][17]``, routed lane of
 commit ``63db381``, spread SPEF at the slow corner, 5% derate) under each file
 with sta:

@@ -478,7 +478,7 @@ The plan estimated about 16,500 cells a lane and 12,500 at the top, 78,500
 placed in all. That estimate holds for one butterfly, not for the two that
 the schedule needs. With two, a lane synthesises to about twice its estimate,
 and placement, scan, the clock tree, hold repair and antenna diodes add about
-30% more. We therefore planned the block at about 36,000 placed cells a
+30% more. The block was therefore planned at about 36,000 placed cells a
 lane and 12,300 at the top, some 156,000 in all. Since the lane is mapped for
 delay (commit ``3249cd9``) it synthesises to 33,659 cells (4,059 flops) where
 it gave 27,867, for 5.8% more cell area, because ABC now keeps the prefix

@@ -9,7 +9,7 @@ The lane's bench (``tb/demod_lane_tb.sv``, listed under ``[[extra_bench]]``)
 drives the lane's ports directly and counts in a normal run only.
 
 Under the release bars the run of ``8878f9f`` left three survivors, within
-the limits. We added one directed run to the design's bench, which catches
+the limits. One directed run was added to the design's bench, which catches
 the first. The other two cannot be caught through the top.
 
 .. list-table::
@@ -79,8 +79,8 @@ case: the threshold is burst 2's first-peak magnitude, one burst lies below
 and one above, no first peak has candidate 4, and the reversed threshold
 changes every burst's update.
 
-For the proof we replaced the condition at ``demod_report.v:51`` by ``1'b1``
-in a scratch copy of the RTL and ran the new run on both copies (seed 1).
+For the proof the condition at ``demod_report.v:51`` was replaced by ``1'b1``
+in a scratch copy of the RTL, and the new run ran on both copies (seed 1).
 The mutated copy fails on bursts 0 to 2, at their own check and again in the
 final read of every context (6 errors), and the RTL passes::
 
@@ -100,7 +100,7 @@ Survivor 107
 An abort stops the phases at once, and the flush a cycle later clears the
 three token stages. Under the mutant, stages 2 and 3 of ``token0`` are not
 cleared, so up to two tokens still reach butterfly 0. Only a transform token writes
-the banks. We probed the lane bench's abort run on a scratch copy with the
+the banks. The lane bench's abort run was probed on a scratch copy with the
 mutation. That run starts the next burst in the flush cycle itself, the
 earliest cycle in which the lane takes a start. The stray writes land 6 and
 7 cycles into the flush, and the new burst's first write at 12 (abort 1,100
@@ -112,7 +112,7 @@ cycles after the last sample, in the transform)::
     PROBE cycle=6629 +7 bank write enable 0011 r3 tag0 000000 (kind 0)
     PROBE cycle=6634 +12 bank write enable 0001 r3 tag0 000000 (kind 0)
 
-We therefore take it as an equivalent mutant, for these reasons:
+It is therefore taken as an equivalent mutant, for these reasons:
 
 - The intake of every burst writes every word of the four banks, and
   nothing reads a bank before the transform, which starts after the intake.
@@ -186,7 +186,7 @@ within the bench's 40 s.
 Test command
 ------------
 
-We ran the bench parts of ``make test`` by hand with 3 jobs and our own
+The bench parts of ``make test`` were run by hand with 3 jobs and separate
 output folders. ``python3 tests/test_model.py`` gives 37 passed, 0 failed,
 and both configurations validate. The top's function checks
 (``--only lock,design,bench,coverage,mutants``) and the lane's

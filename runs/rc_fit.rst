@@ -282,8 +282,8 @@ Refit on the global route's guides
 ==================================
 
 The values above were fitted against routed length on an earlier lane, while
-the global-route estimate measures the guides, not the routed wires. We
-compared one netlist with itself: the estimate of ``9_groute.odb`` against
+the global-route estimate measures the guides, not the routed wires. One
+netlist was compared with itself: the estimate of ``9_groute.odb`` against
 the OpenRCX extraction of ``10_droute.odb`` (``10_droute.spef``) of the lead's
 current builds, both at the slow corner's RC spread (1.12), with propagated
 clocks and ``scan_en`` and ``scan_mode`` held at 0. The two netlists differ

@@ -619,7 +619,7 @@ The top at 1.5 ns failed the correlation on one endpoint::
     demod global route: estimate less extracted, mean +0.069 ns (limit 0.225), mean magnitude 0.237 ns, largest +0.813 ns at response_data[9]$_DFFE_PP_/D (limit 0.601)
     demod global route: FAIL
 
-We timed that path in both sessions. It loses 0.33 ns of the difference in
+That path was timed in both sessions. It loses 0.33 ns of the difference in
 one cell, an ``a221oi_1`` (the kit's only size) that drives a 277 um net to
 the APB response multiplexer:
 
