@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_report_latency_cycles,5000
 demod,bench_symbol_interval_cycles,1397
-demod,cell_area_um2,296861
+demod,cell_area_um2,297155
 demod,core_area_um2,9.3733e+06
 demod,die_area_um2,9.73038e+06
-demod,excepted_endpoints,3252
+demod,excepted_endpoints,3256
 demod,exceptions,16
-demod,hold_slack_ns,0.079457
+demod,hold_slack_ns,0.085474
 demod,max_delays_ns,47.51
 demod,period_ns,7.51
-demod,power_mw,303.201
-demod,setup_slack_ns,0.405914
+demod,power_mw,303.136
+demod,setup_slack_ns,0.339895
 demod,synth_cells,6454
-demod,timed_endpoints,12422
-demod,wire_length_um,2.06492e+06
+demod,timed_endpoints,12424
+demod,wire_length_um,2.0573e+06
 demod_lane,bench_report_latency_cycles,5000
 demod_lane,bench_symbol_interval_cycles,1397
 demod_lane,cell_area_um2,657510
