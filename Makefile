@@ -201,14 +201,15 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(BUILD)/demod_lane/final.gds $(BUILD)/demod
 # SIGN-OFF
 # Every level from its sources to GDS, a whole run of the sign-off command on each, and the project's own checks.
 # The lane's run comes first, since the top's LVS and levels checks read the lane's report (a top run started beside
-# the lane's ended in an ERROR of its lvs check: nothing yet showed the lane's GDS clean). The top's run, whose DRC
-# takes over an hour and a half, then goes on beside the own checks. Every step runs, each level's checks apart,
-# and the target fails at the end if one of them failed.
+# the lane's ended in an ERROR of its lvs check: nothing yet showed the lane's GDS clean). The top's run then goes on
+# beside the own checks. Every step runs, each level's checks apart, and the target fails at the end if one of them
+# failed. The shell stops a subshell at its first failing command, so the top's exit status is caught with '||':
+# written as 'cmd; echo $?', a failing top run left no status file (make signoff of a36abb6).
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	signoff run signoff/demod_lane.toml -j 12 || status=1; \
-	( signoff run signoff/demod.toml -j 8 > $(BUILD)/signoff_demod.log 2>&1; echo $$? > $(BUILD)/signoff_demod.status ) & \
+	( top=0; signoff run signoff/demod.toml -j 8 > $(BUILD)/signoff_demod.log 2>&1 || top=$$?; echo $$top > $(BUILD)/signoff_demod.status ) & \
 	for check in check-floorplan check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
 		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop check-butterfly-equiv \
 		check-sim-bad; do \
