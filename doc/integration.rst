@@ -8,9 +8,9 @@ RC spread) and the SDC of each mode. ``make handoff`` collects them with a
 manifest of the stage, corner and commit of every file. The four lanes
 inside the top are hardened partitions and are not seen at the chip level.
 
-The figures below come from the sign-off of commit ``11c83db``
-(``runs/make_signoff.rst``), whose sign-off runs and own checks read the
-same build as the hand-off written at that commit.
+The figures below come from the clean ``make signoff`` of commit
+``513a607`` (``runs/make_signoff.rst``), whose sign-off runs and own checks
+read the same build as the hand-off that it wrote.
 
 Pins
 ----
@@ -77,15 +77,15 @@ grid, each from the sign-off IR check at the workload's power:
      - Block
      - Left for the chip
    * - ``VDD``
-     - 0.637 mV
+     - 0.636 mV
      - 0.836 mV
-     - 1.473 mV
+     - 1.472 mV
      - 34.53 mV (2.88%)
    * - ``VSS``
-     - 0.477 mV
+     - 0.503 mV
      - 1.467 mV
-     - 1.944 mV
-     - 34.06 mV (2.84%)
+     - 1.970 mV
+     - 34.03 mV (2.84%)
 
 Each level is held to 1.5% by its own sign-off limits.
 
@@ -110,7 +110,7 @@ whose ``D`` is fed from an input port or whose output reaches an output
 port. Insertion is the arrival at the register less the arrival at the
 clock pin, with the 5% derate (late for setup, early for hold), and skew is
 the spread of the late insertion over those registers. On the build of
-commit ``11c83db``:
+commit ``513a607``:
 
 .. list-table::
    :header-rows: 1
@@ -124,27 +124,27 @@ commit ``11c83db``:
    * - ``clk``
      - slow
      - 337 (321, 16)
-     - 3.619 to 4.216 ns
-     - 3.223 to 3.762 ns
-     - 0.597 ns
+     - 3.796 to 4.333 ns
+     - 3.382 to 3.868 ns
+     - 0.537 ns
    * - ``clk``
      - fast
      - 337 (321, 16)
-     - 1.486 to 1.810 ns
-     - 1.312 to 1.602 ns
-     - 0.324 ns
+     - 1.547 to 1.842 ns
+     - 1.368 to 1.632 ns
+     - 0.295 ns
    * - ``pclk``
      - slow
      - 79 (79, 0)
-     - 1.626 to 1.652 ns
-     - 1.455 to 1.478 ns
-     - 0.026 ns
+     - 1.539 to 1.574 ns
+     - 1.376 to 1.407 ns
+     - 0.035 ns
    * - ``pclk``
      - fast
      - 79 (79, 0)
-     - 0.629 to 0.644 ns
-     - 0.559 to 0.572 ns
-     - 0.015 ns
+     - 0.598 to 0.615 ns
+     - 0.531 to 0.546 ns
+     - 0.017 ns
 
 The 16 lane registers are the last flops of the lanes' scan chains, which
 drive ``scan_out`` directly. The sign-off command's own figures count the
@@ -269,12 +269,12 @@ shift and reset simulation"). Shift runs at 25 MHz on both clocks with
 ``scan_mode`` and ``scan_en`` high and both resets inactive, and each
 clock's chains are shifted with the other clock held low. A load of the
 longest chain takes 1,015 cycles, 40.6 us. The lengths are those of the
-build of commit ``11c83db``.
+build of commit ``513a607``.
 
 Power
 -----
 
-The sign-off power figure is 303.2 mW for the block, of which 288.5 mW is
+The sign-off power figure is 303.1 mW for the block, of which 288.5 mW is
 the four lanes (72.12 mW each). It is computed at the typical corner with
 the typical extraction, and every pin's activity comes from the
 testbench's sustained workload run (``+test=workload``, seed 1, ``clk`` at

@@ -309,3 +309,110 @@ demod: 31 passed``. Its own checks had passed flat timing, the lane's
 correlation, the stage margins and the timing cases, and failed the top's
 correlation, when these records landed. Its scan shift, four-state and
 bad-input checks were still running and are not judged from that run.
+
+Sign-off of 513a607
+-------------------
+
+Commit ``a36abb6`` gave the top the global route's layer and via values
+fitted on its own nets (``rc_fit.rst``, "The top's own layer values").
+``make signoff`` then ran twice, each time on a fresh clone whose
+``build/`` was a link to a new, empty folder, with the lane at eight
+threads and the top at six.
+
+The first run, at ``a36abb6`` (09:15 to 11:08, 1 h 52 min; the hand-off
+took 45 min), passed the lane (``SIGNOFF PASS demod_lane: 30 passed``) and
+every own check, both correlations among them. The top failed one item, its
+record check, since ``runs/signoff.csv`` still held the figures of the
+earlier top::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 3256, recorded as 3252 (within 0.02)
+    SIGNOFF FAIL demod (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+A whole top run with ``--record`` on that build wrote the top's figures
+(``SIGNOFF PASS demod: 30 passed``, the record item not applicable while
+it writes), and ``513a607`` commits them. The same run showed a fault of
+the ``signoff`` target: under the shell's ``-e`` the subshell of the top's
+run stopped at the failing command and wrote no status file, so the target
+ended with ``cat: build/signoff_demod.status: No such file or directory``.
+Its verdict was a failure all the same. Commit ``138e97a`` catches the
+status with ``||``; on a failing command the new form writes 1 and the old
+one writes nothing, tried in ``bash -eo pipefail``. No stage reads the
+Makefile's recipe, so the builds below are unchanged by it.
+
+The second run, at ``513a607`` (started 11:02), gave the same databases:
+the final DEF and netlist of both levels are byte for byte those of the
+first run, and the SPEF differs only in its date line. The hand-off took
+45 min and wrote its manifest at ``513a607``. The cell list is 84 cells,
+56 kept and 28 removed from synthesis.
+
+Lane sign-off (``-j 12``)::
+
+    PASS  slack        42 of 42 items passed, 108 s
+    PASS  lvs          11 of 11 items passed, 395 s
+    PASS  drc          3 of 3 items passed, 1338 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.276 ns, hold +0.061 ns, 72.12 mW, IR drop 0.836 mV (0.07%) on VDD
+and 1.467 mV (0.12%) on VSS. The lane's stages read the same values as at
+``11c83db`` (only the way that their settings name the RC table changed),
+and its three Liberty views came out byte for byte as that build's.
+
+Top sign-off (``-j 8``, beside the own checks)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=303.14 period_ns=7.51 setup_slack_ns=0.3399 hold_slack_ns=0.085474 timed_endpoints=12424 exceptions=16 excepted_endpoints=3256 max_delays_ns=47.51
+    SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.340 ns at the slow corner and hold +0.085 ns at the fast corner in
+the functional mode, 303.1 mW with the four lanes, IR drop 0.636 mV (0.05%)
+on VDD and 0.503 mV (0.04%) on VSS, 12,543 placed cells, 297,155 um2 of
+cells. The top's own flow reads mission setup +0.190 ns and fast hold
++0.054 ns at its final stage, with no global-route overflow and no router
+violation.
+
+Own checks of that run::
+
+    floorplan check: clean
+    utilisation check: clean (lane 50.5% placed, 54.5% final)
+    flat func slow: setup WNS 0.076 ns TNS 0.000 ns failing 0 (hold WNS 0.135 ns TNS 0.000 ns failing 0) PASS
+    flat func fast: hold WNS 0.029 ns TNS 0.000 ns failing 0 (setup WNS 2.564 ns TNS 0.000 ns failing 0) PASS
+    flat shift slow: setup WNS 24.210 ns TNS 0.000 ns failing 0 (hold WNS 0.135 ns TNS 0.000 ns failing 0) PASS
+    flat shift fast: hold WNS 0.029 ns TNS 0.000 ns failing 0 (setup WNS 27.629 ns TNS 0.000 ns failing 0) PASS
+    port clocks slow: clock drivers without parasitics 0, PASS
+    port clocks fast: clock drivers without parasitics 0, PASS
+    demod_lane global route: estimate less extracted, mean -0.128 ns (limit 0.225), mean magnitude 0.154 ns, largest -0.574 ns at g_second.u_operands1.apply_operand[7]$_DFF_P_/D (limit 0.601)
+    demod_lane global route: 80 endpoints optimistic, 420 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod_lane global route: PASS
+    demod global route: estimate less extracted, mean -0.012 ns (limit 0.225), mean magnitude 0.132 ns, largest -0.439 ns at m_axis_tdata[35]$_DFFE_PN0P_/D (limit 0.601)
+    demod global route: 287 endpoints optimistic, 213 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod global route: PASS
+    stage margins: demod_lane meets every margin
+    stage margins: demod meets every margin
+    timing cases: every check failed where it should and passed where it should
+    SCAN SHIFT PASS (lane, 4 chains of 1,014 and 1,015 flops)
+    SCAN SHIFT PASS (top with its lanes, 20 chains; Icarus simulation 865 s)
+    XPROP PASS
+    check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails
+    check-sim-bad: both checks fail on their bad inputs
+
+The target ended with exit status 0 at 12:46, 1 h 43 min after it started,
+and printed no ``FAIL`` line of its own.
+
+The release bars, on the same build at ``513a607`` (each with its own
+``--out``, at ``-j 6``, the lane's beside the own checks)::
+
+    SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults    (725 s)
+    SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults                 (526 s)
+
+Under them the lane's mutant survivors are control mutants 107
+(``demod_sequencer.v:267``) and 108 (``demod_sequencer.v:419``), within the
+limits (``mutants.rst``); the ``threshold`` run catches mutant 1. A release
+of over 10,000 cells leaves out the extra DRC rules at both levels; the
+lane's whole run above ran them and passed. The same top build had also
+passed the release bars on the first run's clone, after its figures were
+recorded.
+
+Every figure of the README's table of targets was compared with these runs'
+reports and logs, and the README gives them from this run.

@@ -321,3 +321,33 @@ not reach.
      - 0
      - DRC and LVS clean at both levels
      - SIGNOFF PASS at both levels, also under the release bars; every own check passes but the top's correlation (``make_signoff.rst``)
+   * - Top on its own layer values (trial from the floorplan of 11c83db's build)
+     - a36abb6 before commit
+     - top
+     - detailed route and extraction
+     - mission +0.282 at global route (check), +0.191 extracted
+     - 0
+     - not read
+     - 0
+     - 0 router violations
+     - correlation passes (mean -0.012 ns, 0 beyond); every stage meets its margin (``rc_fit.rst``)
+   * - make signoff from a clean checkout
+     - a36abb6
+     - both
+     - GDS, hand-off, whole sign-off runs, own checks
+     - lane +0.276, top +0.340 (sign-off)
+     - 0
+     - lane +0.061, top +0.085 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - lane SIGNOFF PASS; top failed only its record check (figures of the earlier top); every own check passes (``make_signoff.rst``)
+   * - make signoff from a clean checkout
+     - 513a607
+     - both
+     - GDS, hand-off, whole sign-off runs, release bars, own checks
+     - lane +0.276, top +0.340 (sign-off); top mission +0.190 (flow)
+     - 0
+     - lane +0.061, top +0.085 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - SIGNOFF PASS at both levels (``make_signoff.rst``)

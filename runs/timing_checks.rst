@@ -679,3 +679,28 @@ does not reach it. The row stays in ``signoff/pending``. The slew limit cut
 the top's worst difference from +0.81 ns to between +0.53 and +0.63 ns over
 three top builds, but it does not bound the scatter of weak cells whose
 slews are under 0.8 ns. No further attempt was run.
+
+The top on its own layer values
+-------------------------------
+
+A fifth attempt treated the top's miss as a bias of the level, not as
+scatter. The table fitted on both levels left the top's capacitance 4.2%
+light and the lane's 8.2% heavy, and the two correlations' means had
+opposite signs (top +0.073 ns, lane -0.128 ns). The spine's long Metal5
+wires extract at 0.198 fF/um against the table's 0.184. Commit ``a36abb6``
+fits the top's global-route layer and via values on the top's own nets
+(``rc_fit.rst``, "The top's own layer values"), and the top's placement
+keeps the values of both levels. On a top routed again with them, and in
+both clean ``make signoff`` runs that followed (``make_signoff.rst``,
+"Sign-off of 513a607")::
+
+    demod global route: extracted WNS 0.191 ns, estimate WNS 0.282 ns, 500 worst extracted endpoints, 0 missing from the estimate
+    demod global route: estimate less extracted, mean -0.012 ns (limit 0.225), mean magnitude 0.132 ns, largest -0.439 ns at m_axis_tdata[35]$_DFFE_PN0P_/D (limit 0.601)
+    demod global route: 287 endpoints optimistic, 213 pessimistic, 0 equal, 0 beyond 0.601 ns
+    demod global route: PASS
+
+The APB read path of ``response_data`` no longer comes near the limit. The
+weak single-size cells on long nets are still there, so the scatter that
+the slew limit does not bound remains; it now sits inside the limit, with
+0.16 ns to spare at the largest difference. The row ``correlation_demod``
+left ``signoff/pending`` in ``a36abb6``.

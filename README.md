@@ -12,21 +12,21 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 
 ![Routed top](runs/demod.png)
 
-Both levels sign off at commit `11c83db`: `SIGNOFF PASS demod_lane: 30
-passed` and `SIGNOFF PASS demod: 31 passed`, also under the release bars
-(`runs/make_signoff.rst`). The build ran in a clone whose build folder
-started empty at `4c89d0a`, and make remade only the stages that the later
-commits changed. `make signoff` then ran at `11c83db` on that build, remade no stage, and gave both `SIGNOFF PASS` lines again; its own checks had passed flat timing, the lane's correlation, the stage margins and the timing cases, and failed the top's correlation, when these records landed with its scan, four-state and bad-input checks still running. The top's sign-off leaves out the kit's
-extra DRC rules, as a release of over 10,000 cells does, since two of their
-decks took over 95 minutes each at the top. The lane's keeps them. Flat
-timing of both netlists, the stage margins, the scan shift and the
-four-state run pass. Global route against extraction passes at the lane and
-misses at the top on one of its 500 worst endpoints (+0.631 ns against
-0.601 ns), the one row of `signoff/pending`.
+Release 1.0 is commit `513a607`. `make signoff` ran there on a fresh clone
+whose build folder started empty, and gave `SIGNOFF PASS demod_lane: 30
+passed` and `SIGNOFF PASS demod: 31 passed`, with every own check passing:
+flat timing of both netlists, global route against extraction at both
+levels, the stage margins, the scan shift, the four-state run, utilisation
+and channels, and the floorplan rule. Both levels also pass under the
+release bars on that build (`runs/make_signoff.rst`, "Sign-off of
+513a607"). `signoff/pending` is empty. The top's sign-off leaves out the
+kit's extra DRC rules, as a release of over 10,000 cells does, since two of
+their decks took over 95 minutes each at the top; the lane's keeps them.
 
-Release 1.0 is commit `11c83db`, with that row open. Commits after it
-change only records, documents and the bench (its `threshold` run, which
-the sign-off runs above did not include).
+Earlier records named `11c83db` release 1.0 with the top's correlation
+open; `513a607` replaces it. Commits after `513a607` change only records,
+documents and the `signoff` target's capture of the top's exit status
+(`138e97a`), which no stage reads.
 
 ## RTL freeze
 
@@ -52,35 +52,35 @@ lane is mapped for delay it measures 50.5% placed and 54.5% final
 
 ## Targets and results
 
-Figures come from the sign-off of commit `11c83db` in a clone whose build
-folder started empty (`runs/make_signoff.rst`) unless the row names another
-run. Power, IR drop and the SRAMs' share of both rest on the kit's SRAM
+Figures come from the clean `make signoff` of commit `513a607`
+(`runs/make_signoff.rst`, "Sign-off of 513a607") unless the row names
+another run. Power, IR drop and the SRAMs' share of both rest on the kit's SRAM
 views (Liberty at three corners, an abstract layout that DRC and LVS treat
 as a black box), so they are estimates for the macros.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.276 ns, top +0.406 ns (sign-off); lane +0.076 ns, top mission +0.246 ns with the kit's Liberty and the RC spread (flow) | met |
-| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.061 ns, top +0.079 ns (sign-off) | met |
+| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.276 ns, top +0.340 ns (sign-off); lane +0.076 ns, top mission +0.190 ns with the kit's Liberty and the RC spread (flow) | met |
+| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.061 ns, top +0.085 ns (sign-off) | met |
 | Lane, signed off | every check | `SIGNOFF PASS demod_lane: 30 passed` (DRC with the extra rules and LVS clean, IR, antennas, equivalence, gate-level runs) | met |
 | Top, signed off | every check | `SIGNOFF PASS demod: 31 passed` (DRC without the kit's extra rules, as a release of this size runs it, and LVS clean, levels, IR, antennas, equivalence, gate-level runs) | met |
-| Flat timing, both netlists | setup and hold met in both modes and corners | mission slow setup +0.076 ns, fast hold +0.030 ns; shift slow +22.844 ns, fast hold +0.030 ns (`make check-flat-timing`) | met |
+| Flat timing, both netlists | setup and hold met in both modes and corners | mission slow setup +0.076 ns, fast hold +0.029 ns; shift slow +24.210 ns, fast hold +0.029 ns (`make check-flat-timing`) | met |
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | at most 5,700 cycles | 5,000 cycles, every report (bench) | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane 14 runs and top 15 pass; 99.9% lines, 99.7% branches; lane 29 of 30 and 19 of 20 mutants (96.7% and 95.0%); with the `threshold` run of later commits the lane's mutants give 30 of 30 (`runs/mutants.rst`) | met, lane survivors listed below |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane 15 items and top 16 pass; lines 99.9% at both levels, branches 99.7% (lane) and 99.8% (top); lane mutants 100.0% of all and 95.0% of control, 90.0% of control by the design's bench alone (`runs/mutants.rst`) | met, lane survivors listed below |
 | APB uncertainty and delays | 0.6 ns, 10 ns in and out | in `flow/sdc/demod.func.sdc`, held by sign-off's `sdc` and `constrained` checks | met |
 | Stream delays | west input 3.0 ns, east output 3.4 ns | in `flow/sdc/demod.func.sdc` | met |
 | Lane utilisation | 52% at RTL freeze | outline sized for 52% at freeze; on this RTL 50.5% placed, 54.5% final (`make check-utilisation`) | met at freeze |
 | Plain channels between lanes | at most 40 um | 39.84 um, 87 nets on 112.7 derated tracks (`make check-floorplan`) | met |
-| Static IR drop | 3% of 1.2 V per rail for the block | lane VDD 0.07% (0.836 mV), VSS 0.12% (1.467 mV); top VDD 0.05% (0.637 mV), VSS 0.04% (0.477 mV); block in `doc/integration.rst` (estimate for the SRAMs) | met |
-| Pre-route against extracted slack | mean within 3% of the period (0.225 ns), none beyond 8% (0.601 ns), over the 500 worst endpoints | lane mean -0.128 ns, none beyond (largest -0.574 ns); top mean +0.073 ns, 1 beyond (+0.631 ns at `response_data[24]`, APB read of the context table) | lane met, top open |
-| Stage margins | every stage meets its written margin on the final run | lane and top meet every margin from synthesis to global route (`make check-stage-margins`). The margins (`flow/stage_margins.tcl`, derived in `doc/flow.rst`) come from this build, so here they hold by construction and are budgets for later runs | met |
-| Placed cells | about 42,000 a lane and 12,400 at the top (plan, corrected in the specification) | lane 41,792, top 12,532 with its antenna diodes, block about 179,700 | met |
+| Static IR drop | 3% of 1.2 V per rail for the block | lane VDD 0.07% (0.836 mV), VSS 0.12% (1.467 mV); top VDD 0.05% (0.636 mV), VSS 0.04% (0.503 mV); block in `doc/integration.rst` (estimate for the SRAMs) | met |
+| Pre-route against extracted slack | mean within 3% of the period (0.225 ns), none beyond 8% (0.601 ns), over the 500 worst endpoints | lane mean -0.128 ns, none beyond (largest -0.574 ns); top mean -0.012 ns, none beyond (largest -0.439 ns), on the top's own layer values (`runs/rc_fit.rst`) | met |
+| Stage margins | every stage meets its written margin on the final run | lane and top meet every margin from synthesis to global route (`make check-stage-margins`). The margins (`flow/stage_margins.tcl`, derived in `doc/flow.rst`) come from the build of `1b48e8b` and held on this one | met |
+| Placed cells | about 42,000 a lane and 12,400 at the top (plan, corrected in the specification) | lane 41,792, top 12,543 with its antenna diodes, block about 179,700 | met |
 | Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
 | Global route overflow | none | 0 at both levels | met |
 | Scan shift, every chain | each pattern out one chain length later | lane 4 chains and the top with its lanes 20 chains pass (`make check-scan-shift`) | met |
 | No unknown control output after reset | four-state run | passes after both resets and after each alone (`make check-xprop`) | met |
-| Power (no target) | workload at the typical corner | lane 72.12 mW, top 303.2 mW with its four lanes (estimate for the SRAMs) | figure only |
+| Power (no target) | workload at the typical corner | lane 72.12 mW, top 303.1 mW with its four lanes (estimate for the SRAMs) | figure only |
 
 ## Closed and open
 
@@ -104,22 +104,16 @@ Closed:
   stages estimate what they touch from the global route, buffer weak
   drivers and SRAM outputs near their limit, and repair antennas until none
   is left (`runs/lane_backend.rst`, `runs/timing_checks.rst`).
-- Global route against extraction at the lane.
+- Global route against extraction at both levels.
 - Stage margins, derived per level and met at every stage of both levels.
 - The RC table (`flow/rc_table.tcl`), fitted by least squares on both
-  levels' routed nets (`runs/rc_fit.rst`).
+  levels' routed nets, and the top's own layer and via values
+  (`flow/rc_table_demod.tcl`) fitted on its nets (`runs/rc_fit.rst`).
 - The own checks, each seen to fail on a bad input.
+- Release 1.0: `make signoff` from an empty build folder at `513a607`, and
+  the release bars at both levels.
 
 Open:
-- Global route against extraction at the top: one endpoint of 500 at
-  +0.631 ns, on the APB read path, whose cells' slews lie below what the
-  slew limit repairs (`signoff/pending`). The same flow passed with none
-  beyond on the top of `4c89d0a`.
-- `make signoff` at `11c83db` ran on a build folder that started empty at
-  `4c89d0a`, not at that commit, and its last own checks (scan shift,
-  four-state run, bad inputs) had not ended at landing. The same checks,
-  run by hand at that commit on the same build, passed
-  (`runs/make_signoff.rst`).
 - Lane control mutants 107 (`demod_sequencer.v:267`) and 108 (`:419`)
   survive under the release bars. Mutant 107 changes no port output and is
   taken as equivalent. Mutant 108 is caught by the lane's own bench, which
@@ -132,6 +126,11 @@ Open:
   synchronisers are inferred flops in their wrappers, mapped to
   `sg13g2_dfrbpq_1`.
 - `flow/demod/eco.tcl` repeats part of the lane's repair stage.
+- The RC tables' headers name their sources by absolute paths in the build
+  folders they were fitted from.
+- `report_check_types -max_capacitance -violators` did not list one SRAM
+  output at 64.9 fF against 64 fF; the repair stage measures those nets
+  itself, and the cause in the tool was not found.
 
 ## Use
 
