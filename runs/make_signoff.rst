@@ -416,3 +416,6 @@ recorded.
 
 Every figure of the README's table of targets was compared with these runs'
 reports and logs, and the README gives them from this run.
+
+``.ci/run`` passed on clean clones with an empty ``HOME``: ``cc5d5c1`` in
+840 s and ``a6d21d3``, which holds every change of the test path, in 582 s.
