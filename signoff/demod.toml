@@ -1,6 +1,11 @@
 include = "signoff/demod.limits.toml"
 design = "designs/demod.json"
 
+# Release 1.1 holds the block's power at the typical corner and the workload to this figure.
+[[goal]]
+figure = "power_mw"
+max = 220
+
 [files]
 synth = "build/demod/1_synth.v"
 odb = "build/demod/final.odb"

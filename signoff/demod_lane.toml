@@ -1,6 +1,11 @@
 include = "signoff/demod_lane.limits.toml"
 design = "designs/demod_lane.json"
 
+# Release 1.1 holds the lane's power at the typical corner and the workload to this figure.
+[[goal]]
+figure = "power_mw"
+max = 50
+
 [files]
 synth = "build/demod_lane/1_synth.v"
 odb = "build/demod_lane/final.odb"

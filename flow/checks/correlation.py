@@ -85,12 +85,13 @@ def margins(args):
             print(f"FAIL {stage}: only {len(pairs)} extracted endpoints are in {path}")
             return 1
         differences = [difference for name, difference in pairs]
-        # The margin is what the stage's WNS lacks against the extracted WNS, and is negative where the stage's
-        # estimate is pessimistic. The target that the stage's repair aims at also covers nine in ten of the
+        # The margin is what the stage's WNS lacks against the extracted WNS. It is never below zero, even where
+        # the stage's estimate is pessimistic, so that every stage closes on its own estimate instead of leaning on
+        # a later stage's repair. The target that the stage's repair aims at also covers nine in ten of the
         # critical endpoints' own losses.
         offset = estimate_worst - extracted_worst
         spread = percentile(differences, args.fraction)
-        margin = math.ceil(offset * 100.0) / 100.0
+        margin = math.ceil(max(0.0, offset) * 100.0) / 100.0
         target = math.ceil(max(0.0, offset, spread) * 100.0) / 100.0
         rows.append((stage, estimate_worst, offset, sum(differences) / len(differences), spread,
                      max(differences), len(missing), margin, target))
