@@ -3,7 +3,7 @@
 # reruns when the hash of one of its inputs changes, as the front end's stages do.
 LANE := $(BUILD)/demod_lane
 
-$(eval $(call stage,demod_lane,8_cts.odb,cts.tcl,$(LANE)/7_place.odb flow/scripts/reports.tcl))
+$(eval $(call stage,demod_lane,8_cts.odb,cts.tcl,$(LANE)/7_place.odb flow/scripts/reports.tcl flow/scripts/clock_sizing.tcl))
 $(eval $(call stage,demod_lane,9_groute.odb,global_route.tcl,$(LANE)/8_cts.odb flow/scripts/reports.tcl))
 $(eval $(call stage,demod_lane,10_droute.odb,detail_route.tcl,$(LANE)/9_groute.odb))
 $(eval $(call stage,demod_lane,11_eco.odb,eco.tcl,$(LANE)/10_droute.odb flow/scripts/reports.tcl flow/scripts/extract.tcl))

@@ -116,11 +116,14 @@ foreach iterm [$pclk_net getITerms] {
 # The tree builder works below the H alone: on the spine's net, on the gates' net, on each gate's own net and on
 # pclk. The kit's fanout limit of 8 binds the clock nets too, so a leaf drives eight registers at most. The trees
 # take no non-default rule: global routing dropped it under congestion, and incremental routing during repair
-# then lost count of the tracks (GRT-0229).
+# then lost count of the tracks (GRT-0229). The builder's buffers are then sized from their loads, as in the lane.
 set_dont_use $kit(dont_use,cts)
 clock_tree_synthesis -clk_nets [join [concat [$spine_net getName] [$gate_net getName] $gated [$pclk_root getName]]] \
-    -buf_list $kit(clock_cells) -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+    -buf_list $kit(clock_cells) -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2 -sink_clustering_enable \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+source $::env(FLOW_DIR)/scripts/clock_sizing.tcl
+size_clock_tree clk clkbuf_* 0.16 0.20
+size_clock_tree pclk clkbuf_* 0.16 0.20
 set_propagated_clock [all_clocks]
 set_placement_padding -global -left 1 -right 1
 detailed_placement

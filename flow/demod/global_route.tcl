@@ -104,6 +104,44 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $kit(dont_use,place)
+
+# WEAK DRIVERS
+# A cell that the kit has in one drive only (nand3_1, a221oi_1, xnor2_1 and the like) can't be sized up, and on a
+# long net its delay follows the wire's capacitance, which the estimate misjudges most: the APB read path's nets
+# came out of detailed routing 20 to 40% heavier than estimated. Every such driver with more than 30 fF on its net
+# gets a buffer beside it, so that it drives one short wire and the long one hangs on a buffer that repair can size.
+set drives [dict create]
+foreach cell [get_lib_cells */sg13g2_*] {
+    if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [get_name $cell] -> family drive]} {
+        dict lappend drives $family $drive
+    }
+}
+set single_size {}
+dict for {family sizes} $drives {
+    if {[llength [lsort -unique $sizes]] == 1} {
+        lappend single_size ${family}_[lindex $sizes 0]
+    }
+}
+set scene [sta::cmd_scene]
+set weak 0
+foreach inst [get_cells -filter "ref_name=~sg13g2_*"] {
+    set master [get_property $inst ref_name]
+    if {[lsearch $single_size $master] < 0 || [regexp {^sg13g2_(dl|sdf|s?lgcp)} $master]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [sta::Net_capacitance $net $scene max] <= 30e-15} {
+            continue
+        }
+        lassign [[[$block findInst [get_full_name $inst]] findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name weak_driver_$weak \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr weak
+    }
+}
+puts "weak drivers: $weak buffered"
+estimate_parasitics -global_routing
 # Flat timing counts the lanes' registers into the mean clock arrival that the port budgets start from, and at
 # the fast corner reads hold from the clk inputs 66 ps worse than this run does (three sample registers at -26 ps
 # on the top of commit e275013). Hold repair therefore takes those inputs 0.1 ns early, and the constraint's

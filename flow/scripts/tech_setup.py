@@ -104,8 +104,10 @@ for stage, cells in stages.items():
     with open(os.path.join(out, f"dont_use.{stage}"), "w") as handle:
         handle.write("".join(f"{cell}\n" for cell in sorted(cells)))
 
+# The tree takes every buffer from the mid drives up, so that each is sized from what it drives.
+clock_cells = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
 with open(os.path.join(out, "clock_cells"), "w") as handle:
-    handle.write("sg13g2_buf_8\nsg13g2_buf_16\n")
+    handle.write("".join(f"{cell}\n" for cell in clock_cells))
 
 # SESSION SETTINGS
 with open(os.path.join(out, "kit.tcl"), "w") as handle:
@@ -119,6 +121,6 @@ with open(os.path.join(out, "kit.tcl"), "w") as handle:
         handle.write(f"set kit(tech_lef,{level}) {os.path.abspath(os.path.join(out, level + '.tech.lef'))}\n")
     for stage in stages:
         handle.write(f"set kit(dont_use,{stage}) {{{' '.join(sorted(stages[stage]))}}}\n")
-    handle.write("set kit(clock_cells) {sg13g2_buf_8 sg13g2_buf_16}\n")
+    handle.write(f"set kit(clock_cells) {{{' '.join(clock_cells)}}}\n")
 
 print(f"tech_setup: {len(names)} cells, {len(extremes)} extreme drives, {len(delay)} delay cells, views in {out}")

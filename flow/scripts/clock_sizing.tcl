@@ -1,0 +1,102 @@
+# Sizes the tree builder's buffers (instances matching pattern) from their loads, once the tree is built. The
+# builder characterises its wire segments with the strongest buffer of its list, so it puts buf_16 on nets of one
+# or two loads. Leaves are sized one by one, to the smallest buffer that keeps their registers' clock pins within
+# leaf_limit at the slow corner. Above the leaves each level takes one size, the smallest that keeps every net of
+# the level within trunk_limit, so that its branches stay balanced. Clock gates count as a level and keep their size.
+proc size_clock_tree {clock pattern leaf_limit trunk_limit} {
+    set block [ord::get_db_block]
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    # LEVELS
+    set levels [dict create]
+    set leaves {}
+    set queue [list [list [[$block findBTerm $clock] getNet] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net level
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set output [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_*lgcp_1 $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            if {$output eq "NULL"} {
+                continue
+            }
+            lappend queue [list $output [expr {$level + 1}]]
+            if {![string match $pattern [$inst getName]] || ![string match sg13g2_buf_* $master]} {
+                continue
+            }
+            set leaf 1
+            foreach load [$output getITerms] {
+                if {![$load isOutputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                    set leaf 0
+                }
+            }
+            if {$leaf} {
+                lappend leaves [$inst getName]
+            } else {
+                dict lappend levels [expr {$level + 1}] [$inst getName]
+            }
+        }
+    }
+
+    # LEAVES
+    # Each round upsizes by one step every leaf whose registers still see too slow an edge.
+    foreach name $leaves {
+        replace_cell [get_cells $name] [lindex $sizes 0]
+    }
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach name $leaves {
+            set size [lsearch $sizes [get_property [get_cells $name] ref_name]]
+            if {$size < [llength $sizes] - 1 && [net_slew $name] > $leaf_limit} {
+                lappend slow $name
+                replace_cell [get_cells $name] [lindex $sizes [expr {$size + 1}]]
+            }
+        }
+        if {![llength $slow]} {
+            break
+        }
+    }
+    set counts [dict create]
+    foreach name $leaves {
+        dict incr counts [get_property [get_cells $name] ref_name]
+    }
+    puts "clock sizing: [llength $leaves] leaves, $counts"
+
+    # TRUNK
+    foreach level [lsort -integer -decreasing [dict keys $levels]] {
+        set names [dict get $levels $level]
+        foreach size $sizes {
+            foreach name $names {
+                replace_cell [get_cells $name] $size
+            }
+            estimate_parasitics -placement
+            set worst [tcl::mathfunc::max {*}[lmap name $names {net_slew $name}]]
+            if {$worst <= $trunk_limit || $size eq [lindex $sizes end]} {
+                break
+            }
+        }
+        puts [format "clock sizing: level %d, %d buffers of %s, worst slew %.3f ns" $level [llength $names] $size $worst]
+    }
+}
+
+# Worst slow-corner slew at the loads of a buffer's output.
+proc net_slew {name} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    return $worst
+}
