@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
-open_stage $stage_dir/7_place.odb
+open_stage $stage_dir/7_place.odb $signoff_modes
 # The wire estimates take each corner's spread of the extraction (rc_spread.tcl), as sign-off's timing does: the
 # slow corner 12% more capacitance, the fast one 12% less.
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
@@ -178,29 +178,26 @@ report_lane_clocks 8_cts_tree
 # CONSTRAINTS AFTER THE TREE
 # With the tree built, the constraints count the port budgets from the registers' mean clock arrival.
 set clock_tree_built 1
-read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
+read_modes
 estimate_parasitics -placement
 report_stage 8_cts_built
 report_mission_setup 8_cts_built
 
 # TIMING REPAIR
-# Setup is repaired in mission mode, with the scan controls held low as sign-off's functional mode holds them:
-# left free, they put the shift enable and test mode on 7.51 ns paths that shift runs at 40 ns. Hold repair sees
-# them free, so that the shift paths get their delay cells. The top's ports and lane pins lie up to 4 mm apart,
+# Setup and hold are repaired in the two sign-off modes, so that the shift paths get their delay cells while the
+# shift enable and test mode stay off the 7.51 ns paths. The top's ports and lane pins lie up to 4 mm apart,
 # so every wire over 600 um gets its buffers, and setup repair then leaves buffering out, as at placement: given
 # it here, it strung fifteen buffers on the in-flight flags' side path.
 set_dont_use $kit(dont_use,place)
-repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+with_scan_controls_free {
+    repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 10
 set_dont_use $kit(dont_use,place)
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-unset_case_analysis [get_ports {scan_en scan_mode}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,23 +2,10 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/10_droute.odb
+open_stage $stage_dir/10_droute.odb $signoff_modes
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
-
-# REPAIR ON THE ROUTED TOP
-# As the lane's repair stage, with one difference: setup is judged and repaired in mission mode, with scan_en and
-# scan_mode held low as sign-off's functional mode holds them, since the flow's free scan controls put the shift
-# enable on 7.51 ns paths that no mode times. Hold is judged and repaired with them free, so that the shift
-# paths stay in view.
-proc mission {on} {
-    if {$on} {
-        set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    } else {
-        unset_case_analysis [get_ports {scan_en scan_mode}]
-    }
-}
 
 # EXTRACTION
 # Extraction runs in a session of its own on the written database, since it drops the router's patches from the
@@ -34,7 +21,10 @@ proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1
     foreach corner {slow fast} {
-        read_spef -corner $corner [spread_spef $spef $corner [file rootname $spef].$corner.spef]
+        set spread [spread_spef $spef $corner [file rootname $spef].$corner.spef]
+        foreach mode $::stage_modes {
+            read_spef -corner [mode_scene $mode $corner] $spread
+        }
     }
 }
 extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
@@ -46,13 +36,13 @@ report_mission_setup 11_eco_before
 # earlier at the fast corner than the top alone does, and s_axis_tlast missed hold there by 10 ps. The clk inputs are
 # judged and repaired for hold as if they changed 0.15 ns before the top's own reference.
 set clk_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
-set_input_delay {*}[at_mean_arrival clk] -min -0.15 $clk_inputs
+in_modes {
+    set_input_delay {*}[at_mean_arrival clk] -min -0.15 $clk_inputs
+}
 
-mission 1
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-mission 0
-set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: extracted mission setup %.3f ns, hold %.3f ns" $setup_worst $hold_worst]
+set setup_worst [mode_worst func max]
+set hold_worst [tcl::mathfunc::min {*}[lmap mode $stage_modes {mode_worst $mode min}]]
+puts [format "eco: extracted mission setup %.3f ns, hold %.3f ns in both modes" $setup_worst $hold_worst]
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
     puts "eco: nothing to repair"
     write_db $stage_dir/11_eco.odb
@@ -73,7 +63,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $clk_inputs
+in_modes {
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $clk_inputs
+}
 set_dont_use $kit(dont_use,place)
 # A routed net whose slew passes 1.5 ns at the slow corner, 60% of the Liberty limit, is a weak driver on a long
 # wire, such as the o21ai_1 above: a buffer beside the driver mends it where setup repair's own buffering gave up
@@ -81,7 +73,7 @@ set_dont_use $kit(dont_use,place)
 # session holds only in part (RSZ-0074).
 set_max_transition 1.5 [current_design]
 with_output_to_variable slews {
-    report_check_types -max_slew -violators -digits 3
+    report_check_types -scenes $corners -max_slew -violators -digits 3
 }
 set_max_transition 100 [current_design]
 set weak [dict create]
@@ -114,11 +106,9 @@ dict for {name found} $weak {
     incr count
 }
 puts "eco: $listed pins over 1.5 ns of slew, $count weak drivers buffered"
-mission 1
 # The margin of 0.1 ns covers the repair's own estimate: on the first routed top it read +0.033 ns at a margin of
 # 0.02 ns where the new extraction then read -0.017 ns.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap,buffer"
-mission 0
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/8_cts.odb
+open_stage $stage_dir/8_cts.odb $signoff_modes
 # The wire estimates take each corner's spread of the extraction (rc_spread.tcl), as sign-off's timing does: the
 # slow corner 12% more capacitance, the fast one 12% less.
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
@@ -81,16 +81,15 @@ report_stage 9_groute_first
 report_mission_setup 9_groute_first
 
 # TIMING REPAIR
-# The routed wires replace the placement's estimate. Repair mends slew and capacitance and repairs setup in
-# mission mode without rebuffering, as at the clock tree, then hold with the delay cells. The clock tree stage
+# The routed wires replace the placement's estimate. Repair mends slew and capacitance and repairs setup without
+# rebuffering, as at the clock tree, then hold with the delay cells, both in the two sign-off modes. The clock tree stage
 # has already buffered every wire over 600 um. Doing that again here, on the routed lengths, put 350 buffers on
 # 249 nets, and the second route then took 45 extra rounds and led wires of 600 um round the lanes through the
 # die's margins, over 1 pF each (setup -2.33 ns against -0.90 ns before repair). Without it, repair adds one
 # buffer and the second route ends at -0.84 ns with the first route's wire length. The cells it touches are
 # legalised and the whole design routed again: incremental routing lost count of a vertical edge's tracks here
 # (GRT-0229) once the first route had needed extra rounds.
-set clk_flow_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready scan_en scan_mode
-    scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
+set clk_flow_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
     scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 # Slews are held to 1.0 ns here, as in the lane. The global route's estimate of a single-size and-or-invert cell
 # on a long net reads far better than its own extraction: at 1.5 ns, an a221oi_1 at 1.23 ns of slew on a 277 um
@@ -98,22 +97,27 @@ set clk_flow_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis
 # read 0.81 ns better at global route (make check-correlation). Held to 1.0 ns, 103 buffers went into 57 nets,
 # no endpoint read beyond 0.601 ns and the extracted slack rose from -0.12 to +0.24 ns (runs/timing_checks.rst).
 set_dont_use $kit(dont_use,place)
-set_max_transition 1.0 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+in_modes {
+    set_max_transition 1.0 [current_design]
+}
+with_scan_controls_free {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_dont_use $kit(dont_use,place)
 # Flat timing counts the lanes' registers into the mean clock arrival that the port budgets start from, and at
 # the fast corner reads hold from the clk inputs 66 ps worse than this run does (three sample registers at -26 ps
 # on the top of commit e275013). Hold repair therefore takes those inputs 0.1 ns early, and the constraint's
 # own 0.0 ns comes back after it.
-set hold_reference [at_mean_arrival clk]
-set_input_delay {*}$hold_reference -min -0.1 $clk_flow_inputs
+in_modes {
+    set_input_delay {*}[at_mean_arrival clk] -min -0.1 $clk_flow_inputs
+}
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set_dont_use $kit(dont_use,place)
-set_input_delay {*}$hold_reference -min 0.0 $clk_flow_inputs
+in_modes {
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 $clk_flow_inputs
+}
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/9_groute.congestion_repair.rpt -verbose
 

@@ -106,12 +106,10 @@ proc report_lane_clocks {stage} {
     puts [join $lines "\n"]
 }
 
-# Setup at both corners in mission mode, with the scan controls held low as sign-off's functional mode holds
-# them. The flow leaves them free, which puts the shift enable and test mode on 7.51 ns paths that shift runs at
-# 40 ns. Written beside the stage's reports and printed.
+# Setup at both corners in mission mode, whose SDC holds the scan controls low as sign-off's functional mode holds
+# them. Written beside the stage's reports and printed.
 proc report_mission_setup {stage} {
     global stage_dir
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
     set lines {}
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -121,7 +119,6 @@ proc report_mission_setup {stage} {
         lappend lines [format "mission setup %-4s worst %7.3f ns  total %9.3f ns  failing endpoints %d" $corner $worst $total $failing]
     }
     report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/reports/$stage.mission
-    unset_case_analysis [get_ports {scan_en scan_mode}]
     set handle [open $stage_dir/reports/$stage.mission_timing w]
     puts $handle [join $lines "\n"]
     close $handle

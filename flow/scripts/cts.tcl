@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
-open_stage $stage_dir/7_place.odb
+open_stage $stage_dir/7_place.odb $signoff_modes
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 spread_estimates
 set block [ord::get_db_block]
@@ -109,7 +109,7 @@ check_placement -verbose
 # CONSTRAINTS AFTER THE TREE
 # With the tree built, the constraints count the port budgets from the registers' mean clock arrival.
 set clock_tree_built 1
-read_constraints $::env(FLOW_DIR)/sdc/$design.func.sdc
+read_modes
 estimate_parasitics -placement
 report_stage 8_cts_built
 
@@ -117,7 +117,9 @@ report_stage 8_cts_built
 # Setup first, without rebuffering as at placement, then hold with the delay cells allowed. Hold repair works on
 # both corners at once and keeps a margin for the extracted wires.
 set_dont_use $kit(dont_use,place)
-repair_design -slew_margin 20 -cap_margin 20
+with_scan_controls_free {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin [stage_target $design cts] -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)

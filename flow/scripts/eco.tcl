@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/10_droute.odb
+open_stage $stage_dir/10_droute.odb $signoff_modes
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
@@ -20,7 +20,10 @@ proc extract_routed {odb spef} {
     exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_DIR)/scripts/extract.tcl \
         > [file rootname $spef].extract.log 2>@1
     foreach corner {slow fast} {
-        read_spef -corner $corner [spread_spef $spef $corner [file rootname $spef].$corner.spef]
+        set spread [spread_spef $spef $corner [file rootname $spef].$corner.spef]
+        foreach mode $::stage_modes {
+            read_spef -corner [mode_scene $mode $corner] $spread
+        }
     }
 }
 extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
@@ -67,10 +70,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d pins over their capacitance" $setup_worst $hold_worst \
-    [llength $overloaded]]
+set setup_worst [mode_worst func max]
+set hold_worst [tcl::mathfunc::min {*}[lmap mode $stage_modes {mode_worst $mode min}]]
+puts [format "eco: extracted mission setup %.3f ns, hold %.3f ns in both modes, %d pins over their capacitance" \
+    $setup_worst $hold_worst [llength $overloaded]]
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && ![llength $overloaded]} {
     puts "eco: nothing to repair"
     write_db $stage_dir/11_eco.odb
@@ -104,7 +107,7 @@ set weak [dict create]
 foreach pin $overloaded {
     dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
 }
-foreach path_end [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -scenes $corners -path_delay max -slack_max 0.15 -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
             continue

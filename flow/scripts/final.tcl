@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/12_fill.odb
+open_stage $stage_dir/12_fill.odb $signoff_modes
 
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the router's patches.
@@ -18,7 +18,10 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 write_spef $stage_dir/final.spef
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner [spread_spef $stage_dir/final.spef $corner $stage_dir/final.$corner.spef]
+    set spread [spread_spef $stage_dir/final.spef $corner $stage_dir/final.$corner.spef]
+    foreach mode $stage_modes {
+        read_spef -corner [mode_scene $mode $corner] $spread
+    }
 }
 
 # REPORTS

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/8_cts.odb
+open_stage $stage_dir/8_cts.odb $signoff_modes
 source $::env(FLOW_DIR)/scripts/rc_spread.tcl
 spread_estimates
 set reports $stage_dir/reports
@@ -31,8 +31,12 @@ report_stage 9_groute_first
 set_placement_padding -global -left 1 -right 1
 set_dont_use $kit(dont_use,place)
 global_route -start_incremental
-set_max_transition 1.0 [current_design]
-repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+in_modes {
+    set_max_transition 1.0 [current_design]
+}
+with_scan_controls_free {
+    repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100
 unset_dont_use $kit(dont_use,place)
 set_dont_use $kit(dont_use,hold)

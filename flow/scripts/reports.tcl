@@ -15,7 +15,8 @@ proc register_latency {corner} {
     return [list [tcl::mathfunc::min {*}$times] [sta::time_sta_ui [dict get $means $corner]] [tcl::mathfunc::max {*}$times]]
 }
 
-# Slack of each check at each corner, and the clock tree's latency, written to the stage's reports and printed.
+# Slack of each check at each corner in mission mode, then in the stage's other modes, and the clock tree's latency,
+# written to the stage's reports and printed.
 proc report_stage {stage} {
     global stage_dir
     set reports $stage_dir/reports
@@ -32,6 +33,7 @@ proc report_stage {stage} {
             lappend lines [format "%-5s %-4s worst %7.3f ns  total %9.3f ns  failing endpoints %d" $check $corner $worst $total $failing]
         }
     }
+    lappend lines {*}[mode_lines]
 
     # CLOCK
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -58,6 +60,9 @@ proc report_stage {stage} {
     report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/$stage.setup
     report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/$stage.hold
     report_checks -corner slow -path_delay min -group_path_count 5 -format end >> $reports/$stage.hold
+    if {[llength $::stage_modes] > 1} {
+        report_checks -scenes [mode_scenes shift] -path_delay min_max -group_path_count 5 -format end > $reports/$stage.shift
+    }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         report_clock_skew -digits 3 > $reports/$stage.skew
     }

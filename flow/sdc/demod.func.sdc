@@ -15,8 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# The flow leaves the scan controls free, so that placement repairs the shift enable's tree and hold repair
-# sees the shift paths.
+# Global placement and the scan stitch leave the scan controls free (scan_controls_free). The stages from
+# placement on hold them here and time shift with its own constraints, as sign-off does.
 if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
     # Mission mode holds the scan controls low, so the reset synchronisers drive the resets and the clock gates
     # follow their enables.
@@ -61,8 +61,8 @@ set_input_delay {*}$outside_pclk -min 0.0 [get_ports {apb_psel apb_penable apb_p
 set_output_delay {*}$outside_pclk -max 10.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$outside_pclk -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan chains and controls, idle in mission mode but timed, as the flow leaves the controls free. Chain 3 is the
-# pclk chain.
+# Scan chains and controls, idle in mission mode, keep budgets for the sessions that leave the controls free.
+# Chain 3 is the pclk chain.
 set clk_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay {*}$outside_clk -max 3.0 $clk_scan_inputs

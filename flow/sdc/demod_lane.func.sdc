@@ -8,8 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# The flow leaves the scan controls free, so that placement repairs the shift enable's tree and hold repair
-# sees the shift paths.
+# Global placement and the scan stitch leave the scan controls free (scan_controls_free). The stages from
+# placement on hold them here and time shift with its own constraints, as sign-off does.
 if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
     # Mission mode holds the scan controls low, so the scan muxes pass functional data.
     set_case_analysis 0 [get_ports scan_mode]
@@ -61,7 +61,7 @@ set_input_delay {*}$outside -min 0.0 $static_inputs
 set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# Scan ports are idle in mission mode but stay timed, as the flow leaves the controls free.
+# Scan ports, idle in mission mode, keep budgets for the sessions that leave the controls free.
 set_input_delay {*}$outside -max 4.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 4.0 $scan_outputs
