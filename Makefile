@@ -156,6 +156,7 @@ include flow/backend.mk
 include flow/backend_top.mk
 include flow/checks_timing.mk
 include flow/checks_sim.mk
+include flow/checks_gating.mk
 include flow/rc_table.mk
 
 # TOP VIEWS
