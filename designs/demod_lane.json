@@ -1,6 +1,7 @@
 {
   "top": "demod_lane",
   "files": [
+    "rtl/lib/demod_clock_gate.v",
     "rtl/lane/demod_bank.v",
     "rtl/lane/demod_butterfly.v",
     "rtl/lane/demod_fit.v",
@@ -30,7 +31,6 @@
   "bench": {
     "top": "demod_tb",
     "files": [
-      "rtl/lib/demod_clock_gate.v",
       "rtl/lib/demod_reset_sync.v",
       "rtl/lib/demod_sync.v",
       "rtl/top/demod.v",

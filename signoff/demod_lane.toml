@@ -77,8 +77,8 @@ sdc = ["flow/sdc/demod_lane.shift.sdc"]
 
 [[allow]]
 what = "unread_input"
-names = ["scan_mode", "smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[3]", "smp_data[4]", "smp_data[5]", "smp_data[6]", "smp_data[7]", "smp_data[24]", "smp_data[25]", "smp_data[26]", "smp_data[27]", "smp_data[28]", "smp_data[29]", "smp_data[30]", "smp_data[31]"]
-reason = "input scaling adds 256 and drops nine bits, so the low eight bits of I and Q never reach the result, and the lane has no clock gate for scan_mode to open"
+names = ["smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[3]", "smp_data[4]", "smp_data[5]", "smp_data[6]", "smp_data[7]", "smp_data[24]", "smp_data[25]", "smp_data[26]", "smp_data[27]", "smp_data[28]", "smp_data[29]", "smp_data[30]", "smp_data[31]"]
+reason = "input scaling adds 256 and drops nine bits, so the low eight bits of I and Q never reach the result"
 
 [[allow]]
 what = "constant_output"

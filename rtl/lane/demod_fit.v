@@ -3,6 +3,7 @@ module demod_fit #(
   parameter TAG_WIDTH = 21
 ) (
   input                      clk,
+  input                      test_enable,
   input      [TAG_WIDTH-1:0] op0,
   input      [TAG_WIDTH-1:0] op1,
   input                      kernel_load,
@@ -33,12 +34,27 @@ module demod_fit #(
   // Y[i] for i = -2..2 is held at index i + 2.
   reg [31:0] gathered [0:4];
 
-  always @(posedge clk) begin
-    if (r3_tag0[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER)
-      gathered[r3_tag0[2:0]] <= r3_first0;
-    if (r3_tag1[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER)
-      gathered[r3_tag1[2:0]] <= r3_first1;
-  end
+  wire gather0 = (r3_tag0[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER);
+  wire gather1 = (r3_tag1[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER);
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 5; entry = entry + 1) begin : g_gathered
+      wire from0 = gather0 & (r3_tag0[2:0] == entry);
+      wire from1 = gather1 & (r3_tag1[2:0] == entry);
+      wire gathered_clk;
+
+      demod_clock_gate u_gathered_clock_gate (
+        .clk         (clk),
+        .enable      (from0 | from1),
+        .test_enable (test_enable),
+        .gated_clk   (gathered_clk)
+      );
+
+      always @(posedge gathered_clk)
+        gathered[entry] <= from1 ? r3_first1 : r3_first0;
+    end
+  endgenerate
 
   // KERNEL
   // Butterfly 0 fits the even candidates, which only meet even kernel
@@ -46,13 +62,26 @@ module demod_fit #(
   reg [15:0] kernel_even [0:10];
   reg [15:0] kernel_odd  [0:9];
 
-  always @(posedge clk) begin
-    if (kernel_load) begin
-      kernel_even[kernel_word] <= table_data[15:0];
-      if (kernel_word != 4'd10)
-        kernel_odd[kernel_word] <= table_data[31:16];
+  generate
+    for (entry = 0; entry < 11; entry = entry + 1) begin : g_kernel
+      wire kernel_clk;
+
+      demod_clock_gate u_kernel_clock_gate (
+        .clk         (clk),
+        .enable      (kernel_load & (kernel_word == entry)),
+        .test_enable (test_enable),
+        .gated_clk   (kernel_clk)
+      );
+
+      always @(posedge kernel_clk)
+        kernel_even[entry] <= table_data[15:0];
+
+      if (entry < 10) begin : g_odd
+        always @(posedge kernel_clk)
+          kernel_odd[entry] <= table_data[31:16];
+      end
     end
-  end
+  endgenerate
 
   // CANDIDATE CONSTANTS
   function automatic [15:0] gain;
@@ -166,6 +195,7 @@ module demod_fit #(
   assign op[1]       = op1;
 
   genvar side;
+  genvar parity;
   generate
     for (side = 0; side < 2; side = side + 1) begin : g_side
       wire [3:0] r2_kind = r2_tag[side][TAG_WIDTH-1:TAG_WIDTH-4];
@@ -181,33 +211,71 @@ module demod_fit #(
       wire [34:0] majority_real = (fold_real & chain_real) | (fold_real & r2_real[side]) | (chain_real & r2_real[side]);
       wire [34:0] majority_imag = (fold_imag & chain_imag) | (fold_imag & r2_imag[side]) | (chain_imag & r2_imag[side]);
 
+      wire accumulate = (r2_kind == KIND_FIT_SUM);
+      wire sum_clk;
+      wire resolved_clk;
+      wire scaled_clk;
+
       always @(posedge clk) begin
-        sum_final[side] <= 1'b0;
-        if (r2_kind == KIND_FIT_SUM) begin
-          sum_real[side]   <= fold_real ^ chain_real ^ r2_real[side];
-          carry_real[side] <= {majority_real[33:0], 1'b0};
-          sum_imag[side]   <= fold_imag ^ chain_imag ^ r2_imag[side];
-          carry_imag[side] <= {majority_imag[33:0], 1'b0};
-          sum_final[side]  <= (r2_step == 2'd2);
-          sum_group[side]  <= r2_tag[side][2:0];
-        end
-
+        sum_final[side]      <= accumulate & (r2_step == 2'd2);
         resolved_final[side] <= sum_final[side];
-        if (sum_final[side]) begin
-          resolved_real[side]       <= sum_real[side][34:17] + carry_real[side][34:17];
-          resolved_imag[side]       <= sum_imag[side][34:17] + carry_imag[side][34:17];
-          resolved_carry_real[side] <= carry17(sum_real[side], carry_real[side]);
-          resolved_carry_imag[side] <= carry17(sum_imag[side], carry_imag[side]);
-          resolved_group[side]      <= sum_group[side];
-        end
-
-        if (resolved_final[side])
-          correlation[2*side + resolved_group[side][0]] <= {saturate17(resolved_imag[side], resolved_carry_imag[side]),
-                                                            saturate17(resolved_real[side], resolved_carry_real[side])};
-
-        if (r3_tag[side][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_GAIN)
-          scaled[side] <= r3_first[side];
       end
+
+      demod_clock_gate u_sum_clock_gate (
+        .clk         (clk),
+        .enable      (accumulate),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+      );
+
+      always @(posedge sum_clk) begin
+        sum_real[side]   <= fold_real ^ chain_real ^ r2_real[side];
+        carry_real[side] <= {majority_real[33:0], 1'b0};
+        sum_imag[side]   <= fold_imag ^ chain_imag ^ r2_imag[side];
+        carry_imag[side] <= {majority_imag[33:0], 1'b0};
+        sum_group[side]  <= r2_tag[side][2:0];
+      end
+
+      demod_clock_gate u_resolved_clock_gate (
+        .clk         (clk),
+        .enable      (sum_final[side]),
+        .test_enable (test_enable),
+        .gated_clk   (resolved_clk)
+      );
+
+      always @(posedge resolved_clk) begin
+        resolved_real[side]       <= sum_real[side][34:17] + carry_real[side][34:17];
+        resolved_imag[side]       <= sum_imag[side][34:17] + carry_imag[side][34:17];
+        resolved_carry_real[side] <= carry17(sum_real[side], carry_real[side]);
+        resolved_carry_imag[side] <= carry17(sum_imag[side], carry_imag[side]);
+        resolved_group[side]      <= sum_group[side];
+      end
+
+      // CORRELATIONS
+      for (parity = 0; parity < 2; parity = parity + 1) begin : g_correlation
+        wire correlation_clk;
+
+        demod_clock_gate u_correlation_clock_gate (
+          .clk         (clk),
+          .enable      (resolved_final[side] & (resolved_group[side][0] == parity)),
+          .test_enable (test_enable),
+          .gated_clk   (correlation_clk)
+        );
+
+        always @(posedge correlation_clk)
+          correlation[2*side + parity] <= {saturate17(resolved_imag[side], resolved_carry_imag[side]),
+                                           saturate17(resolved_real[side], resolved_carry_real[side])};
+      end
+
+      demod_clock_gate u_scaled_clock_gate (
+        .clk         (clk),
+        .enable      (r3_tag[side][TAG_WIDTH-1:TAG_WIDTH-4] == KIND_FIT_GAIN),
+        .test_enable (test_enable),
+        .gated_clk   (scaled_clk)
+      );
+
+      always @(posedge scaled_clk)
+        scaled[side] <= r3_first[side];
 
       // OPERANDS
       wire [3:0]  op_kind  = op[side][TAG_WIDTH-1:TAG_WIDTH-4];
@@ -272,18 +340,39 @@ module demod_fit #(
   wire signed [34:0] value1 = r2_real[1];
   wire take_odd = match1 & (value1 > value0);
 
+  wire pair_clk;
+  wire best_clk;
+
   always @(posedge clk) begin
-    pair_valid     <= match0;
-    pair_first     <= (r2_tag0[2:0] == 3'd0);
+    pair_valid <= match0;
+    pair_first <= (r2_tag0[2:0] == 3'd0);
+  end
+
+  // The pair is read only behind pair_valid, so it loads only for a match.
+  demod_clock_gate u_pair_clock_gate (
+    .clk         (clk),
+    .enable      (match0),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
     pair_match     <= take_odd ? value1 : value0;
     pair_candidate <= take_odd ? {r2_tag1[2:0], 1'b1} : {r2_tag0[2:0], 1'b0};
     pair_amplitude <= take_odd ? scaled[1] : scaled[0];
+  end
 
-    if (pair_valid & (pair_first | (pair_match > best_match))) begin
-      best_match     <= pair_match;
-      best_candidate <= pair_candidate;
-      best_amplitude <= pair_amplitude;
-    end
+  demod_clock_gate u_best_clock_gate (
+    .clk         (clk),
+    .enable      (pair_valid & (pair_first | (pair_match > best_match))),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always @(posedge best_clk) begin
+    best_match     <= pair_match;
+    best_candidate <= pair_candidate;
+    best_amplitude <= pair_amplitude;
   end
 
   assign operand0  = operand[0];

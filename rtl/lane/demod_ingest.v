@@ -2,6 +2,7 @@
 module demod_ingest (
   input             clk,
   input             rst_n,
+  input             test_enable,
   input             clear,
   input             start,
   input      [15:0] offset,
@@ -105,10 +106,19 @@ module demod_ingest (
       chirp_current <= table_data;
     else if (transfer & (count[1:0] == 2'd3))
       chirp_current <= chirp_next;
-
-    if (chirp_next_load)
-      chirp_next <= table_data;
   end
+
+  wire chirp_next_clk;
+
+  demod_clock_gate u_chirp_next_clock_gate (
+    .clk         (clk),
+    .enable      (chirp_next_load),
+    .test_enable (test_enable),
+    .gated_clk   (chirp_next_clk)
+  );
+
+  always @(posedge chirp_next_clk)
+    chirp_next <= table_data;
 
   // TABLE REQUESTS
   reg  [7:0] chirp_byte;
@@ -207,12 +217,33 @@ module demod_ingest (
     end
   end
 
-  always @(posedge clk) begin
-    if (transfer) begin
-      raw       <= sample_data;
-      raw_slot  <= count[1:0];
-      raw_index <= count[7:0];
-    end
+  // The raw sample loads whenever ready is offered, so that its gate sees a
+  // register rather than the valid input. A load without a transfer leaves
+  // raw_valid low, and nothing reads the value.
+  wire raw_clk;
+  wire scaled_clk;
+
+  demod_clock_gate u_raw_clock_gate (
+    .clk         (clk),
+    .enable      (ready),
+    .test_enable (test_enable),
+    .gated_clk   (raw_clk)
+  );
+
+  always @(posedge raw_clk) begin
+    raw       <= sample_data;
+    raw_slot  <= count[1:0];
+    raw_index <= count[7:0];
+  end
+
+  demod_clock_gate u_scaled_clock_gate (
+    .clk         (clk),
+    .enable      (raw_valid),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_clk)
+  );
+
+  always @(posedge scaled_clk) begin
     scaled       <= {scale(raw[47:24]), scale(raw[23:0])};
     scaled_slot  <= raw_slot;
     scaled_index <= raw_index;

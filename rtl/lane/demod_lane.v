@@ -47,6 +47,9 @@ module demod_lane #(
   // several hundred flops; a burst started in that cycle is not yet in them.
   wire idle;
   wire start = smp_start & idle;
+
+  // Scan shift and the scan test mode hold every clock gate open.
+  wire test_enable = scan_mode | scan_en;
   wire abort = smp_abort & ~idle;
   reg  flush;
 
@@ -112,6 +115,7 @@ module demod_lane #(
   demod_ingest u_ingest (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .clear              (abort),
     .start              (start),
     .offset             (smp_offset),
@@ -141,6 +145,7 @@ module demod_lane #(
   ) u_sequencer (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (test_enable),
     .start              (start),
     .abort              (abort),
     .flush              (flush),
@@ -214,11 +219,20 @@ module demod_lane #(
 
   wire [15:0] kernel_value = table_extra[0] ? table_data[31:16] : table_data[15:0];
 
-  reg [31:0] table_read_data;
-  always @(posedge clk or negedge rst_n) begin
+  reg  [31:0] table_read_data;
+  wire        table_read_clk;
+
+  demod_clock_gate u_table_read_clock_gate (
+    .clk         (clk),
+    .enable      (table_port_read),
+    .test_enable (test_enable),
+    .gated_clk   (table_read_clk)
+  );
+
+  always @(posedge table_read_clk or negedge rst_n) begin
     if (!rst_n)
       table_read_data <= 32'd0;
-    else if (table_port_read)
+    else
       table_read_data <= table_data;
   end
 
@@ -303,6 +317,7 @@ module demod_lane #(
       wire                 ingest0    = (kind3_0 == KIND_INGEST) & (r3_tag[0][8] == w[1]) & (^r3_tag[0][7:0] == w[0]);
       wire                 ingest1    = (kind3_1 == KIND_INGEST) & (r3_tag[1][8] == w[1]) & (^r3_tag[1][7:0] == w[0]);
       wire                 subtract   = (kind3_0 == KIND_SUB_APPLY) & (apply_bank == w);
+      wire                 write_clk;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -311,7 +326,16 @@ module demod_lane #(
           write_enable[w] <= ~flush & (transform | ingest0 | ingest1 | subtract);
       end
 
-      always @(posedge clk) begin
+      // The address and data load only for a write, whose strobe follows a
+      // cycle later; without one the macro ignores them.
+      demod_clock_gate u_bank_write_clock_gate (
+        .clk         (clk),
+        .enable      (transform | ingest0 | ingest1 | subtract),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+      );
+
+      always @(posedge write_clk) begin
         if (transform) begin
           write_address[w] <= first ? own_tag[15:8] : own_tag[7:0];
           write_data[w]    <= first ? r3_first[w / 2] : r3_second[w / 2];
@@ -450,6 +474,7 @@ module demod_lane #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_scan (
     .clk            (clk),
+    .test_enable    (test_enable),
     .r2_tag0        (r2_tag[0]),
     .r2_real0       (r2_real[0]),
     .r2_imag0       (r2_imag[0]),
@@ -463,6 +488,7 @@ module demod_lane #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_fit (
     .clk         (clk),
+    .test_enable (test_enable),
     .op0         (op[0]),
     .op1         (op[1]),
     .kernel_load (table_kind == TABLE_KERNEL),
@@ -488,6 +514,7 @@ module demod_lane #(
   demod_report u_report (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .clear          (flush),
     .start          (start),
     .offset         (smp_offset),

@@ -2,6 +2,7 @@
 module demod_report (
   input         clk,
   input         rst_n,
+  input         test_enable,
   input         clear,
   input         start,
   input  [15:0] offset,
@@ -55,17 +56,30 @@ module demod_report (
   // loads only that copy. The list moves a cycle after a beat is taken, so a
   // second beat taken at once finds the next entry one place further on.
   // The port copies are reset so that no output is unknown before the first report.
-  always @(posedge clk or negedge rst_n) begin
+  wire next_clk;
+
+  demod_clock_gate u_next_clock_gate (
+    .clk         (clk),
+    .enable      (fit_done & (pass == 3'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_offset <= 16'd0;
       next_phase  <= 16'd0;
-      head        <= 45'd0;
-      advance     <= 1'b0;
     end else begin
-      if (fit_done & (pass == 3'd0)) begin
-        next_offset <= above_threshold ? applied_offset + {10'd0, candidate, 2'd0} - 16'd16 : applied_offset;
-        next_phase  <= applied_phase + {applied_offset[7:0], 8'd0};
-      end
+      next_offset <= above_threshold ? applied_offset + {10'd0, candidate, 2'd0} - 16'd16 : applied_offset;
+      next_phase  <= applied_phase + {applied_offset[7:0], 8'd0};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head    <= 45'd0;
+      advance <= 1'b0;
+    end else begin
       advance <= taken;
       if (report_start)
         head <= entry[0];
@@ -76,13 +90,20 @@ module demod_report (
 
   // PEAK LIST
   // Each fit pushes its peak at the tail, and each beat taken pops the head.
+  wire entry_clk;
+
+  demod_clock_gate u_entry_clock_gate (
+    .clk         (clk),
+    .enable      (fit_done | advance),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
   integer i;
-  always @(posedge clk) begin
-    if (fit_done | advance) begin
-      for (i = 0; i < 7; i = i + 1)
-        entry[i] <= entry[i + 1];
-      entry[7] <= {frequency, amplitude};
-    end
+  always @(posedge entry_clk) begin
+    for (i = 0; i < 7; i = i + 1)
+      entry[i] <= entry[i + 1];
+    entry[7] <= {frequency, amplitude};
   end
 
   // HANDSHAKE

@@ -3,6 +3,7 @@ module demod_scan #(
   parameter TAG_WIDTH = 21
 ) (
   input                      clk,
+  input                      test_enable,
   input      [TAG_WIDTH-1:0] r2_tag0,
   input      [32:0]          r2_real0,
   input      [32:0]          r2_imag0,
@@ -44,19 +45,49 @@ module demod_scan #(
   reg [41:0] best;
 
   // COMPARE TREE
-  always @(posedge clk) begin
-    valid1    <= scan;
-    first1    <= scan & (word == 8'd0);
-    low_pair  <= (key1 > key0) ? key1 : key0;
-    high_pair <= (key3 > key2) ? key3 : key2;
+  // Each stage loads only behind its valid, which is all that reads it.
+  wire pairs_clk;
+  wire winner_clk;
+  wire best_clk;
 
+  always @(posedge clk) begin
+    valid1 <= scan;
+    first1 <= scan & (word == 8'd0);
     valid2 <= valid1;
     first2 <= first1;
+  end
+
+  demod_clock_gate u_pairs_clock_gate (
+    .clk         (clk),
+    .enable      (scan),
+    .test_enable (test_enable),
+    .gated_clk   (pairs_clk)
+  );
+
+  always @(posedge pairs_clk) begin
+    low_pair  <= (key1 > key0) ? key1 : key0;
+    high_pair <= (key3 > key2) ? key3 : key2;
+  end
+
+  demod_clock_gate u_winner_clock_gate (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (test_enable),
+    .gated_clk   (winner_clk)
+  );
+
+  always @(posedge winner_clk)
     winner <= (high_pair > low_pair) ? high_pair : low_pair;
 
-    if (valid2 & (first2 | (winner > best)))
-      best <= winner;
-  end
+  demod_clock_gate u_best_clock_gate (
+    .clk         (clk),
+    .enable      (valid2 & (first2 | (winner > best))),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always @(posedge best_clk)
+    best <= winner;
 
   assign peak_bin       = ~best[9:0];
   assign peak_magnitude = best[41:10];

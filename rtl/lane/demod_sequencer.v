@@ -4,6 +4,7 @@ module demod_sequencer #(
 ) (
   input                      clk,
   input                      rst_n,
+  input                      test_enable,
   input                      start,
   input                      abort,
   input                      flush,
@@ -331,11 +332,21 @@ module demod_sequencer #(
     end
   end
 
-  always @(posedge clk) begin
-    if (in_pass & (step == SUB_FIRST)) begin
+  wire sub_first = in_pass & (step == SUB_FIRST);
+  wire sub_clk;
+
+  demod_clock_gate u_subtraction_clock_gate (
+    .clk         (clk),
+    .enable      (sub_first | sub_run),
+    .test_enable (test_enable),
+    .gated_clk   (sub_clk)
+  );
+
+  always @(posedge sub_clk) begin
+    if (sub_first) begin
       sub_index <= -5'sd15;
       sub_bin   <= peak_bin - 10'd15;
-    end else if (sub_run) begin
+    end else begin
       sub_index <= sub_index + 5'sd1;
       sub_bin   <= sub_bin + 10'd1;
     end

@@ -109,6 +109,38 @@ def kit_energies():
     return flop_clock, gate_clock, gate_output, gate_enable_energy, and_energy
 
 
+# Decision of each group, by the start of its name: gated, or kept with the reason
+DECISIONS = [
+    ("ingest carrier", "kept: enable is the smp_start input"),
+    ("ingest accumulator", "kept: enable holds the smp_start and smp_valid inputs"),
+    ("ingest chirp_current", "kept: enable holds the smp_valid input"),
+    ("ingest chirp_next", "gated"),
+    ("ingest raw", "gated on ready"),
+    ("ingest scaled", "gated on raw_valid"),
+    ("fit ", "gated"),
+    ("scan ", "gated"),
+    ("report applied", "kept: enable is the smp_start input"),
+    ("report next", "gated"),
+    ("report head", "kept: enable holds the rpt_ready input"),
+    ("report entry", "gated"),
+    ("report threshold", "kept: loaded every cycle by the interface"),
+    ("sequencer subtraction", "gated"),
+    ("sequencer shape", "kept: not yet gated"),
+    ("lane table read", "gated"),
+    ("lane bank write", "gated"),
+    ("bank capture", "kept: read capture at the macro pins"),
+    ("butterfly", "kept: pipeline, see the record"),
+    ("operands", "kept: loaded and read every cycle"),
+]
+
+
+def decision(name):
+    for start, text in DECISIONS:
+        if name.startswith(start):
+            return text
+    raise SystemExit(f"activity_table: no decision for {name}")
+
+
 def main():
     log, instance = sys.argv[1], sys.argv[2]
     counts = {}
@@ -126,8 +158,9 @@ def main():
           f"a cycle, sg13g2_slgcp_1 CLK {gate_clock:.5f} pJ a cycle, GATE {gate_enable:.5f} pJ a transition, "
           f"sg13g2_and4_1 {and_energy:.5f} pJ a transition")
     print(f"{'group':28s} {'regs':>5s} {'load %':>8s} {'change %':>8s} {'saving uW':>10s} {'cost uW':>8s}  "
-          f"{'kind':11s}")
+          f"{'kind':11s} decision")
     total_saving = 0.0
+    gated_registers = 0
     for index, (name, registers, _, _, kind) in enumerate(GROUPS):
         cycles, loads, changes = counts[index]
         load_fraction = loads / cycles
@@ -139,8 +172,12 @@ def main():
                    + enable_toggles * (gate_enable + 2.0 * and_energy))
         cost = cost_pj / cycle_ns * 1000.0
         print(f"{name:28s} {registers:5d} {100 * load_fraction:8.2f} {100 * change_fraction:8.2f} {saving:10.1f} "
-              f"{cost:8.1f}  {kind}")
+              f"{cost:8.1f}  {kind:11s} {decision(name)}")
+        if decision(name).startswith("gated"):
+            total_saving += saving - cost
+            gated_registers += registers
     print(f"cycles counted: {cycles}")
+    print(f"gated: {gated_registers} registers, saving less cost {total_saving / 1000.0:.2f} mW")
 
 
 if __name__ == "__main__":
