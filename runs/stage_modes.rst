@@ -243,8 +243,58 @@ ns against -0.239 ns in mission mode. Both stay above their stage margins
 its old figure, on far fewer resized cells, and the top's global route ends
 +0.028 ns better in mission mode with four fewer delay cells.
 
+Lane to final
+-------------
+
+The lane then ran on to final (``make build/demod_lane/final.odb``, detailed
+route about 35 minutes on four processors).
+
+.. list-table:: The routed lane, old against new
+   :header-rows: 1
+
+   * - Stage
+     - Mission setup WNS, old
+     - Mission setup WNS, new
+     - Hold at fast, old / new
+     - Shift setup / hold at fast, new
+   * - Repair stage, extracted before repair
+     - -0.003 ns, 2 failing
+     - -0.120 ns, 1 failing
+     - +0.010 / +0.013 ns
+     - +12.514 / +0.013 ns
+   * - Final, extracted
+     - +0.076 ns
+     - +0.096 ns
+     - +0.037 / +0.041 ns
+     - +12.514 / +0.041 ns
+
+The repair stage started further from closure (-0.120 ns on one endpoint)
+and needed less: one delay cell, 7 resized cells, one weak driver buffered and
+71 nets routed again, against one delay cell, 15 resized cells, three weak
+drivers and 162 nets before. The final lane has 41,804 cells and
+1,091,736 um² against 41,792 cells and 1,092,065 um².
+
+``make check-stage-margins-demod_lane`` on the new lane:
+
+.. code-block:: text
+
+   demod_lane synth  WNS +1.158 ns, margin +1.09 ns, meets it
+   demod_lane place  WNS +0.137 ns, margin -0.06 ns, meets it, the stage reported +0.137 ns
+   demod_lane cts    WNS +0.010 ns, margin -0.09 ns, meets it, the stage reported +0.010 ns
+   demod_lane groute WNS -0.095 ns, margin -0.16 ns, meets it, the stage reported -0.095 ns
+   stage margins: demod_lane meets every margin
+
+The margins were derived on the free view, where the stages' worst paths were
+partly scan paths. They were not derived again here.
+
 Not done
 --------
+
+- The top's run to final on the new lane's views
+  (``make build/demod/final.odb``, every top stage again from the
+  floorplan) and the top's stage-margin check had not finished when this
+  record was written. The top's figures above come from the old lane views.
+- Sign-off (``make signoff``) was not run on this build.
 
 - The stamps of the stages do not name ``flow/sdc/<design>.shift.sdc``, so
   a change to a shift SDC alone does not remake the stages from placement on.
