@@ -10,7 +10,9 @@ foreach lib $kit(slow) {
 }
 
 # ELABORATION
-set slang_args [list --top $design --ignore-assertions --compat=vcs]
+# Arrays elaborate as plain registers. Inferred as memories, the lane's gated arrays have one write clock an entry,
+# which memory_map refuses ("write clock 1 is incompatible with other clocks") and leaves unmapped.
+set slang_args [list --top $design --ignore-assertions --compat=vcs --no-implicit-memories]
 foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }
