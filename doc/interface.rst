@@ -379,5 +379,6 @@ tracker's reset, or after ``IDLE``, so that no report is cut.
 With ``scan_mode`` high and ``scan_en`` low, ``rst_n`` and ``presetn`` act on
 their domains directly, without the synchronisers' two-cycle release, and the
 registers other than ``CONTEXT`` are served as in mission mode. The clock gates
-are open in this mode, so the ``CONTEXT`` entries lose their values, and the
-block is reset in mission mode after a test.
+of the top and of the lanes are open in this mode, so the ``CONTEXT`` entries
+and the lanes' gated registers lose their values. A lane's results are not
+defined in this mode, and the block is reset in mission mode after a test.

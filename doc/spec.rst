@@ -536,6 +536,26 @@ Timing
 - Multiplier: a 16x16 product nearly fills the period, so each butterfly
   takes partial products, a final add and the add/subtract in three stages.
 
+Clock gating
+------------
+
+The lane gates the clock of 2,097 of its registers through 42 kit clock gates
+(``sg13g2_slgcp_1`` behind ``demod_clock_gate``), one for each group of
+registers that loads on a condition. A gated register loads on every edge of
+its gated clock and has no hold multiplexer. Each enable is decoded from the
+lane's own registers and never from an input port, because a gate sees the
+clock ahead of the registers below it and its enable loses that insertion.
+For that reason the groups whose load condition holds ``smp_start``,
+``smp_valid`` or ``rpt_ready`` keep their multiplexers. The butterflies'
+pipeline registers, the bank read captures and the ``THRESHOLD`` copy, which
+loads every cycle, are not gated either. ``scan_mode`` or ``scan_en`` opens
+every gate, so scan shift and the scan test mode clock every register.
+
+Gating changes no output of the lane in any cycle. The lane of release 1.0 is
+run beside the gated lane on the same inputs, every output bit is compared in
+every cycle, and the run record on clock gating gives the result with the
+activity and the power estimate behind each group's decision.
+
 Scan
 ----
 

@@ -69,21 +69,21 @@ module gating_lockstep (
     .scan_out      (reference_scan_out)
   );
 
-  // Outputs in port order, 150 bits
-  wire [149:0] gated     = {smp_ready, smp_idle, rpt_valid, rpt_data, rpt_last, rpt_offset, rpt_phase,
+  // Outputs in port order, 136 bits
+  wire [135:0] gated     = {smp_ready, smp_idle, rpt_valid, rpt_data, rpt_last, rpt_offset, rpt_phase,
                             tbl_rdata, scan_out};
-  wire [149:0] reference = {reference_smp_ready, reference_smp_idle, reference_rpt_valid, reference_rpt_data,
+  wire [135:0] reference = {reference_smp_ready, reference_smp_idle, reference_rpt_valid, reference_rpt_data,
                             reference_rpt_last, reference_rpt_offset, reference_rpt_phase, reference_tbl_rdata,
                             reference_scan_out};
 
   function automatic string port_of(int bit_index);
-    if (bit_index >= 149) return "smp_ready";
-    if (bit_index >= 148) return "smp_idle";
-    if (bit_index >= 147) return "rpt_valid";
-    if (bit_index >= 83)  return $sformatf("rpt_data[%0d]", bit_index - 83);
-    if (bit_index >= 82)  return "rpt_last";
-    if (bit_index >= 66)  return $sformatf("rpt_offset[%0d]", bit_index - 66);
-    if (bit_index >= 50)  return $sformatf("rpt_phase[%0d]", bit_index - 50);
+    if (bit_index >= 135) return "smp_ready";
+    if (bit_index >= 134) return "smp_idle";
+    if (bit_index >= 133) return "rpt_valid";
+    if (bit_index >= 69)  return $sformatf("rpt_data[%0d]", bit_index - 69);
+    if (bit_index >= 68)  return "rpt_last";
+    if (bit_index >= 52)  return $sformatf("rpt_offset[%0d]", bit_index - 52);
+    if (bit_index >= 36)  return $sformatf("rpt_phase[%0d]", bit_index - 36);
     if (bit_index >= 4)   return $sformatf("tbl_rdata[%0d]", bit_index - 4);
     return $sformatf("scan_out[%0d]", bit_index);
   endfunction
@@ -112,7 +112,7 @@ module gating_lockstep (
       if (gated !== reference) begin
         mismatches++;
         if (mismatches <= SHOWN)
-          for (int b = 149; b >= 0; b--)
+          for (int b = 135; b >= 0; b--)
             if (gated[b] !== reference[b]) begin
               $display("LOCKSTEP MISMATCH %m cycle %0d %s gated %b release 1.0 %b", cycles, port_of(b), gated[b],
                        reference[b]);
