@@ -550,6 +550,9 @@ For that reason the groups whose load condition holds ``smp_start``,
 pipeline registers, the bank read captures and the ``THRESHOLD`` copy, which
 loads every cycle, are not gated either. ``scan_mode`` or ``scan_en`` opens
 every gate, so scan shift and the scan test mode clock every register.
+With the gates, the lane synthesises to 29,907 cells (4,059 flops and 42
+clock gates, 437,470 um2), against 33,659 cells and 467,439 um2 before,
+because the gated registers lost their multiplexers.
 
 Gating changes no output of the lane in any cycle. The lane of release 1.0 is
 run beside the gated lane on the same inputs, every output bit is compared in

@@ -410,6 +410,45 @@ compare, an eight-bit parity for the bank writes). None was moved a cycle
 ahead into a register of its own, which would add a register for each gate,
 and the timing of every enable stays unchecked until the lane is rebuilt.
 
+Synthesis
+---------
+
+The first ``make lane-synth`` of the gated RTL stopped in the final check
+with 17 problems, one for each register array whose elements load on
+different gated clocks::
+
+    Warning: Cell demod_lane.u_fit.gathered is an unmapped internal cell of type $mem_v2.
+    ERROR: Found 17 problems in 'check -assert'.
+
+Yosys reads such an array as a memory with one write port a clock, and its
+memory mapping takes no memory with several write clocks. Every such array
+(the fit's bins, kernel, accumulators, resolved sums, correlations and
+scaled amplitudes, and the lane's bank write address and data) became a net
+array over one register in each generate block, with no change of function.
+The lane then synthesises as below (``flow/scripts/cell_count.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Cells
+     - Flops
+     - Clock gates
+     - Buffers
+     - Cell area (um2)
+   * - Release 1.0 (synthesis count record)
+     - 33,659
+     - 4,059
+     - 0
+     - 1,659
+     - 467,439
+   * - Gated
+     - 29,907
+     - 4,059
+     - 42
+     - 1,314
+     - 437,470
+
 Outputs unchanged
 -----------------
 
@@ -518,8 +557,9 @@ within the bars. None of them was given a new test here:
 The sign-off could not try the survivors for equivalence, because its prover
 cannot model the design's loops and memories.
 
-Not run here: synthesis and the lane's back end, so the lane's power, the
-timing of the gate enables and the scan shift through the gated registers
-(``make check-scan-shift`` on a stitched netlist) are still open. The
+Not run here: the lane's back end from the floorplan on, so the lane's
+power, the timing of the gate enables, the placement of the gates and the
+scan shift through the gated registers (``make check-scan-shift`` on a
+stitched netlist) are still open. The
 activity and the estimate come from lane 0 in the RTL workload, with the
 energies at one clock slew.

@@ -32,7 +32,7 @@ module demod_fit #(
 
   // GATHERED BINS
   // Y[i] for i = -2..2 is held at index i + 2.
-  reg [31:0] gathered [0:4];
+  wire [31:0] gathered [0:4];
 
   wire gather0 = (r3_tag0[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER);
   wire gather1 = (r3_tag1[TAG_WIDTH-1:TAG_WIDTH-4] == KIND_GATHER);
@@ -42,7 +42,8 @@ module demod_fit #(
     for (entry = 0; entry < 5; entry = entry + 1) begin : g_gathered
       wire from0 = gather0 & (r3_tag0[2:0] == entry);
       wire from1 = gather1 & (r3_tag1[2:0] == entry);
-      wire gathered_clk;
+      wire       gathered_clk;
+      reg [31:0] bin;
 
       demod_clock_gate u_gathered_clock_gate (
         .clk         (clk),
@@ -52,19 +53,22 @@ module demod_fit #(
       );
 
       always @(posedge gathered_clk)
-        gathered[entry] <= from1 ? r3_first1 : r3_first0;
+        bin <= from1 ? r3_first1 : r3_first0;
+
+      assign gathered[entry] = bin;
     end
   endgenerate
 
   // KERNEL
   // Butterfly 0 fits the even candidates, which only meet even kernel
   // offsets, so it keeps the low halves; butterfly 1 keeps the high halves.
-  reg [15:0] kernel_even [0:10];
-  reg [15:0] kernel_odd  [0:9];
+  wire [15:0] kernel_even [0:10];
+  wire [15:0] kernel_odd  [0:9];
 
   generate
     for (entry = 0; entry < 11; entry = entry + 1) begin : g_kernel
-      wire kernel_clk;
+      wire       kernel_clk;
+      reg [15:0] low;
 
       demod_clock_gate u_kernel_clock_gate (
         .clk         (clk),
@@ -74,11 +78,17 @@ module demod_fit #(
       );
 
       always @(posedge kernel_clk)
-        kernel_even[entry] <= table_data[15:0];
+        low <= table_data[15:0];
+
+      assign kernel_even[entry] = low;
 
       if (entry < 10) begin : g_odd
+        reg [15:0] high;
+
         always @(posedge kernel_clk)
-          kernel_odd[entry] <= table_data[31:16];
+          high <= table_data[31:16];
+
+        assign kernel_odd[entry] = high;
       end
     end
   endgenerate
@@ -132,20 +142,23 @@ module demod_fit #(
   // is resolved in the two cycles after the last step, split at bit 17: the
   // first cycle adds the upper bits and keeps only the carry out of the lower
   // ones, the second takes that carry in and saturates.
-  reg        [34:0] sum_real [0:1];
-  reg        [34:0] carry_real [0:1];
-  reg        [34:0] sum_imag [0:1];
-  reg        [34:0] carry_imag [0:1];
+  // Each element loads on its own gated clock, so the arrays are nets over
+  // registers in the generate blocks; an array of registers with one write
+  // port a clock is left unmapped by synthesis.
+  wire       [34:0] sum_real [0:1];
+  wire       [34:0] carry_real [0:1];
+  wire       [34:0] sum_imag [0:1];
+  wire       [34:0] carry_imag [0:1];
   reg               sum_final [0:1];
-  reg        [2:0]  sum_group [0:1];
-  reg        [17:0] resolved_real [0:1];   // bits 34:17
-  reg        [17:0] resolved_imag [0:1];
-  reg               resolved_carry_real [0:1];
-  reg               resolved_carry_imag [0:1];
+  wire       [2:0]  sum_group [0:1];
+  wire       [17:0] resolved_real [0:1];   // bits 34:17
+  wire       [17:0] resolved_imag [0:1];
+  wire              resolved_carry_real [0:1];
+  wire              resolved_carry_imag [0:1];
   reg               resolved_final [0:1];
-  reg        [2:0]  resolved_group [0:1];
-  reg        [31:0] correlation [0:3];
-  reg        [31:0] scaled [0:1];
+  wire       [2:0]  resolved_group [0:1];
+  wire       [31:0] correlation [0:3];
+  wire       [31:0] scaled [0:1];
 
   // Bits 34:17 of a sum that already holds the rounding half, to 16 bits.
   function automatic [15:0] saturate17;
@@ -211,10 +224,21 @@ module demod_fit #(
       wire [34:0] majority_real = (fold_real & chain_real) | (fold_real & r2_real[side]) | (chain_real & r2_real[side]);
       wire [34:0] majority_imag = (fold_imag & chain_imag) | (fold_imag & r2_imag[side]) | (chain_imag & r2_imag[side]);
 
-      wire accumulate = (r2_kind == KIND_FIT_SUM);
-      wire sum_clk;
-      wire resolved_clk;
-      wire scaled_clk;
+      wire        accumulate = (r2_kind == KIND_FIT_SUM);
+      wire        sum_clk;
+      wire        resolved_clk;
+      wire        scaled_clk;
+      reg  [34:0] sum_real_held;
+      reg  [34:0] carry_real_held;
+      reg  [34:0] sum_imag_held;
+      reg  [34:0] carry_imag_held;
+      reg  [2:0]  sum_group_held;
+      reg  [17:0] resolved_real_held;
+      reg  [17:0] resolved_imag_held;
+      reg         resolved_carry_real_held;
+      reg         resolved_carry_imag_held;
+      reg  [2:0]  resolved_group_held;
+      reg  [31:0] scaled_held;
 
       always @(posedge clk) begin
         sum_final[side]      <= accumulate & (r2_step == 2'd2);
@@ -229,12 +253,18 @@ module demod_fit #(
       );
 
       always @(posedge sum_clk) begin
-        sum_real[side]   <= fold_real ^ chain_real ^ r2_real[side];
-        carry_real[side] <= {majority_real[33:0], 1'b0};
-        sum_imag[side]   <= fold_imag ^ chain_imag ^ r2_imag[side];
-        carry_imag[side] <= {majority_imag[33:0], 1'b0};
-        sum_group[side]  <= r2_tag[side][2:0];
+        sum_real_held   <= fold_real ^ chain_real ^ r2_real[side];
+        carry_real_held <= {majority_real[33:0], 1'b0};
+        sum_imag_held   <= fold_imag ^ chain_imag ^ r2_imag[side];
+        carry_imag_held <= {majority_imag[33:0], 1'b0};
+        sum_group_held  <= r2_tag[side][2:0];
       end
+
+      assign sum_real[side]   = sum_real_held;
+      assign carry_real[side] = carry_real_held;
+      assign sum_imag[side]   = sum_imag_held;
+      assign carry_imag[side] = carry_imag_held;
+      assign sum_group[side]  = sum_group_held;
 
       demod_clock_gate u_resolved_clock_gate (
         .clk         (clk),
@@ -244,16 +274,23 @@ module demod_fit #(
       );
 
       always @(posedge resolved_clk) begin
-        resolved_real[side]       <= sum_real[side][34:17] + carry_real[side][34:17];
-        resolved_imag[side]       <= sum_imag[side][34:17] + carry_imag[side][34:17];
-        resolved_carry_real[side] <= carry17(sum_real[side], carry_real[side]);
-        resolved_carry_imag[side] <= carry17(sum_imag[side], carry_imag[side]);
-        resolved_group[side]      <= sum_group[side];
+        resolved_real_held       <= sum_real_held[34:17] + carry_real_held[34:17];
+        resolved_imag_held       <= sum_imag_held[34:17] + carry_imag_held[34:17];
+        resolved_carry_real_held <= carry17(sum_real_held, carry_real_held);
+        resolved_carry_imag_held <= carry17(sum_imag_held, carry_imag_held);
+        resolved_group_held      <= sum_group_held;
       end
+
+      assign resolved_real[side]       = resolved_real_held;
+      assign resolved_imag[side]       = resolved_imag_held;
+      assign resolved_carry_real[side] = resolved_carry_real_held;
+      assign resolved_carry_imag[side] = resolved_carry_imag_held;
+      assign resolved_group[side]      = resolved_group_held;
 
       // CORRELATIONS
       for (parity = 0; parity < 2; parity = parity + 1) begin : g_correlation
-        wire correlation_clk;
+        wire       correlation_clk;
+        reg [31:0] value;
 
         demod_clock_gate u_correlation_clock_gate (
           .clk         (clk),
@@ -263,8 +300,10 @@ module demod_fit #(
         );
 
         always @(posedge correlation_clk)
-          correlation[2*side + parity] <= {saturate17(resolved_imag[side], resolved_carry_imag[side]),
-                                           saturate17(resolved_real[side], resolved_carry_real[side])};
+          value <= {saturate17(resolved_imag_held, resolved_carry_imag_held),
+                    saturate17(resolved_real_held, resolved_carry_real_held)};
+
+        assign correlation[2*side + parity] = value;
       end
 
       demod_clock_gate u_scaled_clock_gate (
@@ -275,7 +314,9 @@ module demod_fit #(
       );
 
       always @(posedge scaled_clk)
-        scaled[side] <= r3_first[side];
+        scaled_held <= r3_first[side];
+
+      assign scaled[side] = scaled_held;
 
       // OPERANDS
       wire [3:0]  op_kind  = op[side][TAG_WIDTH-1:TAG_WIDTH-4];

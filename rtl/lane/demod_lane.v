@@ -240,8 +240,8 @@ module demod_lane #(
 
   // BANKS
   reg  [3:0]  write_enable;
-  reg  [7:0]  write_address [0:3];
-  reg  [31:0] write_data [0:3];
+  wire [7:0]  write_address [0:3];
+  wire [31:0] write_data [0:3];
 
   demod_bank u_bank0 (
     .clk           (clk),
@@ -318,6 +318,8 @@ module demod_lane #(
       wire                 ingest1    = (kind3_1 == KIND_INGEST) & (r3_tag[1][8] == w[1]) & (^r3_tag[1][7:0] == w[0]);
       wire                 subtract   = (kind3_0 == KIND_SUB_APPLY) & (apply_bank == w);
       wire                 write_clk;
+      reg  [7:0]           address;
+      reg  [31:0]          data;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -337,20 +339,23 @@ module demod_lane #(
 
       always @(posedge write_clk) begin
         if (transform) begin
-          write_address[w] <= first ? own_tag[15:8] : own_tag[7:0];
-          write_data[w]    <= first ? r3_first[w / 2] : r3_second[w / 2];
+          address <= first ? own_tag[15:8] : own_tag[7:0];
+          data    <= first ? r3_first[w / 2] : r3_second[w / 2];
         end else if (subtract) begin
-          write_address[w] <= {apply_bin[1], apply_bin[9:3]};
-          write_data[w]    <= {difference(bank_data[w][31:16], r3_first[0][31:16]),
-                               difference(bank_data[w][15:0], r3_first[0][15:0])};
+          address <= {apply_bin[1], apply_bin[9:3]};
+          data    <= {difference(bank_data[w][31:16], r3_first[0][31:16]),
+                      difference(bank_data[w][15:0], r3_first[0][15:0])};
         end else if (ingest1) begin
-          write_address[w] <= {r3_tag[1][9], r3_tag[1][7:1]};
-          write_data[w]    <= r3_first[1];
+          address <= {r3_tag[1][9], r3_tag[1][7:1]};
+          data    <= r3_first[1];
         end else begin
-          write_address[w] <= {r3_tag[0][9], r3_tag[0][7:1]};
-          write_data[w]    <= r3_first[0];
+          address <= {r3_tag[0][9], r3_tag[0][7:1]};
+          data    <= r3_first[0];
         end
       end
+
+      assign write_address[w] = address;
+      assign write_data[w]    = data;
     end
   endgenerate
 
