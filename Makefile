@@ -41,7 +41,7 @@ $(KIT)/kit.tcl: $(KIT)/kit.inputs
 define stage
 $(BUILD)/$(1)/$(basename $(2)).inputs: FORCE $(4)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl $(RC_TABLE_$(1)) flow/scripts/rc_spread.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc $(KIT)/kit.tcl $(4)
+	@$(STAMP) $$@ flow/scripts/$(3) flow/scripts/load.tcl $(RC_TABLE_$(1)) flow/scripts/rc_spread.tcl flow/margins.tcl flow/$(1)/settings.tcl flow/sdc/$(1).func.sdc flow/sdc/$(1).shift.sdc $(KIT)/kit.tcl $(4)
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/$(basename $(2)).inputs
 	@echo "$(1): $(basename $(2))"
@@ -140,7 +140,7 @@ check-floorplan: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
 # TEST
 # What CI runs on every landing: the model's tests, the function checks of both levels with mutants and coverage,
 # the lane through placement with the floorplan check, the four-state reset run, the butterfly's equivalence with its
-# previous RTL, and the early constraint runs of both placed levels.
+# previous RTL, the gated lane in lock-step with release 1.0's, and the early constraint runs of both placed levels.
 .PHONY: test
 test:
 	python3 tests/test_model.py
@@ -149,7 +149,7 @@ test:
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/demod_lane.toml --only lock,design,bench -j 8
 	$(MAKE) ci-flow check-floorplan top-place LANE_VIEWS_FROM=7_place
-	$(MAKE) check-xprop check-butterfly-equiv
+	$(MAKE) check-xprop check-butterfly-equiv check-gating-equiv
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
 include flow/backend.mk
@@ -213,7 +213,7 @@ signoff: handoff
 	( top=0; signoff run signoff/demod.toml -j 8 > $(BUILD)/signoff_demod.log 2>&1 || top=$$?; echo $$top > $(BUILD)/signoff_demod.status ) & \
 	for check in check-floorplan check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
 		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop check-butterfly-equiv \
-		check-sim-bad; do \
+		check-gating-equiv check-sim-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	wait; \

@@ -11,7 +11,7 @@ TOP_REPORTS := flow/scripts/reports.tcl flow/demod/reports.tcl
 define top_stage
 $(TOP)/$(basename $(1)).inputs: FORCE $(3) $(LANE_VIEWS)
 	@mkdir -p $$(@D)
-	@$(STAMP) $$@ $(2) flow/scripts/load.tcl $(RC_TABLE_demod) flow/margins.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc $(KIT)/kit.tcl $(3) $(LANE_VIEWS)
+	@$(STAMP) $$@ $(2) flow/scripts/load.tcl $(RC_TABLE_demod) flow/margins.tcl flow/demod/settings.tcl flow/sdc/demod.func.sdc flow/sdc/demod.shift.sdc $(KIT)/kit.tcl $(3) $(LANE_VIEWS)
 
 $(TOP)/$(1): $(TOP)/$(basename $(1)).inputs
 	@echo "demod: $(basename $(1))"

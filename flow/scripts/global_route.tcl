@@ -53,6 +53,15 @@ check_placement -verbose
 check_antennas -report_file $reports/9_groute.antennas
 global_connect
 
+# CLOSING REPAIR
+# Hold repair and the second route leave setup short of the stage's own estimate (-0.090 ns on the gated lane), so
+# a last round of sizing and pin swaps closes it here instead of leaving it to the repair stage after routing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin [stage_target $design groute] -repair_tns 100 -sequence "sizeup,swap"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_groute.congestion_closing.rpt
+
 # REPORTS
 estimate_parasitics -global_routing
 report_stage 9_groute
