@@ -25,9 +25,31 @@ codes 0 to 3, addend and product extremes, products within two of every
 saturation and rounding boundary, random clears and resets, agreed in every
 output over 66,000 cycles, and the new module matched the specification's
 rounding in 44,881 checked results. It found two faults in
-``make check-butterfly-equiv``, G1 and G2 below. The table keeps the failing
-case, the fix and the test or run that covers it. A cover marked "planned" is
-not yet run.
+``make check-butterfly-equiv``, G1 and G2 below.
+
+Release 1.1 gates the lane's clocks (an RTL change after freeze, for the power
+that the release 1.0 sign-off reports). The gating plan had one review round
+by a reader given the requirements, the specification and the gated RTL, with
+no part in the plan and without its own checks. It showed no failing case.
+The gated lane and release 1.0's lane ran side by side in Icarus on the same
+inputs (tones, noise, full-scale and zero samples, gaps on ``smp_valid``,
+stalls on ``rpt_ready``, table strobes while busy, aborts and resets at
+random points) for about 258,000 cycles, 60 bursts and 42 reports over seven
+seeds, with every output compared twice a cycle and no mismatch. That bench
+failed on a copy whose bank write gate missed the subtraction's writes. A
+model of the gate saw no glitch and no unknown enable captured after reset,
+and every one of the 42 gates passed all 25 clock edges in a window with
+``scan_en``, ``scan_mode`` or both high. The round ran no netlist, timing or
+formal check, and did not compare outputs in scan test mode, where the
+specification leaves them undefined. The round read the RTL of ``cbf6645``.
+The later change of its gated arrays to one register a generate block
+(``6820809``) came after it and is covered by ``make check-gating-equiv``
+alone. A trial build of the reviewed RTL ran beside the round; the release
+build started after it. Findings H1 to H5 are the review of release 1.0's
+power and flow that release 1.1 answers.
+
+The table keeps the failing case, the fix and the test or run that covers it.
+A cover marked "planned" is not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +253,45 @@ not yet run.
      - The proof models unknown values (``-undef``) and reads the RTL with
        ``read_slang``, as synthesis does.
      - bad copy ``unknown.patch`` in ``make check-butterfly-equiv``
+
+   * - H1
+     - The lane's clock tree is chains of ``buf_16`` at fanout one or two,
+       13 levels from the port to a leaf, 25.9 mW a lane at release 1.0.
+     - high
+     - The tree takes ``buf_2`` to ``buf_16``, gives no dummy loads, and its
+       buffers are sized from their loads after it is built.
+     - tree record before and after (``runs/clock_tree.rst``), sign-off
+       power and ``clocks`` at both levels
+   * - H2
+     - The lane has no clock gate, so 4,059 registers take 23 mW a lane in
+       their clock pins, loaded or not.
+     - high
+     - 42 clock gates over 2,097 registers, chosen from the workload's load
+       fractions against each gate's cost.
+     - activity and decision tables (``runs/clock_gating.rst``),
+       ``make check-gating-equiv``, sign-off power before and after
+   * - H3
+     - Four stage margins are below zero (lane placement -0.06 ns, clock
+       tree -0.09 ns, global route -0.16 ns, the top's clock tree
+       -0.40 ns), so a stage can end below zero on its own estimate and
+       lean on a later stage's repair.
+     - medium
+     - A derived margin is never below zero (``doc/flow.rst``), and the lane's
+       global route ends with a sizing round that closes its own estimate.
+     - ``make check-stage-margins`` on the release 1.1 build
+   * - H4
+     - The stages time a view that no sign-off mode has: the scan controls
+       free at the functional clock. At the top's clock tree it reports
+       -2.992 ns over 290 endpoints from ``scan_mode`` and ``scan_en``,
+       against -0.239 ns in mission mode.
+     - medium
+     - Every stage from placement on times and repairs both sign-off modes
+       at both corners. Electrical repair still sees the shift enable free.
+     - ``runs/stage_modes.rst`` (0 endpoints timed from the scan controls)
+   * - H5
+     - The top's single-size drivers on long nets of the APB read path have
+       a correlation scatter that no step of the flow bounds.
+     - note
+     - Global route gives every single-size driver with more than 30 fF on
+       its net a buffer beside it.
+     - ``make check-correlation-demod`` on the release 1.1 build

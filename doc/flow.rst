@@ -54,7 +54,8 @@ Production cells
 Synthesis and repair leave out the weakest and the strongest drive of each
 function that comes in three or more drives. The strongest buffer and
 inverter serve the clock tree alone, and the delay cells serve hold repair
-alone. The 8x buffer stays available to logic, since the spine's broadcast
+alone. The clock tree takes every buffer from ``sg13g2_buf_2`` up, so that
+each of its buffers can be sized from what it drives. The 8x buffer stays available to logic, since the spine's broadcast
 nets run across half the die. Scan flops enter by the scan swap, never by
 mapping.
 
@@ -114,10 +115,15 @@ has three ``clk`` chains and one ``pclk`` chain. A chain never ends on a flop
 whose output feeds one flop's data pin alone, which covers every
 synchroniser's first stage.
 
-The flow reads the mission mode's constraints with the scan controls left
-free, so that placement repairs the shift enable's tree and later hold repair
-sees the shift paths. Sign-off holds them by case analysis in each mode, and
-the lane's timing views are written with them held low.
+Every stage from placement on times and repairs the two sign-off modes at
+the slow and the fast corner: mission mode with ``scan_en`` and
+``scan_mode`` held low, and shift at 40 ns with both held high, each from its
+own SDC. Hold repair therefore sees the shift paths at the fast corner.
+Electrical repair runs with the scan controls released, since it passes over
+nets that every mode holds constant, and it must still buffer the shift
+enable's net of over 4,000 pins. Global placement and the scan stitch keep
+the mission constraints with the controls free. The timing views are written
+in mission mode (``runs/stage_modes.rst``).
 
 Back end
 --------
@@ -132,13 +138,17 @@ The lane's back end runs one stage a session, as the front end does:
      - Work
    * - Clock tree
      - ``cts.tcl``
-     - Builds the tree on the registers alone, then clocks each SRAM from a
-       buffer of its own on the branch that brings it about 0.5 ns ahead of
-       the registers' mean, and repairs setup and hold.
+     - Builds the tree on the registers and the clock gates, splits every
+       clock net of more than eight loads that the builder leaves, sizes its
+       buffers from their loads (each leaf to 0.13 ns of slew at the slow
+       corner, each level above it to one size at 0.20 ns), then clocks each
+       SRAM from a buffer of its own on the branch that brings it about
+       0.5 ns ahead of the registers' mean, and repairs setup and hold.
    * - Global route
      - ``global_route.tcl``
      - Routes, repairs long wires and slews over 1.0 ns, setup and hold on
-       the routed estimate, and puts in antenna diodes.
+       the routed estimate, and puts in antenna diodes. A last round of
+       sizing then closes setup on the stage's own estimate.
    * - Detailed route
      - ``detail_route.tcl``
      - Routes, then repairs antennas for up to three rounds.
@@ -164,7 +174,11 @@ H to the four lane pins with the spine registers balanced against the lanes'
 insertion, global route with antenna cells at the lane pins, detailed route,
 a repair stage, fill, final, GDS with the routed lane merged. They differ
 from the lane's in two ways. Global-route repair mends slew and capacitance
-but does not buffer long wires again, since the tree stage has. The repair
+but does not buffer long wires again, since the tree stage has. Global
+route gives every single-size driver (``nand3_1``, ``a221oi_1``, ``xnor2_1``
+and the like) with more than 30 fF on its net a buffer beside it, so that no
+cell that repair can't size drives a long wire whose capacitance the
+estimate misjudges. The repair
 stage judges setup in mission mode, with ``scan_en`` and ``scan_mode`` low,
 and puts a buffer beside each weak driver whose routed net passes 1.5 ns of
 slew.
@@ -196,9 +210,12 @@ always buffers).
 Two figures a stage are derived from a level's routed run
 (``make derive-margins-LEVEL``), over the 500 worst extracted endpoints:
 
-- The margin is the stage's WNS less the extracted WNS, rounded up to 10 ps.
-  It is negative where the stage's estimate is pessimistic. A stage meets its
-  margin when its WNS is at least the margin (``make check-stage-margins``).
+- The margin is the stage's WNS less the extracted WNS, rounded up to 10 ps,
+  and never below zero. Where the stage's estimate is pessimistic the offset
+  is negative, and a negative margin would let the stage end with negative
+  slack on its own estimate and lean on a later stage's repair. A stage meets
+  its margin when its WNS is at least the margin
+  (``make check-stage-margins``).
 - The target is the larger of that offset and the 90th percentile of the
   per-endpoint differences, never below zero. ABC's delay target is the
   period less the synthesis target, and placement, the clock tree and global
@@ -415,9 +432,13 @@ The settings that differ from the tools' defaults, by stage:
        placement margin, no rebuffering
      - Rebuffering strings dozens of buffers along side paths on this kit.
    * - Clock tree
-     - ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only, clusters of eight
-       sinks within 60 um
-     - The clock cells of the cell list, and the fanout limit of 8.
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``, clusters of eight sinks within
+       60 um on ``sg13g2_buf_2`` leaves, no dummy loads, then every buffer
+       sized from its loads, leaves one by one and each level above to one
+       size
+     - The builder characterises its wires with the strongest buffer of its
+       list and put ``buf_16`` on nets of one or two loads. A level of one
+       size keeps its branches balanced. The fanout limit of 8 binds clocks.
    * - Clock tree
      - SRAM clocks taken from a branch about 0.5 ns ahead of the registers
      - The SRAM read takes 5.3 ns at slow, and its inputs need up to 0.8 ns

@@ -100,3 +100,45 @@ proc net_slew {name} {
     }
     return $worst
 }
+
+# Splits every clock net with more loads than the kit's fanout limit among buffers of its own, each taking up to
+# limit loads that lie next to each other from west to east. The builder leaves the first net of a small gated
+# tree at up to 16 loads.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set count 0
+    for {set round 0} {$round < 4} {incr round} {
+        set wide {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set loads [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+            if {[llength $loads] > $limit} {
+                lappend wide [list $net $loads]
+            }
+        }
+        if {![llength $wide]} {
+            break
+        }
+        foreach item $wide {
+            lassign $item net loads
+            set placed [lmap iterm $loads {lassign [$iterm getAvgXY] found x y; list $x $y $iterm}]
+            set placed [lsort -integer -index 0 $placed]
+            for {set first 0} {$first < [llength $placed]} {incr first $limit} {
+                set group [lrange $placed $first [expr {$first + $limit - 1}]]
+                set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+                set pins [lmap load $group {
+                    set iterm [lindex $load 2]
+                    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }]
+                insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 \
+                    -buffer_name clkbuf_split_$count -net_name clknet_split_$count \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                incr count
+            }
+        }
+    }
+    puts "clock fanout: $count buffers split nets of more than $limit loads"
+}

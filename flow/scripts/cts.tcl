@@ -27,13 +27,15 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the clock nets too, so a leaf drives eight registers at most. The builder gives
 # no dummy loads, since they only balance the levels it buffers. Its buffers are then sized from their loads: the
-# slow corner's 0.16 ns at the registers' clock pins is about 0.11 ns at the typical one, inside sign-off's 150 ps.
+# slow corner's 0.13 ns at the registers' clock pins kept the extracted typical slew inside sign-off's 150 ps,
+# where 0.16 ns left one pin at 154 ps.
 set_dont_use $kit(dont_use,cts)
 clock_tree_synthesis -buf_list $kit(clock_cells) -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_2 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -repair_clock_nets \
     -dont_use_dummy_load
 source $::env(FLOW_DIR)/scripts/clock_sizing.tcl
-size_clock_tree clk clkbuf_* 0.16 0.20
+split_clock_fanout 8
+size_clock_tree clk clkbuf_* 0.13 0.20
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
