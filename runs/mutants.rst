@@ -210,3 +210,103 @@ Not run
   for this branch.
 - The placement, four-state, butterfly equivalence and early constraint
   runs of ``make test``, which the change does not touch.
+
+Survivor 10 of release 1.1
+--------------------------
+
+The gated lane's draw left mutant 10, the test pin (``SCE``) of the clock
+gate ``u_fit.g_kernel[1].u_kernel_clock_gate`` stuck at 0. The
+specification (Clock gating) requires that ``scan_en`` or ``scan_mode``
+opens every gate. The interface (Resets) leaves the lane's results undefined
+in the scan test mode, so no bench can expect a value at the ports, and both
+benches hold the scan inputs low.
+
+The new bench ``tb/gating/test_mode_tb.sv`` (top
+``demod_lane_test_mode_tb``, run ``+test=test_mode``, listed under
+``[[extra_bench]]``) checks the gates themselves. It binds a probe into the
+kit cell ``sg13g2_slgcp_1``, which counts the rising edges of ``GCLK`` and
+the cycles in which ``GATE`` is high. A reference through ``dut`` cannot be
+used, because the mutant runs simulate a flattened copy of the lane in which
+only the cell instances keep their names. Each probe reports its own path,
+and the bench matches the paths to its list of the 42 gates and fails on a
+gate that is missing, found twice or not in the list. After a reset in
+mission mode, windows of 100 clocks follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - ``scan_en``
+     - ``scan_mode``
+     - Required of every gate
+   * - Mission mode, lane idle after reset
+     - 0
+     - 0
+     - no edge where the enable stays low
+   * - Scan shift
+     - 1
+     - 0
+     - 100 of 100 edges
+   * - Scan test mode
+     - 0
+     - 1
+     - 100 of 100 edges
+   * - Both
+     - 1
+     - 1
+     - 100 of 100 edges
+   * - Mission mode, after a further reset
+     - 0
+     - 0
+     - no edge where the enable stays low
+
+All 42 enables are low in both idle windows, so all 42 gates are judged
+there. The run takes about 550 cycles.
+
+The bench was built with Verilator against the RTL and against two scratch
+copies of it. With the test pin of ``u_report.u_entry_clock_gate`` tied to
+0 it fails in the three scan windows::
+
+    BENCH FAIL test=test_mode time=1664.465 ns cycle=222: scan_en=1 scan_mode=0: gate u_report.u_entry_clock_gate passed 0 of 100 clock edges
+    BENCH FAIL test=test_mode time=2475.545 ns cycle=330: scan_en=0 scan_mode=1: gate u_report.u_entry_clock_gate passed 0 of 100 clock edges
+    BENCH FAIL test=test_mode time=3286.625 ns cycle=438: scan_en=1 scan_mode=1: gate u_report.u_entry_clock_gate passed 0 of 100 clock edges
+
+With the test pin of ``u_sequencer.u_subtraction_clock_gate`` tied to 1 it
+fails in both mission windows (``passed 100 clock edges with its enable
+low``). The RTL passes. In the sign-off's mutant runs the bench fails on
+mutant 10 in the same way::
+
+    BENCH FAIL test=test_mode time=1664.465 ns cycle=222: scan_en=1 scan_mode=0: gate u_fit.g_kernel[1].u_kernel_clock_gate passed 0 of 100 clock edges
+
+``signoff run signoff/demod_lane.toml --only lock,design,bench,coverage,mutants -j 4``
+before and after the new bench gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Mutant 10
+     - ``10,all,survived``
+     - ``10,all,caught,demod_lane_test_mode_tb.test=test_mode``
+   * - All modules
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
+   * - Control
+     - 19 of 20, survivor 105
+     - 19 of 20, survivor 105
+   * - Coverage, lines and branches
+     - 683 of 684, 329 of 330
+     - 683 of 684, 329 of 330
+
+Limits of the check:
+
+- The sign-off's ``bench`` check runs only the design's own bench, so the
+  new run is built and run only by the coverage and mutant checks. Under the
+  release bars extra benches do not count, and mutant 10 stays a survivor
+  there (96.7% by the design's own bench alone).
+- The probe sees the kit cell's pins in RTL simulation. The scan shift
+  simulation on the stitched netlist (``make check-scan-shift``) was not run
+  here.
+- Survivor 105 was not given a new test.

@@ -72,6 +72,12 @@ top = "demod_lane_tb"
 files = ["tb/demod_lane_tb.sv"]
 plusargs = ["+test=busy_port", "+test=abort"]
 
+# Scan modes must open every clock gate, which no port shows, so this bench counts each gate's clock edges.
+[[extra_bench]]
+top = "demod_lane_test_mode_tb"
+files = ["tb/gating/test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/demod_lane.func.sdc"]
