@@ -142,3 +142,46 @@ proc split_clock_fanout {limit} {
     }
     puts "clock fanout: $count buffers split nets of more than $limit loads"
 }
+
+# Gives every register that the builder hangs on a net of buffers a leaf buffer of its own, as its neighbours
+# have. On such a net a register sees the trunk's slew and stands a leaf ahead of the rest: on the first release
+# 1.1 build two of them read 216 ps at the typical corner, against sign-off's 150 ps.
+proc leaf_stray_sinks {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set buffers 0
+        set strays {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                incr buffers
+            } elseif {![string match *lgcp* $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend strays $iterm
+            }
+        }
+        if {!$buffers || ![llength $strays]} {
+            continue
+        }
+        set xs 0
+        set ys 0
+        foreach iterm $strays {
+            lassign [$iterm getAvgXY] found x y
+            incr xs $x
+            incr ys $y
+        }
+        set pins [lmap iterm $strays {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_2 \
+            -buffer_name clkbuf_stray_$count -net_name clknet_stray_$count \
+            -location [list [ord::dbu_to_microns [expr {$xs / [llength $strays]}]] \
+                [ord::dbu_to_microns [expr {$ys / [llength $strays]}]]]
+        incr count
+    }
+    puts "clock strays: $count leaf buffers for registers on nets of buffers"
+}

@@ -35,6 +35,7 @@ clock_tree_synthesis -buf_list $kit(clock_cells) -root_buf sg13g2_buf_16 -sink_c
     -dont_use_dummy_load
 source $::env(FLOW_DIR)/scripts/clock_sizing.tcl
 split_clock_fanout 8
+leaf_stray_sinks
 size_clock_tree clk clkbuf_* 0.13 0.20
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
