@@ -278,7 +278,8 @@ A cover marked "planned" is not yet run.
      - medium
      - A derived margin is never below zero (``doc/flow.rst``), and the lane's
        global route ends with a sizing round that closes its own estimate.
-     - ``make check-stage-margins`` on the release 1.1 build
+     - ``make check-stage-margins`` on the build of ``0a28e3d``: every stage
+       meets its margin but the lane's global route, 3 ps short (pending)
    * - H4
      - The stages time a view that no sign-off mode has: the scan controls
        free at the functional clock. At the top's clock tree it reports
@@ -294,4 +295,5 @@ A cover marked "planned" is not yet run.
      - note
      - Global route gives every single-size driver with more than 30 fF on
        its net a buffer beside it.
-     - ``make check-correlation-demod`` on the release 1.1 build
+     - ``make check-correlation-demod`` on the build of ``0a28e3d``: largest
+       difference -0.409 ns (-0.439 ns at 1.0), none beyond 0.601 ns

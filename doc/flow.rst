@@ -230,13 +230,10 @@ the second kind. A margin at the percentile would ask the stage's WNS to
 carry losses that its own worst paths do not have, and build B missed such
 margins at every stage of both levels.
 
-The margins come from the build of commit ``1b48e8b`` in a clone whose
-build folder started empty at ``4c89d0a`` (the lane at eight threads,
-extracted WNS +0.076 ns; the top at six, +0.246 ns), with slews held to
-1.0 ns at global route. The targets come from build B (``96f0cf7``) and stay
-as they are, so that the flow on which the margins were derived does not
-change. That build would move them by -0.09 to +0.51 ns (lane 2.90, 0.40,
-0.27 and 0.02 ns; top 3.93, 1.11, 0.33 and 0.27 ns).
+The margins come from the clean build of commit ``0a28e3d`` (release 1.1,
+the lane at eight threads, extracted WNS +0.100 ns; the top at six,
++0.447 ns). The targets come from build B (``96f0cf7``) and stay as they
+are.
 
 .. list-table::
    :header-rows: 1
@@ -247,30 +244,32 @@ change. That build would move them by -0.09 to +0.51 ns (lane 2.90, 0.40,
      - Top WNS, WNS offset, 90% offset
      - Top margin, target
    * - Synthesis
-     - +1.158, +1.083, +2.891 ns
-     - +1.09, 2.74 ns
-     - +2.194, +1.948, +3.930 ns
-     - +1.95, 3.42 ns
+     - +0.594, +0.494, +2.785 ns
+     - +0.50, 2.74 ns
+     - +2.203, +1.756, +4.755 ns
+     - +1.76, 3.42 ns
    * - Placement
-     - +0.013, -0.063, +0.393 ns
-     - -0.06, 0.28 ns
-     - +0.410, +0.164, +1.104 ns
-     - +0.17, 0.87 ns
+     - +0.163, +0.063, +0.304 ns
+     - +0.07, 0.28 ns
+     - +0.573, +0.126, +0.836 ns
+     - +0.13, 0.87 ns
    * - Clock tree
-     - -0.021, -0.097, +0.262 ns
-     - -0.09, 0.23 ns
-     - -0.155, -0.402, +0.324 ns
-     - -0.40, 0.42 ns
+     - +0.035, -0.064, +0.233 ns
+     - +0.00, 0.23 ns
+     - +0.384, -0.063, +0.382 ns
+     - +0.00, 0.42 ns
    * - Global route
-     - -0.087, -0.163, +0.014 ns
-     - -0.16, 0.00 ns
-     - +0.433, +0.187, +0.267 ns
-     - +0.19, 0.31 ns
+     - -0.003, -0.103, -0.057 ns
+     - +0.00, 0.00 ns
+     - +0.320, -0.128, +0.065 ns
+     - +0.00, 0.31 ns
 
-The lane's estimates from placement to global route read slightly
-pessimistic on the worst path (negative offsets). The top's placement and
-global route read optimistic, and its clock-tree stage 0.40 ns pessimistic
-(WNS -0.155 ns, which the global-route stage's repair took to +0.433 ns).
+At the clock tree and global route both levels read pessimistic on the worst
+path, so those margins are held at zero. The lane's global route ends at
+-0.003 ns on one endpoint after its closing round, 3 ps short of its margin.
+At release 1.0 the margins were lane 1.09, -0.06, -0.09 and -0.16 ns and top
+1.95, 0.17, -0.40 and 0.19 ns, from the build of ``1b48e8b``.
+
 With the lane mapped for delay (``flow/scripts/abc_delay.abc``), ABC's delay
 target now changes the netlist, which Yosys's default script did not: its
 area rewriting had folded the prefix adders into ripples before mapping

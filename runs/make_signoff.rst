@@ -419,3 +419,73 @@ reports and logs, and the README gives them from this run.
 
 ``.ci/run`` passed on clean clones with an empty ``HOME``: ``cc5d5c1`` in
 840 s and ``a6d21d3``, which holds every change of the test path, in 582 s.
+
+Build of 0a28e3d
+----------------
+
+Release 1.1's changes (clock trees sized from their loads, lane clock
+gating, stages in both sign-off modes, weak-driver buffers at the top's
+global route, a closing sizing round at the lane's global route) came
+together at ``0a28e3d``. ``make signoff`` ran there from 19:51 on a fresh
+clone whose ``build/`` was a link to a new, empty folder, with the lane at
+eight threads and the top at six. The hand-off took 77 min; the lane's
+sign-off ran from 21:09 to 21:33 and the top's to 21:40.
+
+.. code-block:: text
+
+   FAIL  antenna   nets: 1 nets break an antenna rule: clknet_3_0_0_u_report.entry_clk on Metal2
+                   at u_report.entry[0]$_DFF_P_/CLK (ratio 220.51, at most 200.00)
+   FAIL  clocks    slew/func/typ_1p20V_25C: 215.58 ps (at most 150), bank_read_address[14]$_DFF_P_/CLK;
+                   2 of 4059 pins over
+   PASS  lvs       11 of 11 items passed
+   PASS  drc       3 of 3 items passed, 1325 s
+   FAIL  goals     pending/power_mw: nothing fails under the pending row demod_lane:goals:power_mw
+   FAIL  record    cell_area_um2, power_mw (44.981, recorded as 72.119), synth_cells
+   SIGNOFF FAIL demod_lane (not signed off): 26 passed; failed: antenna, clocks, goals, record
+
+   FAIL  levels    demod_lane: .../signoff/demod_lane/report.json says FAIL
+   FAIL  goals     pending/power_mw: nothing fails under the pending row demod:goals:power_mw
+   FAIL  record    cell_area_um2, excepted_endpoints (3248, recorded as 3256), power_mw (189.72)
+   SIGNOFF FAIL demod (not signed off): 28 passed; failed: levels, goals, record
+
+Both power goals are met, so their pending rows went. The record figures
+were written to ``runs/signoff.csv`` by
+``signoff run ... --only bench,size,placement,routing,timing,power --record``
+on the same build, from a second clone of the same commit, so that the
+checks that make those figures ran again. The lane's run there repeated
+the ``clocks`` failure.
+
+Own checks on that build. The correlation, port clocks and utilisation
+checks and the margin derivation ran from the second clone at 21:15, beside
+the top's stages; the rest come from the ``make signoff`` run itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-correlation-demod_lane``
+     - PASS, mean -0.128 ns, largest -0.466 ns, none beyond 0.601 ns
+   * - ``check-correlation-demod``
+     - PASS, mean -0.033 ns, largest -0.409 ns, none beyond
+   * - ``check-port-clocks``
+     - PASS, clk skew 0.791 ns slow and 0.386 ns fast, pclk 0.130 and 0.044 ns
+   * - ``check-utilisation``
+     - clean, lane 49.3% placed and 52.6% final, channels 39.84 um
+   * - ``check-flat-timing``
+     - FAIL, fast hold -0.002 ns on two top inputs (``s_axis_tlast`` to
+       ``u_sample_buffer.skid_payload[56]``, ``s_axis_tuser[1]`` to
+       ``dispatch_index[1]``) in both modes; mission setup +0.100 ns
+   * - ``check-stage-margins-demod_lane``
+     - FAIL against 1.0's margins (synthesis +0.594 ns under +1.09 ns).
+       Against the margins derived from this build it misses only at
+       global route, -0.003 ns against 0.00 ns
+   * - ``derive-margins``
+     - lane 0.50, 0.07, 0.00, 0.00 ns; top 1.76, 0.13, 0.00, 0.00 ns
+       (offsets below zero at the clock tree and global route of both
+       levels)
+
+The scan shift, four-state, butterfly and gating equivalence, timing and
+simulation bad-input checks were still running in that ``make signoff``
+when the commit that records it was made; their results are not recorded
+here.
