@@ -115,3 +115,40 @@ which the sizing holds to the trunk's 0.20 ns, and that net runs about
 stage then estimates 87 ps at worst at the typical corner instead of 128 ps,
 and the slow corner's latency spread falls from 0.86 to 0.73 ns. That
 commit has not been run to sign-off.
+
+The top
+-------
+
+The top's ``clk`` tree is the hand-built H to the four lane pins, the spine
+and gate chains that bring the top's registers to the lanes' insertion, and
+the builder's trees below them. Figures from the sign-off runs of the clean
+builds of ``513a607`` and ``0a28e3d``, levels and cells from
+``flow/scripts/tree_levels.tcl`` on the final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.0 (``513a607``)
+     - Release 1.1 build (``0a28e3d``)
+   * - ``clk`` levels, port to register
+     - 27, gates included
+     - 29, gates included
+   * - ``clk`` cells
+     - 804 ``buf_16``, 42 ``buf_8``, 32 gates
+     - 2 ``buf_16``, 165 ``buf_8``, 328 ``buf_4``, 21 ``buf_2``, 32 gates
+   * - ``pclk`` levels
+     - 6 (31 ``buf_16``, 1 ``buf_8``)
+     - 4
+   * - Clock latency, skew (sign-off, the top's own registers)
+     - 3.967, 0.352 ns
+     - 4.361, 0.437 ns
+   * - Clock power (``clock_power_mw``)
+     - 8.85 mW
+     - 4.12 mW
+   * - The top's own power
+     - 14.66 mW
+     - 9.79 mW
+
+The chains grew by three buffers each, since the gated lane's insertion is
+about 0.3 ns later than release 1.0's.
