@@ -485,7 +485,10 @@ the top's stages; the rest come from the ``make signoff`` run itself.
        (offsets below zero at the clock tree and global route of both
        levels)
 
-The scan shift, four-state, butterfly and gating equivalence, timing and
-simulation bad-input checks were still running in that ``make signoff``
-when the commit that records it was made; their results are not recorded
-here.
+In the ``make signoff`` run itself, by 22:01: ``check-floorplan`` clean,
+``check-stage-margins-demod`` passing 1.0's margins, every case of
+``check-timing-cases`` as expected, ``check-scan-shift`` passing (the lane's
+4 chains of 4,059 flops and the top's 20 chains of 18,245), ``check-xprop``
+and ``check-butterfly-equiv`` passing. ``check-gating-equiv`` and
+``check-sim-bad`` were still running when the commit that records the run
+was made, so their results on this build are not recorded here.

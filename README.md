@@ -117,11 +117,11 @@ estimates for the macros.
 | Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
 | Global route overflow | none | 0 at both levels | met |
 
-The outlines are those of release 1.0. The own checks that ran after the two
-sign-off runs (scan shift, four-state run, butterfly and gating equivalence,
-timing and simulation bad inputs, floorplan) are reported in
-`runs/make_signoff.rst` as far as the run had reached when this commit was
-made.
+The outlines are those of release 1.0. In the same run the floorplan rule,
+the timing bad-input cases, the scan shift (lane 4 chains, top 20), the
+four-state run and the butterfly's equivalence passed. The gating lock-step
+and the simulation bad inputs had not finished when this commit was made
+(`runs/make_signoff.rst`).
 
 ## Closed and open
 
