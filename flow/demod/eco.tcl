@@ -32,12 +32,14 @@ report_stage 11_eco_before
 report_mission_setup 11_eco_before
 
 # PORT HOLD
-# With the lanes' registers in view, the flat link finds the mean clock arrival, and so the inputs' reference, 0.13 ns
-# earlier at the fast corner than the top alone does, and s_axis_tlast missed hold there by 10 ps. The clk inputs are
-# judged and repaired for hold as if they changed 0.15 ns before the top's own reference.
+# With the lanes' registers in view, the flat link finds the mean clock arrival, and so the inputs' reference, earlier
+# at the fast corner than the top alone does: 0.13 ns on the ungated lanes, when s_axis_tlast missed hold there by
+# 10 ps, and 0.20 ns on the gated lanes of 0a28e3d (flat -0.002 ns against the top's own +0.202 ns on that input).
+# The clk inputs are judged and repaired for hold as if they changed 0.25 ns before the top's own reference, as at
+# global route.
 set clk_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
 in_modes {
-    set_input_delay {*}[at_mean_arrival clk] -min -0.15 $clk_inputs
+    set_input_delay {*}[at_mean_arrival clk] -min -0.25 $clk_inputs
 }
 
 set setup_worst [mode_worst func max]
@@ -138,7 +140,7 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
 # Three rounds took the top's breaks from 10 to 1, and the last (an input's hold buffer at a ratio of 423) reached
 # the GDS. Repair goes on for up to six rounds, and the stage fails on a break that is left.

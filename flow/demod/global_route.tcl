@@ -69,7 +69,7 @@ check_placement -verbose
 # channels, and on TopMetal1 between the lanes' supply straps. Metal3 and Metal5 keep more of their tracks than
 # the kit's usual 0.5 and 0.15 leave, since they alone carry the spine's nets west to east. The channel between
 # lanes 0 and 1 carries the 87 nets from the north edge on its Metal2, Metal4 and TopMetal1 tracks.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -146,10 +146,11 @@ puts "weak drivers: $weak buffered"
 estimate_parasitics -global_routing
 # Flat timing counts the lanes' registers into the mean clock arrival that the port budgets start from, and at
 # the fast corner reads hold from the clk inputs 66 ps worse than this run does (three sample registers at -26 ps
-# on the top of commit e275013). Hold repair therefore takes those inputs 0.1 ns early, and the constraint's
-# own 0.0 ns comes back after it.
+# on the top of commit e275013). With the gated lanes the gap grew: on the clean make signoff of 0a28e3d the flat
+# link read s_axis_tlast's hold at -0.002 ns where the top's own sign-off read +0.202 ns. Hold repair therefore
+# takes those inputs 0.25 ns early, and the constraint's own 0.0 ns comes back after it.
 in_modes {
-    set_input_delay {*}[at_mean_arrival clk] -min -0.1 $clk_flow_inputs
+    set_input_delay {*}[at_mean_arrival clk] -min -0.25 $clk_flow_inputs
 }
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10

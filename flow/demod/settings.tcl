@@ -21,6 +21,8 @@ set pin_layers {Metal2 Metal4}
 # ROUTING LAYERS
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+# The top's clock nets take the signal layers (its antenna check passed on them).
+set min_clock_layer Metal2
 set layer_adjustment {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
 
 # WIRE MODEL

@@ -22,6 +22,11 @@ set pin_layer Metal4
 # ROUTING LAYERS
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+# Clock nets route from Metal3 up, so that no clock pin hangs on a long Metal2 run. With leaves and trunks sized from
+# their loads, one trunk net of the clean make signoff of 0a28e3d reached a register's clock pin over 260 um of
+# Metal2, at an antenna ratio of 220.51 against 200. The repair's diodes joined that net by Metal3, so none of them
+# counted at Metal2, and three rounds left it broken.
+set min_clock_layer Metal3
 set layer_adjustment {Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # WIRE MODEL

@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 detailed_route -output_drc $reports/10_droute.drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS

@@ -160,7 +160,7 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 detailed_route -output_drc $reports/11_eco.drc.rpt -droute_end_iter 64 -verbose 1
 unset_dont_use sg13g2_antennanp
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {

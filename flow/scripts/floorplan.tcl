@@ -31,7 +31,7 @@ if {$max_supply_layer eq "TopMetal2"} {
 }
 
 # ROUTING LAYERS
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

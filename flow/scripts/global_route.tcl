@@ -11,7 +11,7 @@ file mkdir $reports
 # The near banks and their Metal4 supply pins close Metal2 to Metal4 over 1,400 um of the core's width, so every
 # net between the strip and the datapath band climbs through the centre column. The column needs more of its
 # tracks than the usual adjustments of 0.65 and 0.5 on Metal2 and Metal3 leave, which overflowed there by 2,500.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} {Metal2 0.25 Metal3 0.3 Metal4 0.05 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
