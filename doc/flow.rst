@@ -230,10 +230,12 @@ the second kind. A margin at the percentile would ask the stage's WNS to
 carry losses that its own worst paths do not have, and build B missed such
 margins at every stage of both levels.
 
-The margins come from the clean build of commit ``0a28e3d`` (release 1.1,
-the lane at eight threads, extracted WNS +0.100 ns; the top at six,
-+0.447 ns). The targets come from build B (``96f0cf7``) and stay as they
-are.
+The margins come from the clean build of commit ``d32490a`` (release 1.1,
+the lane at eight threads, extracted WNS +0.075 ns; the top at six,
++0.093 ns). The targets come from build B (``96f0cf7``) and stay as they
+are, but for the lane's global route, which aims at 0.02 ns: with a target
+of 0.00 it ended at -0.003 ns on the build of ``0a28e3d``, 3 ps under its
+margin of zero.
 
 .. list-table::
    :header-rows: 1
@@ -244,31 +246,39 @@ are.
      - Top WNS, WNS offset, 90% offset
      - Top margin, target
    * - Synthesis
-     - +0.594, +0.494, +2.785 ns
-     - +0.50, 2.74 ns
-     - +2.203, +1.756, +4.755 ns
-     - +1.76, 3.42 ns
+     - +0.594, +0.519, +2.803 ns
+     - +0.52, 2.74 ns
+     - +2.203, +2.110, +2.695 ns
+     - +2.11, 3.42 ns
    * - Placement
-     - +0.163, +0.063, +0.304 ns
-     - +0.07, 0.28 ns
-     - +0.573, +0.126, +0.836 ns
-     - +0.13, 0.87 ns
+     - +0.163, +0.088, +0.264 ns
+     - +0.09, 0.28 ns
+     - +0.762, +0.668, +0.789 ns
+     - +0.67, 0.87 ns
    * - Clock tree
-     - +0.035, -0.064, +0.233 ns
+     - +0.035, -0.039, +0.190 ns
      - +0.00, 0.23 ns
-     - +0.384, -0.063, +0.382 ns
-     - +0.00, 0.42 ns
+     - +0.334, +0.240, +0.460 ns
+     - +0.25, 0.42 ns
    * - Global route
-     - -0.003, -0.103, -0.057 ns
-     - +0.00, 0.00 ns
-     - +0.320, -0.128, +0.065 ns
+     - +0.021, -0.054, -0.019 ns
+     - +0.00, 0.02 ns
+     - +0.053, -0.041, +0.085 ns
      - +0.00, 0.31 ns
 
-At the clock tree and global route both levels read pessimistic on the worst
-path, so those margins are held at zero. The lane's global route ends at
--0.003 ns on one endpoint after its closing round, 3 ps short of its margin.
-At release 1.0 the margins were lane 1.09, -0.06, -0.09 and -0.16 ns and top
-1.95, 0.17, -0.40 and 0.19 ns, from the build of ``1b48e8b``.
+At global route both levels read pessimistic on the worst path, and so does
+the lane's clock tree, so those margins are held at zero. Every stage of
+both levels meets its margin on that build (``make check-stage-margins``).
+The top's extracted WNS fell from +0.447 ns on ``0a28e3d`` to +0.093 ns.
+Its worst path now runs from the input ``m_axis_tready`` through a hold delay
+cell (0.676 ns at the slow corner) to the report aligner's skid entry. The
+clk inputs are now repaired for hold as if they changed 0.25 ns early
+(0.1 and 0.15 ns before), and this path starts at one of them; no run
+compared the two builds' cells on it. The margins
+of ``0a28e3d`` were lane 0.50, 0.07, 0.00 and 0.00 ns and top 1.76, 0.13,
+0.00 and 0.00 ns. At release 1.0 they were lane 1.09, -0.06, -0.09 and
+-0.16 ns and top 1.95, 0.17, -0.40 and 0.19 ns, from the build of
+``1b48e8b``.
 
 With the lane mapped for delay (``flow/scripts/abc_delay.abc``), ABC's delay
 target now changes the netlist, which Yosys's default script did not: its

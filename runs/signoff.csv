@@ -1,30 +1,30 @@
 name,figure,value
 demod,bench_report_latency_cycles,5000
 demod,bench_symbol_interval_cycles,1397
-demod,cell_area_um2,265737
+demod,cell_area_um2,265445
 demod,core_area_um2,9.3733e+06
 demod,die_area_um2,9.73038e+06
-demod,excepted_endpoints,3248
+demod,excepted_endpoints,3252
 demod,exceptions,16
-demod,hold_slack_ns,0.063927
+demod,hold_slack_ns,0.087999
 demod,max_delays_ns,47.51
 demod,period_ns,7.51
-demod,power_mw,189.715
-demod,setup_slack_ns,0.534389
+demod,power_mw,189.648
+demod,setup_slack_ns,0.158354
 demod,synth_cells,6569
-demod,timed_endpoints,12420
-demod,wire_length_um,1.95931e+06
+demod,timed_endpoints,12422
+demod,wire_length_um,1.96175e+06
 demod_lane,bench_report_latency_cycles,5000
 demod_lane,bench_symbol_interval_cycles,1397
-demod_lane,cell_area_um2,619369
+demod_lane,cell_area_um2,620184
 demod_lane,core_area_um2,2.00418e+06
 demod_lane,die_area_um2,2.05336e+06
 demod_lane,excepted_endpoints,0
 demod_lane,exceptions,4
-demod_lane,hold_slack_ns,0.060701
+demod_lane,hold_slack_ns,0.062672
 demod_lane,period_ns,7.51
-demod_lane,power_mw,44.9814
-demod_lane,setup_slack_ns,0.242543
+demod_lane,power_mw,44.9629
+demod_lane,setup_slack_ns,0.260496
 demod_lane,synth_cells,31825
 demod_lane,timed_endpoints,17970
-demod_lane,wire_length_um,2.62118e+06
+demod_lane,wire_length_um,2.61824e+06
