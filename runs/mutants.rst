@@ -310,3 +310,51 @@ Limits of the check:
   simulation on the stitched netlist (``make check-scan-shift``) was not run
   here.
 - Survivor 105 was not given a new test.
+
+Survivor 106 of release 1.1
+---------------------------
+
+The release run left control mutant 106, the condition at
+``demod_sequencer.v:430`` stuck at 1 in the logic of ``port_read`` alone. It
+is the same change as survivor 108 above, under a new number. ``port_read``
+then follows ``~tbl_we`` in every cycle without an ingest request, so the
+read-back register loads the table macro's captured word three cycles later
+in nearly every cycle. At the lane's ports ``tbl_rdata`` follows every table
+word that the lane reads in a burst (1,869 changes in burst 0 of the case
+``short``), keeps the last of them once the lane is idle, and a few cycles
+after a reset ends it takes the macro's stale word where the lane must hold
+0. A port read still lands its own word in the same cycle, and a write
+leaves the macro's output alone, so between resets an idle lane shows
+nothing.
+
+The new bench ``tb/port_read_tb.sv`` (top ``demod_lane_port_read_tb``, run
+``+test=port_read``, listed under ``[[extra_bench]]``) leaves the table port
+quiet while the lane is busy and checks ``tbl_rdata`` on every falling edge.
+It must hold the word of the last port read, or 0 from reset until the first
+read, and may change only once during a read's eight-cycle wait. The run
+loads the table, reads and writes at idle, runs burst 0 with its report
+checked, resets burst 1 in the transform (22 cycles, 160 ns), reads in the
+first cycle after a reset at idle, and runs burst 1 in full. A scratch copy
+of ``demod_sequencer.v`` with the mutation fails, and the RTL passes with
+zero and random start values (seeds 1 to 8)::
+
+    BENCH FAIL test=port_read time=2328.100 ns cycle=310: tbl_rdata changed to 18120c08 with no read, last read-back 03ed7ff0 (smp_idle 0)
+    BENCH FAIL test=port_read time=43502.675 ns cycle=5793: burst 0 and the idle cycles after it: tbl_rdata wrong in 5483 cycles, with 1868 further changes
+    BENCH FAIL test=port_read time=56377.570 ns cycle=7507: tbl_rdata changed to 30fb7641 with no read, last read-back 00000000 (smp_idle 1)
+
+``signoff run signoff/demod_lane.toml --only lock,design,bench,coverage,mutants -j 2``
+passes. Mutant 106 is recorded as ``caught,demod_lane_tb.test=busy_port``,
+because the lane bench runs first, and the new bench run by hand on the
+sign-off's own mutant build with ``+signoff_mutant=106`` fails as above.
+The control draw is 19 of 20 with survivor 105, the all-modules draw 30 of
+30. Limits of the check:
+
+- An extra bench does not count under the release bars, so 106 stays a
+  survivor of the release run. Through the top it cannot show (see survivor
+  108), and the design's bench is locked.
+- The sign-off's ``bench`` check runs only the design's bench, so the new
+  run is built and run only by the coverage and mutant checks.
+- The hold rule for ``tbl_rdata`` and its reset value of 0 are those of the
+  lane bench and the RTL. The interface (Registers) covers the table only
+  through ``TABLE`` at the top.
+- The gate-level runs of the new bench were not run.

@@ -78,6 +78,12 @@ top = "demod_lane_test_mode_tb"
 files = ["tb/gating/test_mode_tb.sv"]
 plusargs = ["+test=test_mode"]
 
+# A lane table read that nobody asked for only shows on tbl_rdata at the lane's own ports, never through the top.
+[[extra_bench]]
+top = "demod_lane_port_read_tb"
+files = ["tb/port_read_tb.sv"]
+plusargs = ["+test=port_read"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/demod_lane.func.sdc"]
