@@ -223,6 +223,19 @@ block to the farthest lane and leaves the rest inside the lane. When the
 lane samples the value, and how long it must be held, is given in
 :doc:`interface`.
 
+The register block reaches each lane's table through ``tbl_en``, ``tbl_we``,
+``tbl_addr`` and ``tbl_wdata``, and only while the lane is idle (the
+register block's assertion ``table_only_when_idle``). The lane serves the
+port only in its idle phase. A write stores ``tbl_wdata`` at ``tbl_addr``. A
+read loads the word into the lane's read-back register, which drives
+``tbl_rdata`` and holds the word until the next port read. After a reset it
+holds 0. The lane's own table reads in the ingest, transform and kernel
+phases never load it. The register block samples ``tbl_rdata`` once, a fixed
+wait after its strobe, so a change at any other time would not show at the
+block's ports. The lane's extra bench ``demod_lane_port_read_tb`` checks the
+rule at the lane's ports: the word within eight cycles of the strobe, then
+held.
+
 Constants
 ~~~~~~~~~
 
