@@ -9,8 +9,9 @@ manifest of the stage, corner and commit of every file. The four lanes
 inside the top are hardened partitions and are not seen at the chip level.
 
 The figures below come from the clean ``make signoff`` of commit
-``513a607`` (``runs/make_signoff.rst``), whose sign-off runs and own checks
-read the same build as the hand-off that it wrote.
+``73305f3``, release 1.1 (``runs/make_signoff.rst``, "Sign-off of
+73305f3"), whose sign-off runs and own checks read the same build as the
+hand-off that it wrote.
 
 Pins
 ----
@@ -66,7 +67,8 @@ Static IR drop
 
 The limit is 3% of 1.2 V per rail, 36 mV. The drops of the levels add, so
 the block's own drop is the top's grid to the lane pins plus the lane's
-grid, each from the sign-off IR check at the workload's power:
+grid, each from the sign-off IR check at the workload's power, in the clean
+``make signoff`` of release 1.1 (commit ``73305f3``):
 
 .. list-table::
    :header-rows: 1
@@ -77,15 +79,15 @@ grid, each from the sign-off IR check at the workload's power:
      - Block
      - Left for the chip
    * - ``VDD``
-     - 0.636 mV
-     - 0.836 mV
-     - 1.472 mV
-     - 34.53 mV (2.88%)
+     - 0.464 mV
+     - 0.345 mV
+     - 0.809 mV
+     - 35.19 mV (2.93%)
    * - ``VSS``
-     - 0.503 mV
-     - 1.467 mV
-     - 1.970 mV
-     - 34.03 mV (2.84%)
+     - 0.502 mV
+     - 0.347 mV
+     - 0.849 mV
+     - 35.15 mV (2.93%)
 
 Each level is held to 1.5% by its own sign-off limits.
 
@@ -110,7 +112,7 @@ whose ``D`` is fed from an input port or whose output reaches an output
 port. Insertion is the arrival at the register less the arrival at the
 clock pin, with the 5% derate (late for setup, early for hold), and skew is
 the spread of the late insertion over those registers. On the build of
-commit ``513a607``:
+release 1.1 (commit ``73305f3``, clean ``make signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -123,28 +125,28 @@ commit ``513a607``:
      - Skew
    * - ``clk``
      - slow
-     - 337 (321, 16)
-     - 3.796 to 4.333 ns
-     - 3.382 to 3.868 ns
-     - 0.537 ns
+     - 336 (320, 16)
+     - 4.026 to 4.790 ns
+     - 3.583 to 4.287 ns
+     - 0.763 ns
    * - ``clk``
      - fast
-     - 337 (321, 16)
-     - 1.547 to 1.842 ns
-     - 1.368 to 1.632 ns
-     - 0.295 ns
+     - 336 (320, 16)
+     - 1.554 to 1.919 ns
+     - 1.370 to 1.707 ns
+     - 0.365 ns
    * - ``pclk``
      - slow
      - 79 (79, 0)
-     - 1.539 to 1.574 ns
-     - 1.376 to 1.407 ns
-     - 0.035 ns
+     - 1.527 to 1.737 ns
+     - 1.368 to 1.557 ns
+     - 0.209 ns
    * - ``pclk``
      - fast
      - 79 (79, 0)
-     - 0.598 to 0.615 ns
-     - 0.531 to 0.546 ns
-     - 0.017 ns
+     - 0.559 to 0.629 ns
+     - 0.498 to 0.560 ns
+     - 0.070 ns
 
 The 16 lane registers are the last flops of the lanes' scan chains, which
 drive ``scan_out`` directly. The sign-off command's own figures count the
@@ -269,15 +271,15 @@ shift and reset simulation"). Shift runs at 25 MHz on both clocks with
 ``scan_mode`` and ``scan_en`` high and both resets inactive, and each
 clock's chains are shifted with the other clock held low. A load of the
 longest chain takes 1,015 cycles, 40.6 us. The lengths are those of the
-build of commit ``513a607``.
+build of commit ``73305f3``, the same as at release 1.0.
 
 Power
 -----
 
-The sign-off power figure is 303.1 mW for the block, of which 288.5 mW is
-the four lanes (72.12 mW each). It is computed at the typical corner with
-the typical extraction, and every pin's activity comes from the
-testbench's sustained workload run (``+test=workload``, seed 1, ``clk`` at
+The sign-off power figure is 189.65 mW for the block, of which 179.85 mW is
+the four lanes (44.96 mW each; 303.1 mW and 72.12 mW at release 1.0). It is
+computed at the typical corner with the typical extraction, and every pin's
+activity comes from the testbench's sustained workload run (``+test=workload``, seed 1, ``clk`` at
 7.51 ns), simulated by the sign-off command on the design's netlist. No pin
 is left at a default activity. The figure is therefore the power of
 continuous bursts at the stated throughput, not of an idle block.
