@@ -116,13 +116,58 @@ stage then estimates 87 ps at worst at the typical corner instead of 128 ps,
 and the slow corner's latency spread falls from 0.86 to 0.73 ns. That
 commit has not been run to sign-off.
 
+Release build (``d32490a``)
+---------------------------
+
+The clean ``make signoff`` of ``d32490a`` carries ``65d6e6e`` and one more
+change: the lane's clock nets route from Metal3 up (``min_clock_layer`` in
+``flow/demod_lane/settings.tcl``). On the build of ``0a28e3d`` a trunk net
+reached ``u_report.entry[0]``'s clock pin over about 260 um of Metal2, at an
+antenna ratio of 220.51 against 200. The repair's rounds placed six diodes
+beside that register, but the router joined each of them to the net through
+Metal3, so none counted at Metal2. The figures below are from the sign-off
+run of that build (``clocks``, ``power``), the clock-tree stage's log and
+``flow/scripts/tree_levels.tcl`` on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Build of ``0a28e3d``
+     - Build of ``d32490a``
+   * - Levels, port to leaf
+     - up to 13 cells, gates included
+     - up to 13 cells, gates included
+   * - Leaves
+     - 738: 367 ``buf_2``, 358 ``buf_4``, 12 ``buf_8``, 1 ``buf_16``
+     - 753: 380 ``buf_2``, 358 ``buf_4``, 14 ``buf_8``, 1 ``buf_16``; 15 of
+       them for registers that the builder had hung on nets of buffers
+   * - Worst register clock pin, typical corner (limit 150 ps)
+     - 215.58 ps, 2 pins over
+     - 93.5 ps, none over
+   * - Antenna breaks
+     - 1 (a clock net on Metal2)
+     - none
+   * - Clock power (``clock_power_mw``)
+     - 7.25 mW
+     - 7.23 mW
+   * - Lane power
+     - 44.98 mW
+     - 44.96 mW
+   * - Clock latency, skew (sign-off)
+     - 2.029, 0.838 ns
+     - 1.967, 0.756 ns
+   * - Setup, hold (sign-off)
+     - +0.243, +0.061 ns
+     - +0.260, +0.063 ns
+
 The top
 -------
 
 The top's ``clk`` tree is the hand-built H to the four lane pins, the spine
 and gate chains that bring the top's registers to the lanes' insertion, and
 the builder's trees below them. Figures from the sign-off runs of the clean
-builds of ``513a607`` and ``0a28e3d``, levels and cells from
+builds of ``513a607``, ``0a28e3d`` and ``d32490a``, levels and cells from
 ``flow/scripts/tree_levels.tcl`` on the final databases.
 
 .. list-table::
@@ -131,24 +176,31 @@ builds of ``513a607`` and ``0a28e3d``, levels and cells from
    * - Top
      - Release 1.0 (``513a607``)
      - Release 1.1 build (``0a28e3d``)
+     - Release build (``d32490a``)
    * - ``clk`` levels, port to register
      - 27, gates included
      - 29, gates included
+     - 28, gates included
    * - ``clk`` cells
      - 804 ``buf_16``, 42 ``buf_8``, 32 gates
      - 2 ``buf_16``, 165 ``buf_8``, 328 ``buf_4``, 21 ``buf_2``, 32 gates
+     - 1 ``buf_16``, 162 ``buf_8``, 325 ``buf_4``, 25 ``buf_2``, 32 gates
    * - ``pclk`` levels
      - 6 (31 ``buf_16``, 1 ``buf_8``)
+     - 4
      - 4
    * - Clock latency, skew (sign-off, the top's own registers)
      - 3.967, 0.352 ns
      - 4.361, 0.437 ns
+     - 4.471, 0.203 ns
    * - Clock power (``clock_power_mw``)
      - 8.85 mW
+     - 4.12 mW
      - 4.12 mW
    * - The top's own power
      - 14.66 mW
      - 9.79 mW
+     - 9.80 mW
 
 The chains grew by three buffers each, since the gated lane's insertion is
 about 0.3 ns later than release 1.0's.

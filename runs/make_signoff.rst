@@ -492,3 +492,196 @@ In the ``make signoff`` run itself, by 22:01: ``check-floorplan`` clean,
 and ``check-butterfly-equiv`` passing. ``check-gating-equiv`` and
 ``check-sim-bad`` were still running when the commit that records the run
 was made, so their results on this build are not recorded here.
+
+Build of d32490a
+----------------
+
+Three changes followed the build of ``0a28e3d``, each for one of its
+failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure on ``0a28e3d``
+     - Change
+   * - Lane ``clocks``: two register clock pins at 215.58 ps (typical)
+     - a register on a net of clock buffers gets its own leaf buffer
+       (``65d6e6e``, 15 on the lane)
+   * - Lane ``antenna``: a trunk clock net reached ``u_report.entry[0]``
+       over 260 um of Metal2 (ratio 220.51); the repair's six diodes joined
+       the net through Metal3 and did not count at Metal2
+     - the lane's clock nets route from Metal3 up (``min_clock_layer``)
+   * - ``check-flat-timing``: fast hold -0.002 ns from ``s_axis_tlast``,
+       where the top's own sign-off read +0.202 ns on the same path
+     - the top's clk inputs are repaired for hold 0.25 ns early at global
+       route and in the repair stage (0.1 and 0.15 ns before)
+   * - ``check-stage-margins-demod_lane``: the lane's global route at
+       -0.003 ns against its margin of zero
+     - the lane's global route aims at 0.02 ns
+
+``make -j2 signoff`` ran at ``d32490a`` from 22:51 on a fresh clone whose
+``build/`` was a link to a new, empty folder, the lane at eight threads and
+the top at six. The hand-off took about an hour. Each level failed only on
+items that the commit still listed or recorded from ``0a28e3d``:
+
+.. code-block:: text
+
+   FAIL  antenna   fail pending/*: nothing fails under the pending row demod_lane:antenna: remove the row
+   FAIL  clocks    fail pending/slew/*: nothing fails under the pending row demod_lane:clocks:slew/*: remove the row
+   SIGNOFF FAIL demod_lane (not signed off): 28 passed; failed: antenna, clocks; not applicable: frozen, rebuilt, levels, faults
+
+   OPEN  levels    (the lane's report says FAIL)
+   FAIL  record    15 of 17 items passed
+   SIGNOFF FAIL demod (not signed off): 29 passed; failed: record; open: levels; not applicable: frozen, rebuilt, faults
+
+The lane's worst register clock pin reads 93.5 ps at the typical corner
+(limit 150 ps), and no net breaks an antenna rule. The lane's setup is
++0.260 ns and hold +0.063 ns, the top's +0.158 ns and +0.088 ns. The top's
+record failed on its setup slack, +0.534 ns recorded from ``0a28e3d``, which
+is more than 2% of the period away. Its worst path now starts at
+``m_axis_tready`` and passes a hold delay cell. The figures were recorded from
+this build by ``signoff run ... --only bench,size,placement,routing,timing,power --record``
+from a second clone of the same commit.
+
+Every own check passed in the target's loop:
+
+.. code-block:: text
+
+   floorplan check: clean
+   utilisation check: clean (lane 49.3% placed, 52.6% final)
+   flat func slow: setup WNS 0.110 ns TNS 0.000 ns failing 0 (hold WNS 0.133 ns ...) PASS
+   flat func fast: hold WNS 0.050 ns TNS 0.000 ns failing 0 (setup WNS 2.529 ns ...) PASS
+   flat shift slow: setup WNS 23.946 ns ... PASS
+   flat shift fast: hold WNS 0.050 ns ... PASS
+   port clocks slow clk: ... skew 0.763 ns;  pclk ... skew 0.209 ns;  PASS
+   port clocks fast clk: ... skew 0.365 ns;  pclk ... skew 0.070 ns;  PASS
+   demod_lane global route: estimate less extracted, mean -0.142 ns (limit 0.225), ... largest -0.531 ns ... PASS
+   demod global route: estimate less extracted, mean -0.022 ns (limit 0.225), ... largest -0.435 ns ... PASS
+   stage margins: demod_lane meets every margin
+   stage margins: demod meets every margin
+   timing cases: every check failed where it should and passed where it should
+   SCAN SHIFT PASS (lane, 4 chains of 4,059 flops)
+   SCAN SHIFT PASS (top with its lanes, 20 chains of 18,245 flops)
+   XPROP PASS (3105 samples, 0 X or Z)
+   check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails
+   check-gating-equiv: the gated lane equals release 1.0 in every run, and the bad copy fails
+   check-sim-bad: both checks fail on their bad inputs
+
+The target took 7,839 s and ended with status 2, from the top's run. The
+stage margins were then derived again from this build
+(``make derive-margins-LEVEL``, ``doc/flow.rst``, "Stage margins").
+
+Sign-off of 73305f3
+-------------------
+
+Release 1.1 is ``73305f3``. Its ``make -j2 signoff`` ran from 02:35 to 04:31
+on 2026-12-25 on a fresh clone whose ``build/`` was a link to a new, empty
+folder under ``/var/cache``, and took 6,984 s (1:56:24) with exit status 0.
+The clone had no ``../shared/lock`` beside it, so the two sign-off runs
+inside the target report ``lock`` as not applicable. The lock was compared
+by the release runs below and by ``signoff lock`` (``LOCK PASS``, 0 of 37
+locked files missing or changed, 0 pending rows off the locked list). The
+figures equal those of the build of ``d32490a`` to the last digit printed:
+
+.. code-block:: text
+
+   figures: ... synth_cells=31825 ... cell_area_um2=6.2018e+05 ... power_mw=44.963 period_ns=7.51 setup_slack_ns=0.2605 hold_slack_ns=0.062672 ...
+   SIGNOFF PASS demod_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... synth_cells=6569 ... power_mw=189.65 period_ns=7.51 setup_slack_ns=0.15835 hold_slack_ns=0.087999 ...
+   SIGNOFF PASS demod: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Every own check in the target passed:
+
+.. code-block:: text
+
+   floorplan check: clean
+   lane placed utilisation 49.3% (target 52.0%, limit 70.0%) ...
+   lane final  utilisation 52.6% (target 52.0%, limit 70.0%) ...
+   utilisation check: clean
+   flat func slow: setup WNS 0.110 ns TNS 0.000 ns failing 0 (hold WNS 0.133 ns TNS 0.000 ns failing 0) PASS
+   flat func fast: hold WNS 0.050 ns TNS 0.000 ns failing 0 (setup WNS 2.529 ns TNS 0.000 ns failing 0) PASS
+   flat shift slow: setup WNS 23.946 ns TNS 0.000 ns failing 0 (hold WNS 0.134 ns TNS 0.000 ns failing 0) PASS
+   flat shift fast: hold WNS 0.050 ns TNS 0.000 ns failing 0 (setup WNS 27.538 ns TNS 0.000 ns failing 0) PASS
+   port clocks slow clk: 336 port registers (top 320, lanes 16), insertion late 4.026 to 4.790 ns, early 3.583 to 4.287 ns, skew 0.763 ns
+   port clocks slow pclk: 79 port registers (top 79, lanes 0), insertion late 1.527 to 1.737 ns, early 1.368 to 1.557 ns, skew 0.209 ns
+   port clocks fast clk: 336 port registers (top 320, lanes 16), insertion late 1.554 to 1.919 ns, early 1.370 to 1.707 ns, skew 0.365 ns
+   port clocks fast pclk: 79 port registers (top 79, lanes 0), insertion late 0.559 to 0.629 ns, early 0.498 to 0.560 ns, skew 0.070 ns
+   demod_lane global route: estimate less extracted, mean -0.142 ns (limit 0.225), mean magnitude 0.172 ns, largest -0.531 ns at r2_imag[64]$_DFF_P_/D (limit 0.601)
+   demod_lane global route: PASS
+   demod global route: PASS
+   demod_lane synth  WNS +0.594 ns, margin +0.52 ns, meets it
+   demod_lane place  WNS +0.163 ns, margin +0.09 ns, meets it, the stage reported +0.163 ns
+   demod_lane cts    WNS +0.035 ns, margin +0.00 ns, meets it, the stage reported +0.036 ns
+   demod_lane groute WNS +0.021 ns, margin +0.00 ns, meets it, the stage reported +0.021 ns
+   demod synth  WNS +2.203 ns, margin +2.11 ns, meets it
+   demod place  WNS +0.762 ns, margin +0.67 ns, meets it, the stage reported +0.762 ns
+   demod cts    WNS +0.334 ns, margin +0.25 ns, meets it, the stage reported +0.333 ns
+   demod groute WNS +0.053 ns, margin +0.00 ns, meets it, the stage reported -0.012 ns
+   timing cases: every check failed where it should and passed where it should
+   SCAN SHIFT PASS (lane: 4059 scan flops, 4 chains)
+   SCAN SHIFT PASS (top with its lanes: 18245 scan flops, 20 chains)
+   XPROP PASS
+   check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails
+   check-gating-equiv: the gated lane equals release 1.0 in every run, and the bad copy fails
+   check-sim-bad: both checks fail on their bad inputs
+
+The top's global route ends at -0.012 ns on three endpoints in its own last
+report (``9_groute.log``). Its first report after global routing read
++0.001 ns, and its setup repair found no violation. After the setup repair
+the stage buffers 59 weak drivers, repairs hold with the clk inputs taken
+0.25 ns early, legalises, routes again and inserts five antenna diodes, and
+it does not repair setup again. Which of these cost the 13 ps was not
+traced. The stage margin check, which times the saved database in a session
+of its own at the same RC spread, reads +0.053 ns and passes; why the two
+sessions differ was not traced either. The stage therefore does not close
+its own estimate by its last report (open in the README).
+
+Release bars
+~~~~~~~~~~~~
+
+On this build, from the same clone with ``../shared`` present: the lane's
+from 03:54 to 04:10, while the target was still building the top, and the
+top's from 04:20 to 04:27:
+
+.. code-block:: text
+
+   $ signoff run signoff/demod_lane.toml --release -j 4 --out /var/cache/s10-release-lane
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1000 s
+           note: survivor 10 (all): rtl/lib/demod_clock_gate.v:9: u_fit.g_side[0].g_correlation[0].u_correlation_clock_gate.test_enable stuck at 0 at pin SCE of u_fit.g_kernel[1].u_kernel_clock_gate.u_gate
+           note: survivor 105 (control): rtl/lane/demod_sequencer.v:268: flush stuck at 0 as the condition of 'end else if (flush) begin', in the logic of u_sequencer.token0
+           note: survivor 106 (control): rtl/lane/demod_sequencer.v:430: '(phase == PHASE_IDLE) & port_enable' stuck at 1 in 'end else if ((phase == PHASE_IDLE) & port_enable) begin', in the logic of u_sequencer.port_read
+   SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   $ signoff run signoff/demod.toml --release -j 8 --out /var/cache/s10-release-top
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 413 s
+   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars had passed the same way on the build of ``d32490a`` in an
+earlier run. The lane's extra benches, which catch survivors 10 and 106 at
+the lane's ports, are not counted by the release bars
+(``runs/mutants.rst``).
+
+The configuration at ``7463eeb``, which adds the extra bench
+``demod_lane_port_read_tb``, was run whole on this build from a clone of that
+commit (04:42 to 04:54). Under it only survivor 105 is left, since the extra
+benches catch 10 and 106:
+
+.. code-block:: text
+
+   $ signoff run signoff/demod_lane.toml -j 8 --out /var/cache/s10-head-lane
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 674 s
+           note: survivor 105 (control): rtl/lane/demod_sequencer.v:268: flush stuck at 0 as the condition of 'end else if (flush) begin', in the logic of u_sequencer.token0
+   SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The layout pictures ``runs/demod.png`` and ``runs/demod_lane.png``, drawn by
+``flow/scripts/picture.py`` from this build's GDS, are byte for byte those
+drawn from the build of ``d32490a``.
+
+``.ci/run`` passed on a clean clone of ``c4b4560`` with an empty ``HOME``
+in 21 min 42 s.

@@ -12,32 +12,25 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 
 ![Routed top](runs/demod.png)
 
-Release 1.1 is prepared on this commit and is not yet signed off. It cuts the block's power at the typical
-corner and the workload from 303.1 mW to 189.7 mW, and the lane's from
-72.12 mW to 44.98 mW, against the release's goals of 220 mW and 50 mW.
+Release 1.1 is commit `73305f3`. It cuts the block's power at the typical
+corner and the workload from 303.1 mW to 189.6 mW, and the lane's from
+72.12 mW to 44.96 mW, against the release's goals of 220 mW and 50 mW.
 Two changes bring it: clock trees built for their loads at both levels, and
 clock gating in the lane, an RTL change after freeze. `make signoff` ran at
-`0a28e3d` on a fresh clone whose build folder started empty, and both power
-goals are met there. Release 1.1 is not signed off. The lane's run ends
-SIGNOFF FAIL with 26 checks passed. Two register clock pins read 215.58 ps
-against 150 ps at the typical corner (`clocks`), and one gated clock net
-breaks an antenna rule (`antenna`). Its other failures were the figures
-still recorded from 1.0 (`record`) and the pending power row that no longer
-fails (`goals`). The top's run passes 28 checks, DRC and LVS among them, and
-fails `levels` (the lane is not PASS) besides the same two record items. Of
-the own checks, the correlation at both levels, the port clocks and
-utilisation pass. Flat hold at the fast corner misses by 2 ps on two top
-inputs, and the lane's global route ends 3 ps under its new margin of zero.
-Each open item stands in `signoff/pending` with its figure and cause, and
-the release bars were not run (`runs/make_signoff.rst`, "Build of
-0a28e3d").
+`73305f3` on a fresh clone whose build folder started empty, in 1 h 56 min.
+It gave SIGNOFF PASS at both levels, and every own check passed
+(`runs/make_signoff.rst`, "Sign-off of 73305f3"). On that build the release
+bars (`signoff run --release`) passed at both levels, and `signoff lock`
+passes. `73305f3` adds to `d32490a`, whose clean `make signoff` came first,
+only the figures recorded from that build, its derived stage margins, the
+empty pending list and a record in `doc/flow.rst`. The flow's inputs are the
+same at both commits, and both builds gave the same figures.
 
-This commit adds to `0a28e3d` the figures recorded from that build
-(`runs/signoff.csv`, by `signoff run --record` over the checks that make
-them), the stage margins derived from it (read by no stage), the lane's test
-mode bench, records and documents, and one flow fix that has not been run to
-sign-off. That fix (`65d6e6e`) gives the stray registers behind the clock
-slew their own leaf buffers.
+The commits after `73305f3` add the lane's extra bench
+`demod_lane_port_read_tb` (`signoff/demod_lane.toml`), documents and
+records. They change no input of the flow. The lane's whole sign-off run of
+this configuration on the build of `73305f3` gave SIGNOFF PASS with 30
+checks, and only mutant 105 survives there (`runs/make_signoff.rst`).
 
 Release 1.0 is commit `513a607` and stays buildable there: `make signoff`
 from an empty build folder gave SIGNOFF PASS at both levels with every own
@@ -48,23 +41,23 @@ check passing (`runs/make_signoff.rst`, "Sign-off of 513a607").
 The sign-off power check's own table (`power/instances.tsv`), grouped by
 `flow/scripts/power_groups.py`, at the typical corner and the top bench's
 workload. Release 1.0 is the clean `make signoff` of `513a607`, release 1.1
-that of `0a28e3d`.
+that of `73305f3`.
 
 | Group | Lane 1.0 | Lane 1.1 | Top's own 1.0 | Top's own 1.1 |
 |---|---|---|---|---|
-| Clock tree | 25.99 mW (984 cells) | 6.22 mW (931) | 8.79 mW (896) | 4.06 mW (538) |
+| Clock tree | 25.99 mW (984 cells) | 6.19 mW (946) | 8.79 mW (896) | 4.05 mW (539) |
 | Clock gates | none | 0.10 mW (42) | 0.06 mW (32) | 0.06 mW (32) |
 | Registers | 24.46 mW (4,059) | 15.85 mW (4,059) | 4.86 mW (2,009) | 4.78 mW (2,009) |
 | SRAMs | 8.43 mW (5) | 8.36 mW (5) | in the lanes | in the lanes |
-| Logic | 6.51 mW (26,838) | 6.50 mW (23,988) | 0.28 mW | 0.26 mW |
-| Data buffers and delay cells | 6.72 mW (9,884) | 7.96 mW (9,982) | 0.67 mW | 0.63 mW |
-| Total | 72.12 mW | 44.98 mW | 14.66 mW | 9.79 mW |
+| Logic | 6.51 mW (26,838) | 6.49 mW (23,988) | 0.28 mW | 0.26 mW |
+| Data buffers and delay cells | 6.72 mW (9,884) | 7.98 mW (10,017) | 0.67 mW | 0.64 mW |
+| Total | 72.12 mW | 44.96 mW | 14.66 mW | 9.80 mW |
 | Goal of 1.1 | | at most 50 mW, met | | |
 
 The block is its own cells plus four lanes at their own run's power: 303.1 mW
-at release 1.0 and 189.7 mW at release 1.1, against the goal of at most
+at release 1.0 and 189.6 mW at release 1.1, against the goal of at most
 220 mW, met. The sign-off's own figures of the lane are `clock_power_mw`
-7.25 (25.99 at 1.0) and `sequential_power_mw` 15.85 (24.46). SRAM power rests
+7.23 (25.99 at 1.0) and `sequential_power_mw` 15.85 (24.46). SRAM power rests
 on the kit's SRAM views, so it is an estimate. The trees are recorded in
 `runs/clock_tree.rst` and the gating in `runs/clock_gating.rst`.
 
@@ -93,34 +86,35 @@ gated RTL of release 1.1 it measures 49.3% placed and 52.6% final (50.5% and
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of commit `0a28e3d` unless the
-row names another run (`runs/make_signoff.rst`, "Build of 0a28e3d"). Power,
-IR drop and the SRAMs' share of both rest on the kit's SRAM views, so they are
-estimates for the macros.
+Figures come from the clean `make signoff` of commit `73305f3` unless the
+row names another run (`runs/make_signoff.rst`, "Sign-off of 73305f3").
+Power, IR drop and the SRAMs' share of both rest on the kit's SRAM views, so
+they are estimates for the macros.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.243 ns, top +0.534 ns (sign-off); flat mission +0.100 ns | met |
-| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.061 ns, top +0.064 ns (sign-off); flat -0.002 ns on two top inputs | missed by 2 ps in flat timing |
-| Lane, signed off | every check | SIGNOFF FAIL, 26 passed; `clocks` (two clock pins at 215.58 ps, limit 150 ps) and `antenna` (one gated clock net at ratio 220.51, limit 200) fail; DRC with the extra rules and LVS clean | open |
-| Top, signed off | every check | SIGNOFF FAIL, 28 passed; only `levels` fails once the figures are recorded, since the lane is not PASS; DRC and LVS clean | open |
-| Power, release 1.1 goals | lane at most 50 mW, block at most 220 mW, workload at the typical corner | lane 44.98 mW, block 189.7 mW (72.12 and 303.1 mW at 1.0) | met |
+| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.260 ns, top +0.158 ns (sign-off); flat mission +0.110 ns | met |
+| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.063 ns, top +0.088 ns (sign-off); flat +0.050 ns | met |
+| Lane, signed off | every check | SIGNOFF PASS, 30 checks; DRC with the extra rules and LVS clean; clock pins at most 93.5 ps at typical (limit 150 ps) | met |
+| Top, signed off | every check | SIGNOFF PASS, 31 checks; DRC and LVS clean | met |
+| Release bars | every check | both levels pass `signoff run --release` on the build of `73305f3` (and on that of `d32490a`) | met |
+| Power, release 1.1 goals | lane at most 50 mW, block at most 220 mW, workload at the typical corner | lane 44.96 mW, block 189.6 mW (72.12 and 303.1 mW at 1.0) | met |
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | fixed | 5,000 cycles, every report (bench) | met |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane and top benches pass; lines 99.9%, branches 99.7% (lane); lane mutants 96.7% of all and 90.0% of control by the design's bench alone; survivor 10 is caught by the extra bench `demod_lane_test_mode_tb` (`runs/mutants.rst`) | met, survivors listed below |
 | Lane utilisation | 52% at RTL freeze | 49.3% placed, 52.6% final on the gated RTL (50.5% and 54.5% at 1.0; `make check-utilisation`) | met at freeze |
 | Plain channels between lanes | at most 40 um | 39.84 um (`make check-utilisation`) | met |
-| Static IR drop | 3% of 1.2 V per rail for the block | lane 0.375 mV (0.03%), top 0.57 mV (0.05%) at the worst rail (sign-off `ir`) | met |
-| Pre-route against extracted slack | mean within 0.225 ns, none beyond 0.601 ns, over the 500 worst endpoints | lane mean -0.128 ns, largest -0.466 ns; top mean -0.033 ns, largest -0.409 ns (-0.439 ns at 1.0); none beyond | met |
-| Stage margins | every stage meets its margin, none below zero | margins derived from this build (lane 0.50, 0.07, 0.00, 0.00 ns; top 1.76, 0.13, 0.00, 0.00 ns); every stage meets them but the lane's global route, at -0.003 ns | missed by 3 ps |
-| Port clocks | registers on port paths | clk skew 0.791 ns slow, 0.386 ns fast; pclk 0.130 and 0.044 ns (`make check-port-clocks`) | met |
+| Static IR drop | 3% of 1.2 V per rail for the block | lane 0.347 mV (0.03%), top 0.502 mV (0.04%) at the worst rail (sign-off `ir`) | met |
+| Pre-route against extracted slack | mean within 0.225 ns, none beyond 0.601 ns, over the 500 worst endpoints | lane mean -0.142 ns, largest -0.531 ns; top mean -0.022 ns, largest -0.435 ns; none beyond | met |
+| Stage margins | every stage meets its margin, none below zero | margins derived from the build of `d32490a` (lane 0.52, 0.09, 0.00, 0.00 ns; top 2.11, 0.67, 0.25, 0.00 ns), every stage meets them; the top's global route prints -0.012 ns in its own last report, against +0.053 ns in the check | met, with the note in Open |
+| Port clocks | registers on port paths | clk skew 0.763 ns slow, 0.365 ns fast; pclk 0.209 and 0.070 ns (`make check-port-clocks`) | met |
 | Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
 | Global route overflow | none | 0 at both levels | met |
 
 The outlines are those of release 1.0. In the same run the floorplan rule,
 the timing bad-input cases, the scan shift (lane 4 chains, top 20), the
-four-state run and the butterfly's equivalence passed. The gating lock-step
-and the simulation bad inputs had not finished when this commit was made
+four-state run, the butterfly's equivalence, the gated lane's lock-step run
+against release 1.0 and the simulation bad inputs passed
 (`runs/make_signoff.rst`).
 
 ## Closed and open
@@ -153,10 +147,17 @@ Closed:
 - The own checks, each seen to fail on a bad input.
 - Release 1.0: `make signoff` from an empty build folder at `513a607`, and
   the release bars at both levels.
+- Release 1.1 (`73305f3`): `make signoff` from an empty build folder gives
+  SIGNOFF PASS at both levels, with every own check passing, and both levels
+  pass the release bars. Its power goals, 50 mW a lane and 220 mW for the
+  block, stand in each level's sign-off configuration.
 - Release 1.1's power: clock trees sized from their loads at both levels
   (`runs/clock_tree.rst`), clock gating in the lane with its activity and
-  decision tables (`runs/clock_gating.rst`), and the goals of 50 mW a lane
-  and 220 mW for the block in each level's sign-off configuration.
+  decision tables (`runs/clock_gating.rst`).
+- A register that the tree builder hangs on a net of buffers gets a leaf
+  buffer of its own, and the lane's clock nets route from Metal3 up, so that
+  no clock pin hangs on a long Metal2 run (the two failures of the build of
+  `0a28e3d`, `runs/clock_tree.rst`).
 - The stages time and repair the two sign-off modes at both corners
   (`runs/stage_modes.rst`), and derived stage margins are never below zero.
 - Single-size drivers with more than 30 fF on their nets get a buffer at the
@@ -164,22 +165,39 @@ Closed:
 - Lane mutant 10 (a clock gate's test pin) is caught by the lane's extra
   bench `demod_lane_test_mode_tb`, which counts every gate's clock edges in
   both modes.
+- Lane mutant 106 (the table port's read strobe) is caught by the lane's
+  extra bench `demod_lane_port_read_tb`, which holds `tbl_rdata` to the last
+  port read-back, the rule that `doc/spec.rst` now states for the lanes'
+  table ports. The bench came after release 1.1 (`c4b4560`,
+  `runs/mutants.rst`).
 
 Open:
-- Release 1.1 is not signed off. The rows of `signoff/pending` are the
-  lane's clock slew (two registers that the tree builder hung on a trunk
-  net; fix `65d6e6e` not yet run to sign-off), a gated clock net's antenna
-  ratio (220.51 against 200, not yet fixed), the top's `levels` while the
-  lane is open, flat hold at fast (-0.002 ns on two top inputs), and the
-  lane's global route 3 ps under its margin.
-- The release bars were not run on release 1.1, since the lane is open.
 - With clock gates, the tree builder balances the free registers against
   the gated trees by chains of delay buffers, 100 of them `buf_16`, and the
   lane's mean latency rose from 1.2 to 2.0 ns. Those chains were not sized.
+- The top's clk inputs are repaired for hold as if they changed 0.25 ns
+  before the top's own reference, a constant taken from the gap that flat
+  timing showed (0.204 ns on the build of `0a28e3d`). The flow does not
+  compute the flat reference itself. On the release build, the worst top
+  path runs from `m_axis_tready` through a hold delay cell, and the top's
+  setup is +0.158 ns (+0.534 ns on `0a28e3d`).
+- The top's global route repairs setup first and then buffers weak
+  drivers, repairs hold with the 0.25 ns allowance and inserts antenna
+  diodes, without a second setup repair. Its own last report reads
+  -0.012 ns on three endpoints (+0.001 ns before those steps), while the
+  stage margin check times the saved database at +0.053 ns and passes. The
+  cost of each step and the gap between the two sessions were not traced
+  (`runs/make_signoff.rst`, "Sign-off of 73305f3").
+- The extra bench `demod_lane_port_read_tb` has run on the RTL only, not on
+  the lane's netlist.
 - Lane mutant 105 (control, `demod_sequencer.v:268`) survives as the known
   equivalent mutant, numbered 107 at release 1.0.
-- Under release 1.0's bars, lane control mutants 107 and 108 survived
-  (record "Mutant survivors of the lane"); the bars were not run on 1.1.
+- Under the release bars, where only the design's own bench counts, lane
+  mutants 10 (a clock gate's test pin) and 106 (control, the table port's
+  read strobe at `demod_sequencer.v:430`, numbered 108 at release 1.0) also
+  survive, within the limits. Both show only at the lane's own ports and are
+  caught there by extra benches, which the release bars do not count
+  (`runs/mutants.rst`).
 - Verilator, as the sign-off bench builds it (`-Wno-fatal`), prints the
   elaboration stop at `BUTTERFLIES` = 1 as a warning and goes on. Yosys and
   Icarus Verilog stop.
