@@ -278,8 +278,11 @@ A cover marked "planned" is not yet run.
      - medium
      - A derived margin is never below zero (``doc/flow.rst``), and the lane's
        global route ends with a sizing round that closes its own estimate.
-     - ``make check-stage-margins`` on the build of ``0a28e3d``: every stage
-       meets its margin but the lane's global route, 3 ps short (pending)
+     - ``make check-stage-margins`` in the clean ``make signoff`` of
+       ``73305f3`` (release 1.1): every stage of both levels meets its
+       margin, the lane's global route at +0.021 ns against 0.00 ns. The
+       top's global route still prints -0.012 ns in its own last report,
+       after hold buffers and antenna diodes (open in the README)
    * - H4
      - The stages time a view that no sign-off mode has: the scan controls
        free at the functional clock. At the top's clock tree it reports
@@ -295,5 +298,6 @@ A cover marked "planned" is not yet run.
      - note
      - Global route gives every single-size driver with more than 30 fF on
        its net a buffer beside it.
-     - ``make check-correlation-demod`` on the build of ``0a28e3d``: largest
-       difference -0.409 ns (-0.439 ns at 1.0), none beyond 0.601 ns
+     - ``make check-correlation-demod`` in the clean ``make signoff`` of
+       ``73305f3``: mean -0.022 ns, largest difference -0.435 ns at a lane's
+       ``scan_in`` pin (-0.439 ns at 1.0), none beyond 0.601 ns
