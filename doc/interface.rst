@@ -332,7 +332,9 @@ Where requests meet
      - the channel is still in flight in that cycle, so the write is refused
    * - ``CONTEXT[e]`` write while a header is on offer, or in the cycle after
        a header is taken, for another channel
-     - waits for that cycle to pass, then completes
+     - waits for that cycle to pass, then completes. Bursts are dispatched
+       while it waits, and if one of channel ``e`` is dispatched, the write
+       is refused as above.
    * - ``CONTEXT[e]`` read at any time
      - the entry's present value
    * - burst for a channel in flight

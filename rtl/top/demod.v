@@ -58,6 +58,7 @@ wire [5:0]   head_stamp;
 wire [4:0]   dispatch_index;
 wire [31:0]  context_value;
 wire         context_access;
+wire         dispatch_hold;
 wire         dispatch_in_flight;
 wire         flight_set;
 wire         flight_clear;
@@ -172,7 +173,7 @@ demod_dispatcher u_dispatcher (
   .head_last         (head_last),
   .head_stamp        (head_stamp),
   .context_index     (dispatch_index),
-  .context_hold      (context_access),
+  .context_hold      (dispatch_hold),
   .context_value     (context_value),
   .context_in_flight (dispatch_in_flight),
   .port_in_flight    (port_in_flight),
@@ -270,6 +271,7 @@ demod_registers u_registers (
   .sequence_count     (sequence_count),
   .context_index      (register_index),
   .context_access     (context_access),
+  .dispatch_hold      (dispatch_hold),
   .context_value      (context_value),
   .context_in_flight  (register_in_flight),
   .context_write      (register_write),

@@ -25,6 +25,7 @@ module demod_registers (
   // CONTEXT TABLE
   output wire [4:0]   context_index,
   output wire         context_access,
+  output wire         dispatch_hold,
   input  wire [31:0]  context_value,
   input  wire         context_in_flight,
   output wire         context_write,
@@ -54,6 +55,7 @@ reg         access_register;
 reg         access_context;
 reg         access_table;
 reg         context_select;
+reg         context_read;
 reg  [9:0]  access_address;
 reg         access_write;
 reg  [31:0] access_write_data;
@@ -148,8 +150,9 @@ end
 
 // ACCESS SEQUENCE
 // A context write waits while a header is on offer or its update is landing,
-// since the entries share one data mux with the report. Dispatch is held off
-// meanwhile, so the channel cannot go in flight while the write waits.
+// since the entries share one data mux with the report. Dispatch goes on while
+// it waits and is held only in the cycle in which it acts, so a burst that
+// starts meanwhile puts its channel in flight and the write is refused.
 assign context_wait = access_go && access_context && access_write && !context_in_flight &&
                       (report_offered || report_landing);
 assign access_act = access_go && !context_wait;
@@ -169,12 +172,14 @@ always @(posedge clk or negedge rst_n) begin
     access_decode <= 1'b0;
     access_go <= 1'b0;
     context_select <= 1'b0;
+    context_read <= 1'b0;
     table_waiting <= 1'b0;
     table_wait <= 3'd0;
   end else begin
     access_decode <= new_request;
     access_go <= access_decode || context_wait;
     context_select <= (access_decode && address_context) || context_wait;
+    context_read <= access_decode && address_context && !access_write;
     if (new_request)
       access_busy <= 1'b1;
     else if (access_done)
@@ -260,8 +265,10 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // CONTEXT ACCESS
+// Only a read takes the read port, so its select comes straight from a flop.
 assign context_index = access_address[4:0];
-assign context_access = context_select;
+assign context_access = context_read;
+assign dispatch_hold = context_select && !context_wait;
 assign context_write = access_act && access_write && access_context && !context_in_flight;
 assign context_write_data = access_write_data;
 
@@ -292,9 +299,14 @@ always @(posedge clk or negedge rst_n) begin
     table_only_when_idle : assert ((tbl_en & lane_busy) == 4'd0)
       else $error("table access to a busy lane");
     context_select_matches : assert (context_select == (access_go && access_context))
-      else $error("context port select out of step with the access");
-    one_access_at_a_time : assert (!apb_running || !access_busy || (request == request_seen))
-      else $error("new request while an access is running");
+      else $error("context select out of step with the access");
+    context_read_matches : assert (context_read == (access_go && access_context && !access_write))
+      else $error("context read port select out of step with the access");
+    // After presetn the bridge may send a new request while the access that
+    // presetn cut off still runs here. That access owes no acknowledgement.
+    one_access_at_a_time : assert (!apb_running || !access_busy || (request == request_seen) ||
+                                   (acknowledge_toggle == request_seen))
+      else $error("new request while an access that the bridge waits on is running");
   end
 end
 
