@@ -232,7 +232,9 @@ margins at every stage of both levels.
 
 The margins come from the clean build of commit ``d32490a`` (release 1.1,
 the lane at eight threads, extracted WNS +0.075 ns; the top at six,
-+0.093 ns). The targets come from build B (``96f0cf7``) and stay as they
++0.093 ns) and are frozen. Later runs are judged against them, and a run is
+never used to derive the margins that judge it. A stage that misses its
+margin is listed in ``signoff/pending`` with its figure. The targets come from build B (``96f0cf7``) and stay as they
 are, but for the lane's global route, which aims at 0.02 ns: with a target
 of 0.00 it ended at -0.003 ns on the build of ``0a28e3d``, 3 ps under its
 margin of zero.
@@ -381,9 +383,9 @@ a block that uses the same layers. A level whose routing differs, as the
 top's spine of long Metal3 and Metal5 wires does, can take its own layer and
 via values (``make rc-table-demod`` writes ``flow/rc_table_demod.tcl``,
 read after the shared table; ``rc_tables`` in the level's
-``settings.tcl``). The stage margins come from the lane and
-should be measured again with ``make check-stage-margins`` once the new
-block has been routed.
+``settings.tcl``). A new block takes the lane's stage margins until its
+first routed run, from which its own are derived once
+(``make derive-margins-LEVEL``) and then frozen.
 
 The settings that differ from the tools' defaults, by stage:
 
