@@ -20,7 +20,7 @@ RC_TABLE_demod := flow/rc_table.tcl flow/rc_table_demod.tcl
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all FORCE kit synth-count ci-flow check-floorplan
+.PHONY: all FORCE kit synth-count ci-flow check-floorplan check-floorplan-dense
 FORCE:
 
 all: lane-place top-place
@@ -137,6 +137,13 @@ check-floorplan: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
 	DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane TOP_SETTINGS=flow/demod/settings.tcl TOP_ODB=$(BUILD)/demod/4_grid.odb \
 		$(OPENROAD) flow/checks/floorplan_check.tcl 2>&1 | tee $(BUILD)/demod_lane/floorplan_check.log
 
+# Its bad input: the placed lane with 4% more cell area, which the check must refuse.
+check-floorplan-dense: $(BUILD)/demod_lane/7_place.odb $(BUILD)/demod/4_grid.odb
+	LANE_ODB=$(BUILD)/demod_lane/7_place.odb OUTPUT=$(BUILD)/demod_lane/dense.odb $(OPENROAD) tests/cases/utilisation_dense/add_cells.tcl
+	! DESIGN=demod_lane STAGE_DIR=$(BUILD)/demod_lane TOP_SETTINGS=flow/demod/settings.tcl TOP_ODB=$(BUILD)/demod/4_grid.odb \
+		LANE_ODB=$(BUILD)/demod_lane/dense.odb $(OPENROAD) flow/checks/floorplan_check.tcl > $(BUILD)/demod_lane/floorplan_dense.log 2>&1
+	grep "^FAIL utilisation .* is over the target of 52.0%" $(BUILD)/demod_lane/floorplan_dense.log
+
 # TEST
 # What CI runs on every landing: the model's tests, the function checks of both levels with mutants and coverage,
 # the lane through placement with the floorplan check, the four-state reset run, the butterfly's equivalence with its
@@ -148,7 +155,7 @@ test:
 	signoff validate signoff/demod.toml
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/demod_lane.toml --only lock,design,bench -j 8
-	$(MAKE) ci-flow check-floorplan top-place LANE_VIEWS_FROM=7_place
+	$(MAKE) ci-flow check-floorplan check-floorplan-dense top-place LANE_VIEWS_FROM=7_place
 	$(MAKE) check-xprop check-butterfly-equiv check-gating-equiv
 	signoff run signoff/demod_lane.toml --early $(BUILD)/demod_lane/7_place.odb
 	signoff run signoff/demod.toml --early $(BUILD)/demod/7_place.odb
@@ -211,7 +218,7 @@ signoff: handoff
 	@status=0; \
 	signoff run signoff/demod_lane.toml -j 12 || status=1; \
 	( top=0; signoff run signoff/demod.toml -j 8 > $(BUILD)/signoff_demod.log 2>&1 || top=$$?; echo $$top > $(BUILD)/signoff_demod.status ) & \
-	for check in check-floorplan check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
+	for check in check-floorplan check-floorplan-dense check-utilisation check-flat-timing check-port-clocks check-correlation-demod_lane check-correlation-demod \
 		check-stage-margins-demod_lane check-stage-margins-demod check-timing-cases check-scan-shift check-xprop check-butterfly-equiv \
 		check-gating-equiv check-sim-bad; do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \

@@ -157,4 +157,9 @@ check-timing-cases:
 	@TOP_ODB=$(UTIL_TOP_ODB) OUTPUT=$(CASES)/channel_wide.odb $(OPENROAD) tests/cases/timing_channel_wide/move_lane.tcl > $(CASES)/channel_wide.log 2>&1
 	@! { $(call utilisation_session,$(CASES)/channel_wide.odb,$(CASES)/channel_wide.txt) > /dev/null; }
 	@grep "^FAIL channel u_lane2/u_lane3 is .* um wide, over" $(CASES)/channel_wide.txt
+	@echo "case: a placed lane over its utilisation target"
+	@LANE_ODB=$(UTIL_LANE_PLACED) OUTPUT=$(CASES)/dense.odb $(OPENROAD) tests/cases/utilisation_dense/add_cells.tcl > $(CASES)/dense.log 2>&1
+	@! { LANE_PLACED_ODB=$(CASES)/dense.odb LANE_FINAL_ODB=$(UTIL_LANE_FINAL) TOP_ODB=$(UTIL_TOP_ODB) \
+		$(OPENROAD) flow/checks/utilisation.tcl > $(CASES)/dense.txt 2>&1; }
+	@grep "^FAIL lane placed utilisation .* is over the target of 52.0%" $(CASES)/dense.txt
 	@echo "timing cases: every check failed where it should and passed where it should"

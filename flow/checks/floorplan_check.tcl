@@ -38,12 +38,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilisation: %.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%, limit %.1f%%" \
-    $utilisation $cell_area $macro_area $core_area $utilisation_target $utilisation_limit]
-if {$utilisation > $utilisation_limit} {
-    fault [format "utilisation %.1f%% is over the limit of %.1f%%" $utilisation $utilisation_limit]
-} elseif {$utilisation > $utilisation_target} {
-    puts [format "WARN utilisation %.1f%% is %.1f points over the target of %.1f%%" $utilisation [expr {$utilisation - $utilisation_target}] $utilisation_target]
+puts [format "utilisation: %.1f%% of the core (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%%" \
+    $utilisation $cell_area $macro_area $core_area $utilisation_target]
+if {$utilisation > $utilisation_target} {
+    fault [format "utilisation %.1f%% is over the target of %.1f%%" $utilisation $utilisation_target]
 }
 
 # MACROS

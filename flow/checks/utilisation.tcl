@@ -31,6 +31,7 @@ proc is_filler {master} {
 }
 
 # LANE UTILISATION
+# The target holds at the placed design. The final figure, with the clock tree and repair buffers, is printed only.
 foreach {stage path} $lane_databases {
     if {![file exists $path]} {
         fault "lane $stage: $path is missing"
@@ -57,10 +58,12 @@ foreach {stage path} $lane_databases {
         continue
     }
     set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    puts [format "lane %-6s utilisation %.1f%% (target %.1f%%, limit %.1f%%): %d cells %.0f um2, macros %.0f um2, core %.0f um2, %s" \
-        $stage $utilisation $utilisation_target $utilisation_limit $cells $cell_area $macro_area $core_area $path]
-    if {$utilisation > $utilisation_limit} {
-        fault [format "lane %s utilisation %.1f%% is over the limit of %.1f%%" $stage $utilisation $utilisation_limit]
+    set judged [expr {$stage eq "placed"}]
+    puts [format "lane %-6s utilisation %.1f%% (%s): %d cells %.0f um2, macros %.0f um2, core %.0f um2, %s" \
+        $stage $utilisation [expr {$judged ? [format "target %.1f%%" $utilisation_target] : "not judged"}] \
+        $cells $cell_area $macro_area $core_area $path]
+    if {$judged && $utilisation > $utilisation_target} {
+        fault [format "lane %s utilisation %.1f%% is over the target of %.1f%%" $stage $utilisation $utilisation_target]
     }
 }
 

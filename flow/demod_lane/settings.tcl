@@ -36,9 +36,8 @@ set rc_tables {rc_table.tcl}
 # PLACEMENT
 set threads 8
 set place_density 0.62
+# Cells and macros over the core, held at the placed design, the RTL freeze's netlist
 set utilisation_target 52.0
-# At 70% of the core the cells fill 62% of the rows that the macros leave, the placer's target density.
-set utilisation_limit 70.0
 
 # SCAN
 set scan_chains {
