@@ -103,8 +103,8 @@ reason = "the response is held in clk and taken in pclk only once the acknowledg
 
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.rpt_data"]
-reason = "the peak beat's zero fields are tied inside the lane, so its view gives those bits no clock"
+from = ["u_lane*.rpt_data[32]", "u_lane*.rpt_data[33]", "u_lane*.rpt_data[34]", "u_lane*.rpt_data[35]", "u_lane*.rpt_data[36]", "u_lane*.rpt_data[37]", "u_lane*.rpt_data[38]", "u_lane*.rpt_data[39]", "u_lane*.rpt_data[53]", "u_lane*.rpt_data[54]", "u_lane*.rpt_data[55]", "u_lane*.rpt_data[59]", "u_lane*.rpt_data[60]", "u_lane*.rpt_data[61]", "u_lane*.rpt_data[62]", "u_lane*.rpt_data[63]"]
+reason = "the peak beat's bits 39:32, 55:53 and 63:59 are tied to zero inside the lane, so its view gives them no clock"
 
 [[crossing]]
 scheme = "reset"
