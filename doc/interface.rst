@@ -129,12 +129,19 @@ Sample bursts
 A burst is 256 samples of one channel. The tag in ``s_axis_tuser`` is taken
 from the first sample, and ``s_axis_tlast`` must be high with the 256th
 sample and with no other. The dispatcher holds ``s_axis_tready`` low on the
-first sample of a burst while the block is disabled, while no lane is idle,
-or while the channel has a symbol in flight. Once a burst is started, the
-lane takes at most one sample every other cycle (256 samples in 576 cycles
-when the source never waits). A lane is then busy about 5,590 cycles a symbol,
-so four lanes without back-pressure take one burst every 1,398 cycles (limit
-1,408).
+first sample of a burst while the block is disabled and, for a good tag,
+while no lane is idle or while the channel has a symbol in flight. Once the
+block is enabled, a burst with a bad tag is taken and dropped at once, even
+while no lane is idle.
+
+A burst is dispatched in the cycle after its first sample is accepted, or
+one cycle later if a ``CONTEXT`` access uses the context table in that cycle.
+It takes the lowest-numbered idle lane and the channel's context entry as
+they are in the cycle of dispatch, and its channel is in flight from then on.
+The lane takes at most one sample every other cycle (256 samples in 576
+cycles when the source never waits). Without back-pressure a lane takes a
+new burst every 5,586 cycles, so four lanes take one burst every 1,396.5
+cycles (limit 1,408).
 
 A bad burst is consumed, dropped and counted in ``BAD_BURSTS``. It gives no
 report and leaves the context unchanged. It is one of:
@@ -157,7 +164,9 @@ report and leaves the context unchanged. It is one of:
        ``tlast`` are dropped
 
 A bad tag is detected only once the block is enabled, so a burst with a bad
-tag waits like any other while the block is disabled.
+tag waits like any other while the block is disabled. A bad tag never puts a
+channel in flight. A short or long bad burst's channel leaves flight when the
+bad length is detected. Dropped samples are taken at one a cycle.
 
 Reports
 -------
@@ -171,8 +180,11 @@ the schedule left spare, and changed neither ``L`` nor the burst interval.
 Only a low ``m_axis_tready`` delays a report. When two reports are due in
 one cycle, or a report falls due while another is still leaving, the one
 that fell due first leaves first (the lower lane on an equal due cycle), and
-the others follow in that order. A lane whose report has not left does not
-take a new burst.
+the others follow in that order. Reports that meet leave back to back, each
+header in the cycle after the previous ninth beat is taken. A lane whose
+report has not left does not take a new burst. A first sample that waits
+for a lane is accepted two cycles after the ninth beat of the freed lane's
+report is taken.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -264,12 +276,13 @@ read 0 and ignore writes, with no error.
      - ``BAD_BURSTS``
      - RW
      - 0
-     - bits 15:0, bad bursts dropped; a write clears it
+     - bits 15:0, bad bursts dropped, stops at 65,535; a write clears it
    * - 0x014
      - ``REFUSED``
      - RW
      - 0
-     - bits 15:0, APB accesses refused with ``apb_pslverr``; a write clears it
+     - bits 15:0, APB accesses refused with ``apb_pslverr``, stops at 65,535;
+       a write clears it
    * - 0x018
      - ``LATENCY``
      - RO
@@ -279,7 +292,8 @@ read 0 and ignore writes, with no error.
      - ``SEQUENCE``
      - RO
      - 0
-     - bits 7:0, sequence count of the next report
+     - bits 7:0, sequence count of the next header to be taken (a header on
+       offer still counts as next)
    * - 0x100 + 4e
      - ``CONTEXT[e]``
      - RW
@@ -291,6 +305,9 @@ read 0 and ignore writes, with no error.
      -
      - ``w`` = 0 to 255: written to all four lanes' tables, read from
        ``TABLE_LANE``
+
+Bits that a register does not name read 0 and ignore writes. A write to
+``STATUS``, ``LATENCY`` or ``SEQUENCE`` is ignored, with no error.
 
 Each lane reads ``THRESHOLD`` once a burst. Its copy of the register is
 loaded every cycle, and the context update uses the copy in the cycle in
@@ -311,9 +328,13 @@ the specification's ``tw`` with ``neg16`` bit for bit. The standard table
 holds no such half-word.
 
 ``IDLE`` is high when ``ENABLE`` is low, no burst is in progress, no lane is
-busy and no report is pending. Clearing ``ENABLE`` stops dispatch at the next
-burst boundary. A burst that has started finishes, its lane runs and its
-report leaves, and ``IDLE`` then rises.
+busy and no report is pending. A lane is busy from the dispatch of its burst
+until its report's ninth beat is taken. Report pending is set from a burst's
+last sample until its report's ninth beat is taken. Burst in progress is set
+while a burst streams to its lane and while a bad burst is being dropped.
+Clearing ``ENABLE`` stops dispatch at the next burst boundary. A burst that
+has started finishes, its lane runs and its report leaves, and ``IDLE`` then
+rises.
 
 Where requests meet
 -------------------
@@ -332,9 +353,11 @@ Where requests meet
      - the channel is still in flight in that cycle, so the write is refused
    * - ``CONTEXT[e]`` write while a header is on offer, or in the cycle after
        a header is taken, for another channel
-     - waits for that cycle to pass, then completes. Bursts are dispatched
-       while it waits, and if one of channel ``e`` is dispatched, the write
-       is refused as above.
+     - waits while that lasts, then completes. The wait has no bound while
+       the receiver holds a header on offer, and the APB access waits with
+       it. Bursts are
+       dispatched while it waits, and if one of channel ``e`` is dispatched,
+       the write is refused as above.
    * - ``CONTEXT[e]`` read at any time
      - the entry's present value
    * - burst for a channel in flight
@@ -360,14 +383,23 @@ Each reset is asserted asynchronously and must be held at least 160 ns
        their reset values. A report in flight is cut off. ``s_axis_tready``
        and ``m_axis_tvalid`` are low during the reset. An APB access that is
        waiting, or that starts while the core side is in reset, completes
-       with ``apb_pslverr`` and no effect. The next report's header carries
-       sequence count 0, which tells the frame tracker that the stream
-       restarted.
+       with ``apb_pslverr``. The reset undoes its effect, except that a
+       ``TABLE`` write that the core had already made stays stored. An access
+       starts in reset when ``rst_n`` is low at the ``pclk`` edge that samples
+       its setup phase, and one whose setup phase is sampled after ``rst_n``
+       has risen is served. ``TABLE`` has no reset value, and ``rst_n`` leaves
+       it as it was written. If the source goes on sending a burst that the
+       reset cut, its remaining samples are read as a new burst, which waits
+       while ``ENABLE`` is low and is then dropped and counted as a bad
+       burst. The next report's header carries sequence count 0, which tells
+       the frame tracker that the stream restarted.
    * - ``presetn`` alone
      - the APB bridge returns to idle, with ``apb_pready`` and
        ``apb_pslverr`` low while the reset is asserted. The core side clears
        its half of the handshake. A register access that the core had
-       already taken completes in the core; none is repeated or invented.
+       already taken completes in the core before any later access is taken;
+       none is repeated or invented. A refusal that the core made is counted
+       in ``REFUSED`` even when ``presetn`` cut off its answer.
        Traffic on the streams continues.
    * - both
      - as both of the above

@@ -310,8 +310,14 @@ Near-far range
 
 A subtracted peak leaves its shape beyond +/-15 bins. The shape there is at
 most 0.071 of the peak (-23.0 dB), at 18 bins. Inside +/-15 bins the fit
-leaves at most 0.023 (-32.8 dB), because the fraction moves in steps of 1/8
-bin. Between two subtracted peaks 36 bins apart, both tails remain and add
+leaves a residue, because the fraction moves in steps of 1/8 bin, the fit
+does not always pick the nearest step, and the subtraction is rounded. For
+one noiseless tone, a sweep of the fraction in steps of 1/100 bin, 12 phases
+and eight bins, with a random search of fraction, phase and bin, leaves at
+most 0.033 of the fitted amplitude (-29.6 dB) for amplitudes from 4,000 to
+16,383 after input scaling. Weaker tones leave more, since rounding adds to
+the residue: 0.045 (-26.9 dB) from 2,000 and 0.058 (-24.7 dB) at 1,000.
+Between two subtracted peaks 36 bins apart, both tails remain and add
 to 0.142 (-17.0 dB) midway. A weaker user between them meets the same tails,
 which in the worst phases cancel part of it. It must therefore exceed about
 twice the tail level to win the last scan, and a range taken from one tail
@@ -377,9 +383,9 @@ them. Each bank has one read (port A) and one write (port B) a cycle.
 The latency from the last accepted sample to the lane's report is at most
 4,980 cycles. The top adds the header and starts the report at ``L`` = 5,000.
 A lane becomes free for its next burst once its report has been taken, so
-without back-pressure a lane is busy 576 + 5,000 + 9 + a few cycles of
-dispatch, about 5,590 cycles a symbol. Four lanes give one symbol every
-1,398 cycles (limit 1,408), about 95,200 symbols a second.
+without back-pressure it takes a new burst every 5,586 cycles. Four lanes
+give one symbol every
+1,396.5 cycles (limit 1,408), about 95,300 symbols a second.
 
 The lane's parameter ``BUTTERFLIES`` accepts only 2, and elaboration
 stops with a message at any other value. The schedule issues work to both
@@ -398,8 +404,8 @@ accumulation step. The carry-save sum is added in two halves split at bit
 17, and the upper half takes the lower half's carry in the cycle that
 saturates it. The result lands in the cycle in which the step that scales it
 by ``G[c]`` reads it, a cycle that was spare before. The stage therefore
-costs no cycle. The fit still takes 32 cycles a peak and the lane about 5,590
-cycles a symbol, and the interval and ``L`` are unchanged. An assertion in
+costs no cycle. The fit still takes 32 cycles a peak, and the interval and
+``L`` are unchanged. An assertion in
 the fit checks that no scaling step reads a correlation still being
 resolved.
 
