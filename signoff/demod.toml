@@ -46,6 +46,13 @@ lef = "build/demod_lane/views/demod_lane.lef"
 gds = "build/demod_lane/final.gds"
 lib = { slow = "build/demod_lane/views/demod_lane_slow.lib", typical = "build/demod_lane/views/demod_lane_typ.lib", fast = "build/demod_lane/views/demod_lane_fast.lib" }
 
+# The waiting CONTEXT write and the new request after presetn, each a fault that the main bench, at its twelve runs,
+# has no room to show.
+[[extra_bench]]
+top = "demod_context_tb"
+files = ["tb/demod_context_tb.sv"]
+plusargs = ["+test=wait_dispatch", "+test=apb_reset_wait"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/demod.func.sdc"]
