@@ -353,8 +353,8 @@ so meets all of them.
 
 The floorplan check holds the placed lane to the floorplan of the
 specification and the flow's settings to the scan and routing rules. It
-reports the utilisation against the target of 52% and fails above 70%, where
-the cells would fill the free rows beyond the placer's target density, and
+fails when cells and macros fill more than the target of 52% of the placed
+lane's core (``make check-floorplan-dense`` shows it fail at 53.3%), and
 it checks the macros' places and orientations, the halos, the pin edge, the
 routing layers, the four scan chains, and the nets over the top's channel
 between lanes 0 and 1 against its derated vertical tracks.
@@ -433,8 +433,9 @@ The settings that differ from the tools' defaults, by stage:
    * - Global placement
      - Timing and routability driven, density 0.62 (lane) and 0.5 (top),
        one site of padding on each side
-     - At the lane's 70% limit the cells fill 62% of the free rows, and
-       0.5 spreads the top's logic along the spine.
+     - At the lane's 52% target the cells fill under 40% of the rows that
+       the macros leave, so 0.62 packs related logic closer than the
+       average. 0.5 spreads the top's logic along the spine.
    * - Global placement
      - Tie cells of eight loads at most, beside their loads
      - The kit's fanout limit of 8.
