@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_report_latency_cycles,5000
 demod,bench_symbol_interval_cycles,1397
-demod,cell_area_um2,265445
+demod,cell_area_um2,264202
 demod,core_area_um2,9.3733e+06
 demod,die_area_um2,9.73038e+06
-demod,excepted_endpoints,3252
+demod,excepted_endpoints,3262
 demod,exceptions,16
-demod,hold_slack_ns,0.087999
+demod,hold_slack_ns,0.083714
 demod,max_delays_ns,47.51
 demod,period_ns,7.51
-demod,power_mw,189.648
-demod,setup_slack_ns,0.158354
-demod,synth_cells,6569
-demod,timed_endpoints,12422
-demod,wire_length_um,1.96175e+06
+demod,power_mw,189.692
+demod,setup_slack_ns,0.464945
+demod,synth_cells,6288
+demod,timed_endpoints,12432
+demod,wire_length_um,1.93157e+06
 demod_lane,bench_report_latency_cycles,5000
 demod_lane,bench_symbol_interval_cycles,1397
 demod_lane,cell_area_um2,620184
