@@ -282,7 +282,9 @@ A cover marked "planned" is not yet run.
        ``73305f3`` (release 1.1): every stage of both levels meets its
        margin, the lane's global route at +0.021 ns against 0.00 ns. The
        top's global route still prints -0.012 ns in its own last report,
-       after hold buffers and antenna diodes (open in the README)
+       after hold buffers and antenna diodes. In the clean ``make signoff``
+       of ``dff9e04``, against the same margins frozen, the top's
+       placement misses at +0.608 ns against +0.67 ns (open in the README)
    * - H4
      - The stages time a view that no sign-off mode has: the scan controls
        free at the functional clock. At the top's clock tree it reports

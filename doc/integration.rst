@@ -9,9 +9,9 @@ manifest of the stage, corner and commit of every file. The four lanes
 inside the top are hardened partitions and are not seen at the chip level.
 
 The figures below come from the clean ``make signoff`` of commit
-``73305f3``, release 1.1 (``runs/make_signoff.rst``, "Sign-off of
-73305f3"), whose sign-off runs and own checks read the same build as the
-hand-off that it wrote.
+``dff9e04`` (``runs/make_signoff.rst``, "Sign-off of dff9e04"), whose
+sign-off runs and own checks read the same build as the hand-off that it
+wrote.
 
 Pins
 ----
@@ -68,7 +68,7 @@ Static IR drop
 The limit is 3% of 1.2 V per rail, 36 mV. The drops of the levels add, so
 the block's own drop is the top's grid to the lane pins plus the lane's
 grid, each from the sign-off IR check at the workload's power, in the clean
-``make signoff`` of release 1.1 (commit ``73305f3``):
+``make signoff`` of commit ``dff9e04``:
 
 .. list-table::
    :header-rows: 1
@@ -79,15 +79,15 @@ grid, each from the sign-off IR check at the workload's power, in the clean
      - Block
      - Left for the chip
    * - ``VDD``
-     - 0.464 mV
+     - 0.438 mV
      - 0.345 mV
-     - 0.809 mV
-     - 35.19 mV (2.93%)
+     - 0.783 mV
+     - 35.22 mV (2.93%)
    * - ``VSS``
-     - 0.502 mV
+     - 0.567 mV
      - 0.347 mV
-     - 0.849 mV
-     - 35.15 mV (2.93%)
+     - 0.914 mV
+     - 35.09 mV (2.92%)
 
 Each level is held to 1.5% by its own sign-off limits.
 
@@ -112,7 +112,7 @@ whose ``D`` is fed from an input port or whose output reaches an output
 port. Insertion is the arrival at the register less the arrival at the
 clock pin, with the 5% derate (late for setup, early for hold), and skew is
 the spread of the late insertion over those registers. On the build of
-release 1.1 (commit ``73305f3``, clean ``make signoff``):
+commit ``dff9e04`` (clean ``make signoff``):
 
 .. list-table::
    :header-rows: 1
@@ -125,28 +125,28 @@ release 1.1 (commit ``73305f3``, clean ``make signoff``):
      - Skew
    * - ``clk``
      - slow
-     - 336 (320, 16)
-     - 4.026 to 4.790 ns
-     - 3.583 to 4.287 ns
-     - 0.763 ns
+     - 337 (321, 16)
+     - 3.925 to 4.724 ns
+     - 3.491 to 4.226 ns
+     - 0.799 ns
    * - ``clk``
      - fast
-     - 336 (320, 16)
-     - 1.554 to 1.919 ns
-     - 1.370 to 1.707 ns
-     - 0.365 ns
+     - 337 (321, 16)
+     - 1.523 to 1.913 ns
+     - 1.343 to 1.701 ns
+     - 0.389 ns
    * - ``pclk``
      - slow
      - 79 (79, 0)
-     - 1.527 to 1.737 ns
-     - 1.368 to 1.557 ns
-     - 0.209 ns
+     - 1.808 to 1.895 ns
+     - 1.621 to 1.701 ns
+     - 0.087 ns
    * - ``pclk``
      - fast
      - 79 (79, 0)
-     - 0.559 to 0.629 ns
-     - 0.498 to 0.560 ns
-     - 0.070 ns
+     - 0.656 to 0.686 ns
+     - 0.584 to 0.612 ns
+     - 0.030 ns
 
 The 16 lane registers are the last flops of the lanes' scan chains, which
 drive ``scan_out`` directly. The sign-off command's own figures count the
@@ -245,12 +245,8 @@ are the top's (three on ``clk`` and one on ``pclk``), and
      - Ports
      - Clock
      - Length (flops)
-   * - Top 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - ``clk``
-     - 640
-   * - Top 1, 2
-     - ``scan_in[2:1]``, ``scan_out[2:1]``
+   * - Top 0 to 2
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
      - ``clk``
      - 641
    * - Top 3
@@ -271,12 +267,12 @@ shift and reset simulation"). Shift runs at 25 MHz on both clocks with
 ``scan_mode`` and ``scan_en`` high and both resets inactive, and each
 clock's chains are shifted with the other clock held low. A load of the
 longest chain takes 1,015 cycles, 40.6 us. The lengths are those of the
-build of commit ``73305f3``, the same as at release 1.0.
+build of commit ``dff9e04``.
 
 Power
 -----
 
-The sign-off power figure is 189.65 mW for the block, of which 179.85 mW is
+The sign-off power figure is 189.69 mW for the block, of which 179.85 mW is
 the four lanes (44.96 mW each; 303.1 mW and 72.12 mW at release 1.0). It is
 computed at the typical corner with the typical extraction, and every pin's
 activity comes from the testbench's sustained workload run (``+test=workload``, seed 1, ``clk`` at

@@ -685,3 +685,154 @@ drawn from the build of ``d32490a``.
 
 ``.ci/run`` passed on a clean clone of ``c4b4560`` with an empty ``HOME``
 in 21 min 42 s.
+
+Sign-off of bf4e40b
+-------------------
+
+This run carries the top's register mend (``4bccd36``), the frozen stage
+margins, the lane's utilisation held to 52% on the placed lane, the static
+crossing narrowed to the tied report bits, and the top's extra bench
+``demod_context_tb``. ``make -j2 signoff`` started at 11:36 on 2026-12-25 on
+a fresh clone of ``2e4db57`` whose ``build/`` was a link to a new, empty
+folder under ``/var/cache``. At 11:54, before any sign-off run had started,
+the clone was fast-forwarded to ``bf4e40b``, whose commits in between change
+documents, the extra bench and its entry in ``signoff/demod.toml``, and no
+input of a stage. The target ended at 14:00 with status 2 after 8,565 s. It
+shared the machine with a CI run and the top's function checks for its
+first hour.
+
+.. code-block:: text
+
+   SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  record       14 of 17 items passed, 0 s
+           fail excepted_endpoints: 3262, recorded as 3252 (within 0.02)
+           fail setup_slack_ns: 0.46494, recorded as 0.15835 (within 0.15)
+           fail synth_cells: 6288, recorded as 6569 (within 131)
+   SIGNOFF FAIL demod (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The lane's figures equal those of ``73305f3``. The top's moved with the
+mend, which removed 281 synthesised cells and changed the placement, so
+its record failed. ``signoff run signoff/demod.toml --record`` on this
+build wrote the new figures and gave ``SIGNOFF PASS demod: 30 passed``.
+They are committed in ``dff9e04`` with the pending rows below.
+
+The crossings check found 128 crossings under the narrowed static entry
+(16 bits, four lanes, two loads each) and none without an entry.
+
+Every own check passed but the top's stage margins:
+
+.. code-block:: text
+
+   utilisation: 49.3% of the core (cells 553985 um2, macros 434555 um2, core 2004175 um2), target 52.0%
+   FAIL utilisation 53.3% is over the target of 52.0%          (check-floorplan-dense, as it must)
+   lane placed utilisation 49.3% (target 52.0%): 35728 cells ...
+   lane final  utilisation 52.6% (not judged): 39075 cells ...
+   demod_lane synth  WNS +0.594 ns, margin +0.52 ns, meets it
+   demod_lane place  WNS +0.163 ns, margin +0.09 ns, meets it, the stage reported +0.163 ns
+   demod_lane cts    WNS +0.035 ns, margin +0.00 ns, meets it, the stage reported +0.036 ns
+   demod_lane groute WNS +0.021 ns, margin +0.00 ns, meets it, the stage reported +0.021 ns
+   demod synth  WNS +2.206 ns, margin +2.11 ns, meets it
+   demod place  WNS +0.608 ns, margin +0.67 ns, misses it, the stage reported +0.608 ns
+   FAIL demod place WNS +0.608 ns is under its margin of +0.67 ns
+   demod cts    WNS +0.453 ns, margin +0.25 ns, meets it, the stage reported +0.378 ns
+   demod groute WNS +0.489 ns, margin +0.00 ns, meets it, the stage reported +0.389 ns
+   check-stage-margins-demod: FAIL
+
+.. list-table:: Top stages against the frozen margins
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - ``73305f3``
+     - ``bf4e40b``
+   * - Synthesis
+     - +2.11 ns
+     - +2.203 ns
+     - +2.206 ns
+   * - Placement
+     - +0.67 ns
+     - +0.762 ns
+     - +0.608 ns, missed
+   * - Clock tree
+     - +0.25 ns
+     - +0.334 ns
+     - +0.453 ns
+   * - Global route
+     - +0.00 ns
+     - +0.053 ns
+     - +0.489 ns
+   * - Extracted, sign-off
+     -
+     - +0.158 ns
+     - +0.465 ns
+
+The placement's worst paths all start at ``m_axis_tready``, an input with a
+3.4 ns budget, and end at the context table's ``report_index_q`` and the
+sequence count. The port's buffer ``input46`` stands at x = 2,676 um, next
+to its loads, while the pin is on the east edge at x = 3,887.76 um. The
+pin's own net therefore carries 0.243 pF on the port's driver:
+
+.. code-block:: text
+
+   3.400    3.400 ^ input external delay
+   0.671    4.071 ^ m_axis_tready (in)              cap 0.243 pF, slew 0.761 ns
+   0.353    4.424 ^ input46/X (sg13g2_buf_8)
+   ...
+   6.314   data arrival time,  6.922 required,  0.608 slack (MET)
+
+At ``73305f3`` the same port gave the worst top path at sign-off. The
+mend moved the placement, and here the stage ends 62 ps under its margin,
+while every later stage and the extracted timing meet theirs. The buffer's
+place was not changed in this run, and the row ``stage_margins_demod``
+stands in ``signoff/pending``. The lane's stage figures equal those from
+which its margins were derived, since its layout gives the same figures as
+that of ``d32490a``.
+
+The other own checks gave:
+
+.. code-block:: text
+
+   flat func slow: setup WNS 0.110 ns TNS 0.000 ns failing 0 (hold WNS 0.133 ns TNS 0.000 ns failing 0) PASS
+   flat func fast: hold WNS 0.050 ns TNS 0.000 ns failing 0 (setup WNS 2.693 ns TNS 0.000 ns failing 0) PASS
+   port clocks slow clk: 337 port registers (top 321, lanes 16), insertion late 3.925 to 4.724 ns, early 3.491 to 4.226 ns, skew 0.799 ns
+   port clocks slow pclk: 79 port registers (top 79, lanes 0), insertion late 1.808 to 1.895 ns, early 1.621 to 1.701 ns, skew 0.087 ns
+   demod global route: estimate less extracted, mean -0.112 ns (limit 0.225), mean magnitude 0.128 ns, largest -0.347 ns at u_context_table.in_flight[24]$_DFF_PN0_/D (limit 0.601)
+   case: a placed lane over its utilisation target
+   FAIL lane placed utilisation 53.3% is over the target of 52.0%
+   timing cases: every check failed where it should and passed where it should
+   SCAN SHIFT PASS (top with its lanes: 18246 scan flops, 20 chains; top chains 641, 641, 641 and 87)
+   XPROP PASS
+   check-butterfly-equiv: the butterfly equals its reference, and every bad copy fails
+   check-gating-equiv: the gated lane equals release 1.0 in every run, and the bad copy fails
+   check-sim-bad: both checks fail on their bad inputs
+
+The top has one more register than before, ``u_registers.context_read``,
+so it has 18,246 scan flops. The port-clock check counts 321 registers of
+the top on port paths, one more than at ``73305f3``, which was not traced.
+
+Sign-off of dff9e04
+-------------------
+
+``dff9e04`` adds to ``bf4e40b`` the top's figures recorded from that build,
+the two pending rows and a note in ``doc/flow.rst``, and no input of a
+stage. Its ``make -j2 signoff`` ran from 13:42 on 2026-12-25 on a fresh
+clone whose ``build/`` was a link to a new, empty folder under
+``/var/cache``, with ``../shared`` beside it, and ended at 16:17 after
+9,222 s with make's status 2, from the top's stage-margin check alone. It
+shared the machine with a CI run for its first hour. Both sign-off runs
+pass:
+
+.. code-block:: text
+
+   figures: ... synth_cells=31825 ... power_mw=44.963 period_ns=7.51 setup_slack_ns=0.2605 hold_slack_ns=0.062672 ...
+   SIGNOFF PASS demod_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=6288 ... power_mw=189.69 period_ns=7.51 setup_slack_ns=0.46494 hold_slack_ns=0.083714 ...
+   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks printed the same lines as on the build of ``bf4e40b``, so
+the top's placement again misses its frozen stage margin (+0.608 ns against
++0.67 ns) and every other own check passes. The top's stage reports, the
+sign-off figures and both layout pictures equal those of that build. The
+sign-off command's ``placed_cells`` are 39,075 for the lane and 11,918 for
+the top, 168,218 for the block.

@@ -351,3 +351,33 @@ not reach.
      - 0
      - DRC and LVS clean at both levels
      - SIGNOFF PASS at both levels (``make_signoff.rst``)
+   * - make signoff from a clean checkout
+     - 73305f3
+     - both
+     - GDS, hand-off, whole sign-off runs, release bars, own checks
+     - lane +0.260, top +0.158 (sign-off)
+     - 0
+     - lane +0.063, top +0.088 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - SIGNOFF PASS at both levels, release 1.1 (``make_signoff.rst``)
+   * - make signoff from a clean checkout
+     - bf4e40b
+     - both
+     - GDS, hand-off, whole sign-off runs, own checks
+     - lane +0.260, top +0.465 (sign-off)
+     - 0
+     - lane +0.063, top +0.084 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - lane SIGNOFF PASS; top failed only its record check (figures moved by the RTL mend); the top's placement misses its frozen stage margin (``make_signoff.rst``)
+   * - make signoff from a clean checkout
+     - dff9e04
+     - both
+     - GDS, hand-off, whole sign-off runs, own checks
+     - lane +0.260, top +0.465 (sign-off)
+     - 0
+     - lane +0.063, top +0.084 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels
+     - SIGNOFF PASS at both levels; the top's placement misses its frozen stage margin (``make_signoff.rst``)

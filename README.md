@@ -12,6 +12,18 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 
 ![Routed top](runs/demod.png)
 
+The design is not signed off at commit `dff9e04`, because one own check
+fails. Its clean `make signoff` (a fresh clone, build folder empty) gave
+SIGNOFF PASS at both levels (`runs/make_signoff.rst`, "Sign-off of
+dff9e04"), and every own check passed but the stage margins: the top's
+placement ends at +0.608 ns against its frozen margin of +0.67 ns. That
+figure and the block's placed cell count (168,218 against about 78,500)
+stand in `signoff/pending` and in the table below as missed. `dff9e04` mends two faults of the top's register
+block (`4bccd36`, see RTL freeze), adds the extra bench `demod_context_tb`
+that shows both, holds the lane's utilisation to 52%, names only the tied
+bits in the top's static crossing, and freezes the stage margins. The
+commits after it change documents and records only.
+
 Release 1.1 is commit `73305f3`. It cuts the block's power at the typical
 corner and the workload from 303.1 mW to 189.6 mW, and the lane's from
 72.12 mW to 44.96 mW, against the release's goals of 220 mW and 50 mW.
@@ -26,11 +38,11 @@ only the figures recorded from that build, its derived stage margins, the
 empty pending list and a record in `doc/flow.rst`. The flow's inputs are the
 same at both commits, and both builds gave the same figures.
 
-The commits after `73305f3` add the lane's extra bench
-`demod_lane_port_read_tb` (`signoff/demod_lane.toml`), documents and
-records. They change no input of the flow. The lane's whole sign-off run of
-this configuration on the build of `73305f3` gave SIGNOFF PASS with 30
-checks, and only mutant 105 survives there (`runs/make_signoff.rst`).
+The lane's extra bench `demod_lane_port_read_tb` came after `73305f3`.
+The lane's whole sign-off run with it on the build of `73305f3` gave
+SIGNOFF PASS with 30 checks, and only mutant 105 survives there
+(`runs/make_signoff.rst`). The lane's build at `dff9e04` gives the same
+figures and the same layout picture.
 
 Release 1.0 is commit `513a607` and stays buildable there: `make signoff`
 from an empty build folder gave SIGNOFF PASS at both levels with every own
@@ -56,7 +68,8 @@ that of `73305f3`.
 
 The block is its own cells plus four lanes at their own run's power: 303.1 mW
 at release 1.0 and 189.6 mW at release 1.1, against the goal of at most
-220 mW, met. The sign-off's own figures of the lane are `clock_power_mw`
+220 mW, met. At `dff9e04` the block draws 189.69 mW, of which the top's
+own cells take 9.84 mW. The sign-off's own figures of the lane are `clock_power_mw`
 7.23 (25.99 at 1.0) and `sequential_power_mw` 15.85 (24.46). SRAM power rests
 on the kit's SRAM views, so it is an estimate. The trees are recorded in
 `runs/clock_tree.rst` and the gating in `runs/clock_gating.rst`.
@@ -68,6 +81,7 @@ a report, a review or a failing test. Since the freeze:
 
 | Commit | Change | Reason |
 |---|---|---|
+| `4bccd36` | the dispatcher waits only in the cycle in which a `CONTEXT` access acts, not while a `CONTEXT` write waits behind a header on offer, so a burst started meanwhile puts its channel in flight and the write is refused; the context read port's select is a flop of its own, high for a read; the assertion `one_access_at_a_time` allows a new request while an access that `presetn` cut off still runs, which owes no acknowledgement | two faults at the top's ports, each a run of the extra bench `demod_context_tb` that fails on `a5e1f70`: a 256-sample burst took 3,577 cycles behind a waiting `CONTEXT[9]` write (576 by the interface), and the assertion stopped a legal sequence after `presetn` |
 | `319615e` | a report's context update is registered when its header leaves and written one cycle later; a register write to the table waits that cycle | `runs/top_backend.rst`: mission setup -0.80 ns on the context entries' clock gates behind `m_axis_tready`, which see the clock about 1.2 ns before their registers |
 | `faa8338` | the fit's correlation accumulator is resolved in two registered cycles split at bit 17, with the rounding half taken as the first step's carry-in; the correlation lands in a cycle that was spare, so cycles a peak, interval (1,397) and latency (5,000) are unchanged, and an assertion guards the gain step's read | flat timing at the slow corner with the RC spread (`doc/flow.rst`, Liberty revisions): -0.129 ns from `u_fit.carry_imag` to `u_fit.correlation`, 26 cells; a lane trial at the spread ended there at -0.198 ns (`runs/lane_backend.rst`); the longest half is now 16 cells |
 | `3249cd9` | the butterfly's rounding offsets and a one-hot shift select are formed in the final add's cycle and registered beside the product, and saturation is read from the rounding sum's top bits; every output is unchanged in every cycle (`make check-butterfly-equiv`) | flat timing at the slow corner with the RC spread: -0.193 ns on butterfly 1's rounding stage (`post2` to `first3`), 9 endpoints a lane, in the clean `make signoff` of `96f0cf7` (`runs/make_signoff.rst`, `runs/lane_backend.rst`) |
@@ -77,39 +91,51 @@ The outlines below did not change with these changes.
 
 | Level | Die (um) | Die area (mm2) | Core (um) | Utilisation |
 |---|---|---|---|---|
-| Lane | 1,899.36 x 1,081.08 | 2.053 | 1,880.16 x 1,065.96 | 52.6% of the core, cells and macros, on the final gated lane (54.5% at release 1.0) |
+| Lane | 1,899.36 x 1,081.08 | 2.053 | 1,880.16 x 1,065.96 | 49.3% of the core placed, 52.6% final, cells and macros |
 | Top | 3,888.48 x 2,502.36 (1.55:1) | 9.730 | 3,838.56 x 2,441.88 | four lanes, a spine of 74 rows (279.72 um) and two 39.84 um channels |
 
-The lane's outline was sized for 52% once the clock tree is built. On the
-gated RTL of release 1.1 it measures 49.3% placed and 52.6% final (50.5% and
-54.5% at release 1.0, `make check-utilisation`).
+The requirements hold the lane to 52% at RTL freeze, cells and macros over
+the core, and the flow holds the placed lane to it: `make check-floorplan`
+(in CI) and `make check-utilisation` fail above 52%, and
+`make check-floorplan-dense` shows the first fail at 53.3%. At `dff9e04` the
+placed lane measures 49.3%. The final lane, with the clock tree and repair
+buffers, measures 52.6%, which no check judges (50.5% and 54.5% at release
+1.0).
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of commit `73305f3` unless the
-row names another run (`runs/make_signoff.rst`, "Sign-off of 73305f3").
+Figures come from the clean `make signoff` of commit `dff9e04` unless the
+row names another run (`runs/make_signoff.rst`, "Sign-off of dff9e04").
 Power, IR drop and the SRAMs' share of both rest on the kit's SRAM views, so
 they are estimates for the macros.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.260 ns, top +0.158 ns (sign-off); flat mission +0.110 ns | met |
-| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.063 ns, top +0.088 ns (sign-off); flat +0.050 ns | met |
+| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.260 ns, top +0.465 ns (sign-off); flat mission +0.110 ns | met |
+| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.063 ns, top +0.084 ns (sign-off); flat +0.050 ns | met |
 | Lane, signed off | every check | SIGNOFF PASS, 30 checks; DRC with the extra rules and LVS clean; clock pins at most 93.5 ps at typical (limit 150 ps) | met |
 | Top, signed off | every check | SIGNOFF PASS, 31 checks; DRC and LVS clean | met |
-| Release bars | every check | both levels pass `signoff run --release` on the build of `73305f3` (and on that of `d32490a`) | met |
-| Power, release 1.1 goals | lane at most 50 mW, block at most 220 mW, workload at the typical corner | lane 44.96 mW, block 189.6 mW (72.12 and 303.1 mW at 1.0) | met |
+| Release bars | every check | both levels pass `signoff run --release` on the build of `73305f3` (and on that of `d32490a`); not run at `dff9e04` | met at release 1.1 |
+| Power, release 1.1 goals | lane at most 50 mW, block at most 220 mW, workload at the typical corner | lane 44.96 mW, block 189.69 mW (72.12 and 303.1 mW at 1.0) | met |
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | fixed | 5,000 cycles, every report (bench) | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane and top benches pass; lines 99.9%, branches 99.7% (lane); lane mutants 96.7% of all and 90.0% of control by the design's bench alone; survivor 10 is caught by the extra bench `demod_lane_test_mode_tb` (`runs/mutants.rst`) | met, survivors listed below |
-| Lane utilisation | 52% at RTL freeze | 49.3% placed, 52.6% final on the gated RTL (50.5% and 54.5% at 1.0; `make check-utilisation`) | met at freeze |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane and top benches pass, with the top's extra bench `demod_context_tb`; lines 99.9%, branches 99.7% (lane); lane mutants 96.7% of all and 90.0% of control by the design's bench alone, survivor 10 caught by the extra bench `demod_lane_test_mode_tb` (`runs/mutants.rst`); top mutants 100% of both | met, survivors listed below |
+| Lane utilisation | 52% at RTL freeze | 49.3% placed, judged against 52% (`make check-floorplan`, `check-utilisation`); 52.6% final, not judged | met |
+| Placed cells | about 78,500 | lane 39,075, top 11,918, block 168,218 (four lanes and the top, 2.1 times; sign-off's `placed_cells`) | missed |
 | Plain channels between lanes | at most 40 um | 39.84 um (`make check-utilisation`) | met |
-| Static IR drop | 3% of 1.2 V per rail for the block | lane 0.347 mV (0.03%), top 0.502 mV (0.04%) at the worst rail (sign-off `ir`) | met |
-| Pre-route against extracted slack | mean within 0.225 ns, none beyond 0.601 ns, over the 500 worst endpoints | lane mean -0.142 ns, largest -0.531 ns; top mean -0.022 ns, largest -0.435 ns; none beyond | met |
-| Stage margins | every stage meets its margin, none below zero | margins derived from the build of `d32490a` (lane 0.52, 0.09, 0.00, 0.00 ns; top 2.11, 0.67, 0.25, 0.00 ns), every stage meets them; the top's global route prints -0.012 ns in its own last report, against +0.053 ns in the check | met, with the note in Open |
-| Port clocks | registers on port paths | clk skew 0.763 ns slow, 0.365 ns fast; pclk 0.209 and 0.070 ns (`make check-port-clocks`) | met |
+| Static IR drop | 3% of 1.2 V per rail for the block | lane 0.347 mV (0.03%), top 0.567 mV (0.05%) at the worst rail (sign-off `ir`) | met |
+| Pre-route against extracted slack | mean within 0.225 ns, none beyond 0.601 ns, over the 500 worst endpoints | lane mean -0.142 ns, largest -0.531 ns; top mean -0.112 ns, largest -0.347 ns; none beyond | met |
+| Stage margins | every stage meets its margin, none below zero | margins frozen from the build of `d32490a` (synthesis, placement, clock tree, global route: lane 0.52, 0.09, 0.00, 0.00 ns; top 2.11, 0.67, 0.25, 0.00 ns); lane +0.594, +0.163, +0.035, +0.021 ns; top +2.206, +0.608, +0.453, +0.489 ns | top placement missed by 0.062 ns |
+| Port clocks | registers on port paths | clk skew 0.799 ns slow, 0.389 ns fast; pclk 0.087 and 0.030 ns (`make check-port-clocks`) | met |
 | Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
 | Global route overflow | none | 0 at both levels | met |
+
+The block's size misses the requirements' figure because the lane's
+schedule needs two butterflies, which the planned count did not allow for
+(`doc/spec.rst`, Sizing). The lane's RTL and flow are those of `d32490a`
+but for the utilisation limit that left its settings, and its build gives
+the same figures, so its stage margins are judged on a run equal to the one
+they were derived from. Only the top's are judged on a new layout.
 
 The outlines are those of release 1.0. In the same run the floorplan rule,
 the timing bad-input cases, the scan shift (lane 4 chains, top 20), the
@@ -140,11 +166,24 @@ Closed:
   drivers and SRAM outputs near their limit, and repair antennas until none
   is left (`runs/lane_backend.rst`, `runs/timing_checks.rst`).
 - Global route against extraction at both levels.
-- Stage margins, derived per level and met at every stage of both levels.
+- Stage margins, frozen from the build of `d32490a` and never derived
+  again from the run that they judge. Every stage meets its margin at
+  `dff9e04` but the top's placement (Open).
 - The RC table (`flow/rc_table.tcl`), fitted by least squares on both
   levels' routed nets, and the top's own layer and via values
   (`flow/rc_table_demod.tcl`) fitted on its nets (`runs/rc_fit.rst`).
-- The own checks, each seen to fail on a bad input.
+- The own checks, each seen to fail on a bad input. The lane's
+  utilisation check fails above the requirements' 52% on the placed lane
+  (`make check-floorplan-dense` in CI, and a case of `check-timing-cases`).
+- The top's register block (`4bccd36`): a `CONTEXT` write that waits behind
+  a header on offer no longer stops the sample input, a burst dispatched
+  meanwhile has the waiting write to its channel refused, and the assertion
+  `one_access_at_a_time` holds on the legal sequence after `presetn`. The
+  top's extra bench `demod_context_tb` shows each fault on `a5e1f70`
+  (`wait_dispatch`: 3,577 cycles for a burst, against 576; `apb_reset_wait`:
+  the assertion stops the run) and passes on the mend.
+- The top's static crossing entry names only the 16 bits of each lane's
+  `rpt_data` that are tied inside the lane, and `crossings` passes with it.
 - Release 1.0: `make signoff` from an empty build folder at `513a607`, and
   the release bars at both levels.
 - Release 1.1 (`73305f3`): `make signoff` from an empty build folder gives
@@ -172,24 +211,38 @@ Closed:
   `runs/mutants.rst`).
 
 Open:
+- The top's placement ends at +0.608 ns against its frozen stage margin of
+  +0.67 ns (`signoff/pending`). Its worst path comes from `m_axis_tready`,
+  whose input buffer stands 1,212 um from its pin on the east edge, so the
+  pin's own net carries 0.243 pF on the port's driver (0.671 ns). The top's
+  later stages meet their margins and its extracted setup is +0.465 ns. The
+  buffer's place has not been changed.
+- The block places 168,218 cells against about 78,500 in the requirements
+  (`signoff/pending`, and the table above).
+- `make signoff` at `dff9e04` fails (make's status 2), from the top's
+  stage-margin check alone (`check-stage-margins-demod: FAIL`).
 - With clock gates, the tree builder balances the free registers against
   the gated trees by chains of delay buffers, 100 of them `buf_16`, and the
   lane's mean latency rose from 1.2 to 2.0 ns. Those chains were not sized.
 - The top's clk inputs are repaired for hold as if they changed 0.25 ns
   before the top's own reference, a constant taken from the gap that flat
   timing showed (0.204 ns on the build of `0a28e3d`). The flow does not
-  compute the flat reference itself. On the release build, the worst top
-  path runs from `m_axis_tready` through a hold delay cell, and the top's
-  setup is +0.158 ns (+0.534 ns on `0a28e3d`).
+  compute the flat reference itself. At `dff9e04` the top's setup is
+  +0.465 ns, on `s_axis_tuser[3]` to the `s_axis_tready` register (+0.158 ns
+  at release 1.1, from `m_axis_tready` through a hold delay cell).
 - The top's global route repairs setup first and then buffers weak
   drivers, repairs hold with the 0.25 ns allowance and inserts antenna
-  diodes, without a second setup repair. Its own last report reads
-  -0.012 ns on three endpoints (+0.001 ns before those steps), while the
-  stage margin check times the saved database at +0.053 ns and passes. The
-  cost of each step and the gap between the two sessions were not traced
-  (`runs/make_signoff.rst`, "Sign-off of 73305f3").
-- The extra bench `demod_lane_port_read_tb` has run on the RTL only, not on
-  the lane's netlist.
+  diodes, without a second setup repair. At `dff9e04` its own last report
+  reads +0.389 ns and the stage margin check, which times the saved
+  database in a session of its own, +0.489 ns (-0.012 and +0.053 ns at
+  release 1.1). The gap between the two sessions was not traced.
+- The extra benches `demod_lane_port_read_tb` and `demod_context_tb` have
+  run on the RTL only, not on the netlists, since the sign-off command runs
+  only the design's bench there.
+- `apb_reset_wait` fails on `a5e1f70` only through the assertion. With
+  assertions off, that RTL passes it, since the behaviour was right.
+- `demod_context_tb` repeats the main bench's failure report and clock-step
+  tasks; the main bench is locked, so the two do not share them.
 - Lane mutant 105 (control, `demod_sequencer.v:268`) survives as the known
   equivalent mutant, numbered 107 at release 1.0.
 - Under the release bars, where only the design's own bench counts, lane
@@ -224,7 +277,8 @@ command), `yosys` with `read_slang`, `openroad`, `klayout`, `iverilog`,
 | `make handoff` | database, GDS, LEF, Liberty at three corners, netlist, SPEF of each corner and constraints of each level, the cell list, RC table and margins, with a manifest, in `build/handoff/` |
 | `make lane-gds`, `make lane-views` | the lane to GDS, and its views from the routed lane |
 | `make lane-place`, `make top-place` | one level through placement, each stage in its own database |
-| `make check-utilisation`, `check-correlation`, `check-stage-margins`, `derive-margins-LEVEL`, `check-flat-timing`, `check-port-clocks`, `check-scan-shift`, `check-xprop`, `check-butterfly-equiv`, `check-gating-equiv` | the own checks; `check-timing-cases` and `check-sim-bad` run them on their bad inputs |
+| `make check-floorplan`, `check-utilisation`, `check-correlation`, `check-stage-margins`, `check-flat-timing`, `check-port-clocks`, `check-scan-shift`, `check-xprop`, `check-butterfly-equiv`, `check-gating-equiv` | the own checks; `check-floorplan-dense`, `check-timing-cases` and `check-sim-bad` run them on their bad inputs |
+| `make derive-margins-LEVEL` | prints a level's stage offsets against its extracted run; the margins in `flow/stage_margins.tcl` stay frozen |
 | `make gating-activity` | the lane registers' load fractions in the workload and the gating price table, in `build/gating/activity/` |
 | `make synth-count` | cell counts of the lane and the top, and the check that `BUTTERFLIES` = 1 stops elaboration |
 | `make rc-table` | the RC table fitted again from the routed databases, in `build/rc_fit/` |
