@@ -577,8 +577,8 @@ Sign-off of 73305f3
 Release 1.1 is ``73305f3``. Its ``make -j2 signoff`` ran from 02:35 to 04:31
 on 2026-12-25 on a fresh clone whose ``build/`` was a link to a new, empty
 folder under ``/var/cache``, and took 6,984 s (1:56:24) with exit status 0.
-The clone had no ``../shared/lock`` beside it, so the two sign-off runs
-inside the target report ``lock`` as not applicable. The lock was compared
+The clone had no lock folder beside it, so the two sign-off runs inside
+the target report ``lock`` as not applicable. The lock was compared
 by the release runs below and by ``signoff lock`` (``LOCK PASS``, 0 of 37
 locked files missing or changed, 0 pending rows off the locked list). The
 figures equal those of the build of ``d32490a`` to the last digit printed:
@@ -642,7 +642,7 @@ its own estimate by its last report (open in the README).
 Release bars
 ~~~~~~~~~~~~
 
-On this build, from the same clone with ``../shared`` present: the lane's
+On this build, from the same clone with the lock folder present: the lane's
 from 03:54 to 04:10, while the target was still building the top, and the
 top's from 04:20 to 04:27:
 
@@ -817,7 +817,7 @@ Sign-off of dff9e04
 the two pending rows and a note in ``doc/flow.rst``, and no input of a
 stage. Its ``make -j2 signoff`` ran from 13:42 on 2026-12-25 on a fresh
 clone whose ``build/`` was a link to a new, empty folder under
-``/var/cache``, with ``../shared`` beside it, and ended at 16:17 after
+``/var/cache``, with the lock folder beside it, and ended at 16:17 after
 9,222 s with make's status 2, from the top's stage-margin check alone. It
 shared the machine with a CI run for its first hour. Both sign-off runs
 pass:
