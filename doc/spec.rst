@@ -316,7 +316,10 @@ one noiseless tone, a sweep of the fraction in steps of 1/100 bin, 12 phases
 and eight bins, with a random search of fraction, phase and bin, leaves at
 most 0.033 of the fitted amplitude (-29.6 dB) for amplitudes from 4,000 to
 16,383 after input scaling. Weaker tones leave more, since rounding adds to
-the residue: 0.045 (-26.9 dB) from 2,000 and 0.058 (-24.7 dB) at 1,000.
+the residue, and near a change of the fit's chosen step the residue jumps
+with small changes of frequency and phase. Tones have been found that leave
+0.048 (-26.4 dB) between 2,000 and 4,000 and 0.064 (-23.9 dB) at 1,000. These are values
+found by search, not limits: other tones may leave more.
 Between two subtracted peaks 36 bins apart, both tails remain and add
 to 0.142 (-17.0 dB) midway. A weaker user between them meets the same tails,
 which in the worst phases cancel part of it. It must therefore exceed about

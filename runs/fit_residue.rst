@@ -2,8 +2,8 @@ Fit residue inside the subtraction span
 =======================================
 
 The specification said that inside +/-15 bins the fit leaves at most 0.023
-of the peak (-32.8 dB), because the fraction moves in steps of 1/8 bin. We
-measured the residue again in the bit-exact model (``model/demod_model.py``
+of the peak (-32.8 dB), because the fraction moves in steps of 1/8 bin. The
+residue was measured again in the bit-exact model (``model/demod_model.py``
 at ``a5e1f70``) with a scratch script that was not kept.
 
 Set-up: one noiseless tone of the given amplitude after input scaling,
@@ -55,7 +55,51 @@ tones above 0.023. The fit picks the 1/8-bin step of largest energy, which
 is not always the nearest, and the rounding of the fit and of the
 subtraction adds a part that grows as the tone weakens.
 
-The specification now gives 0.033 (-29.6 dB) for amplitudes from 4,000 to
-16,383, 0.045 from 2,000 and 0.058 at 1,000. These are the largest figures
-found, not a proven bound. The 0.071 beyond 15 bins and the near-far table
-were not measured again.
+From these runs the specification gave 0.033 (-29.6 dB) for amplitudes from
+4,000 to 16,383, 0.045 from 2,000 and 0.058 at 1,000, written as "at most"
+although they were only the largest figures found. The 0.071 beyond 15 bins
+and the near-far table were not measured again.
+
+Weak tones above those figures
+------------------------------
+
+Two tones, with the same set-up, exceed the weak-tone figures. Each 24-bit
+component is ``round(512*A*cos(t))`` and ``round(512*A*sin(t))`` with
+``t = 2*pi*k*n/1024 + phi`` for ``n`` from 0 to 255. Both were run again in
+the model at ``6b18ce3`` (model file last changed at ``d82b35a``) with a
+scratch script that was not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A``
+     - ``k``
+     - ``phi``
+     - Peak bin
+     - Candidate
+     - Residue
+   * - 1,000
+     - 300.31832
+     - 0.86052 rad
+     - 300
+     - 8
+     - 0.0639 (-23.9 dB)
+   * - 2,056.5
+     - 961.2622
+     - 5.654 rad
+     - 961
+     - 5
+     - 0.0478 (-26.4 dB)
+
+Near a change of the fit's chosen step the residue jumps with small changes
+of frequency and phase, so a sweep or random search finds the worst tone
+only by chance, and a figure set at the largest value found can be
+exceeded. The report that gave these tones also gives a search of about
+460,000 tones in each amplitude class with nothing above 0.033 from 4,000
+to 16,383 (largest 0.0321); that search was not run here. The RTL's reports
+were not compared for these two tones here.
+
+The specification now keeps 0.033 for 4,000 to 16,383 and gives 0.048
+(-26.4 dB) between 2,000 and 4,000 and 0.064 (-23.9 dB) at 1,000, stated as
+values found by search and not as limits. No bound derived from the
+rounding is given.
