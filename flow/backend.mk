@@ -6,7 +6,7 @@ LANE := $(BUILD)/demod_lane
 $(eval $(call stage,demod_lane,8_cts.odb,cts.tcl,$(LANE)/7_place.odb flow/scripts/reports.tcl flow/scripts/clock_sizing.tcl))
 $(eval $(call stage,demod_lane,9_groute.odb,global_route.tcl,$(LANE)/8_cts.odb flow/scripts/reports.tcl))
 $(eval $(call stage,demod_lane,10_droute.odb,detail_route.tcl,$(LANE)/9_groute.odb))
-$(eval $(call stage,demod_lane,11_eco.odb,eco.tcl,$(LANE)/10_droute.odb flow/scripts/reports.tcl flow/scripts/extract.tcl))
+$(eval $(call stage,demod_lane,11_eco.odb,eco_rounds.tcl,$(LANE)/10_droute.odb flow/scripts/eco.tcl flow/scripts/reports.tcl flow/scripts/extract.tcl))
 $(eval $(call stage,demod_lane,12_fill.odb,fill.tcl,$(LANE)/11_eco.odb))
 $(eval $(call stage,demod_lane,final.odb,final.tcl,$(LANE)/12_fill.odb flow/scripts/reports.tcl))
 $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/final.odb ;

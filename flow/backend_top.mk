@@ -22,7 +22,7 @@ endef
 $(eval $(call top_stage,8_cts.odb,flow/demod/cts.tcl,$(TOP)/7_place.odb $(TOP_REPORTS) flow/scripts/rc_spread.tcl flow/scripts/clock_sizing.tcl))
 $(eval $(call top_stage,9_groute.odb,flow/demod/global_route.tcl,$(TOP)/8_cts.odb $(TOP_REPORTS) flow/scripts/rc_spread.tcl))
 $(eval $(call top_stage,10_droute.odb,flow/scripts/detail_route.tcl,$(TOP)/9_groute.odb))
-$(eval $(call top_stage,11_eco.odb,flow/demod/eco.tcl,$(TOP)/10_droute.odb $(TOP_REPORTS) flow/scripts/extract.tcl flow/scripts/rc_spread.tcl))
+$(eval $(call top_stage,11_eco.odb,flow/scripts/eco_rounds.tcl,$(TOP)/10_droute.odb flow/demod/eco.tcl $(TOP_REPORTS) flow/scripts/extract.tcl flow/scripts/rc_spread.tcl))
 $(eval $(call top_stage,12_fill.odb,flow/demod/fill.tcl,$(TOP)/11_eco.odb))
 $(eval $(call top_stage,final.odb,flow/demod/final.tcl,$(TOP)/12_fill.odb $(TOP_REPORTS) flow/scripts/rc_spread.tcl))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;

@@ -2,7 +2,12 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 source $::env(FLOW_DIR)/demod/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/10_droute.odb $signoff_modes
+# One round of the stage (flow/scripts/eco_rounds.tcl): the input database, the output and the result file come
+# from it.
+set round $::env(ECO_ROUND)
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+open_stage $eco_in $signoff_modes
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
@@ -27,9 +32,10 @@ proc extract_routed {odb spef} {
         }
     }
 }
-extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
-report_stage 11_eco_before
-report_mission_setup 11_eco_before
+extract_routed $eco_in [file rootname $eco_in].spef
+set before_name [expr {$round == 1 ? "11_eco_before" : "11_eco_r[expr {$round - 1}]"}]
+report_stage $before_name
+report_mission_setup $before_name
 
 # PORT HOLD
 # With the lanes' registers in view, the flat link finds the mean clock arrival, and so the inputs' reference, earlier
@@ -44,11 +50,22 @@ in_modes {
 
 set setup_worst [mode_worst func max]
 set hold_worst [tcl::mathfunc::min {*}[lmap mode $stage_modes {mode_worst $mode min}]]
+set figures [format "setup %.3f hold %.3f" $setup_worst $hold_worst]
 puts [format "eco: extracted mission setup %.3f ns, hold %.3f ns in both modes" $setup_worst $hold_worst]
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
     puts "eco: nothing to repair"
-    write_db $stage_dir/11_eco.odb
+    in_modes {
+        set_input_delay {*}[at_mean_arrival clk] -min 0.0 $clk_inputs
+    }
+    report_stage 11_eco
+    report_mission_setup 11_eco
+    set handle [open $::env(ECO_RESULT) w]
+    puts $handle "clean $figures"
+    close $handle
     exit
+}
+if {$::env(ECO_LAST)} {
+    error "eco: the extraction still shows $figures after [expr {$round - 1}] rounds of repair"
 }
 
 # INSTANCES BEFORE REPAIR
@@ -104,7 +121,7 @@ dict for {name found} $weak {
     set inst [sta::sta_to_db_inst $cell]
     lassign [$inst getLocation] x y
     insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_weak_$count -net_name eco_weak_net_$count
+        -buffer_name eco_weak_r${round}_$count -net_name eco_weak_net_r${round}_$count
     incr count
 }
 puts "eco: $listed pins over 1.5 ns of slew, $count weak drivers buffered"
@@ -158,8 +175,8 @@ if {![design_is_routed]} {
 }
 puts "eco: [detailed_route_num_drvs] violations left"
 
-# REPORTS
-write_db $stage_dir/11_eco.odb
-extract_routed $stage_dir/11_eco.odb $stage_dir/11_eco.spef
-report_stage 11_eco
-report_mission_setup 11_eco
+# The next round extracts this database and judges it.
+write_db $eco_out
+set handle [open $::env(ECO_RESULT) w]
+puts $handle "repaired $figures"
+close $handle

@@ -49,6 +49,8 @@ set max_supply_layer TopMetal2
 # The top runs at six threads, so that it fits beside a lane run of eight; results repeat only at a fixed count.
 set threads 6
 set place_density 0.5
+# Each input's buffer stands at its pin (global_place.tcl).
+set input_buffers_at_pins 1
 
 # SCAN
 set scan_chains {

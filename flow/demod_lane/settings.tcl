@@ -36,6 +36,8 @@ set rc_tables {rc_table.tcl}
 # PLACEMENT
 set threads 8
 set place_density 0.62
+# The lane's input buffers are placed with the rest (global_place.tcl): its placement meets its margin.
+set input_buffers_at_pins 0
 # Cells and macros over the core, held at the placed design, the RTL freeze's netlist
 set utilisation_target 52.0
 

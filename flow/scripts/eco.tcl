@@ -1,7 +1,11 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/reports.tcl
 set clock_tree_built 1
-open_stage $stage_dir/10_droute.odb $signoff_modes
+# One round of the stage (eco_rounds.tcl): the input database, the output and the result file come from it.
+set round $::env(ECO_ROUND)
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+open_stage $eco_in $signoff_modes
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
@@ -26,8 +30,8 @@ proc extract_routed {odb spef} {
         }
     }
 }
-extract_routed $stage_dir/10_droute.odb $stage_dir/10_droute.spef
-report_stage 11_eco_before
+extract_routed $eco_in [file rootname $eco_in].spef
+report_stage [expr {$round == 1 ? "11_eco_before" : "11_eco_r[expr {$round - 1}]"}]
 
 # OVERLOADED PINS
 # Detailed routing can take a net past a pin's capacitance limit that global route kept it under: a table SRAM's
@@ -72,12 +76,19 @@ foreach inst [$block getInsts] {
 
 set setup_worst [mode_worst func max]
 set hold_worst [tcl::mathfunc::min {*}[lmap mode $stage_modes {mode_worst $mode min}]]
+set figures [format "setup %.3f hold %.3f overloaded %d" $setup_worst $hold_worst [llength $overloaded]]
 puts [format "eco: extracted mission setup %.3f ns, hold %.3f ns in both modes, %d pins over their capacitance" \
     $setup_worst $hold_worst [llength $overloaded]]
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && ![llength $overloaded]} {
     puts "eco: nothing to repair"
-    write_db $stage_dir/11_eco.odb
+    report_stage 11_eco
+    set handle [open $::env(ECO_RESULT) w]
+    puts $handle "clean $figures"
+    close $handle
     exit
+}
+if {$::env(ECO_LAST)} {
+    error "eco: the extraction still shows $figures after [expr {$round - 1}] rounds of repair"
 }
 
 # INSTANCES BEFORE REPAIR
@@ -86,49 +97,63 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# WEAK DRIVERS
+# The kit has its and-or-invert cells in one size only, so sizing can't mend one that drives a long routed wire: an
+# o21ai_1 over 0.075 pF (1.15 ns of slew) held the lane's last failing path. A buffer beside each driver of more than
+# 0.6 ns of slew on a path below the repair margin takes the wire over. The drivers are read first from the
+# extraction, whose slews are the routed ones: a net that a repair touches is timed on its global route estimate,
+# which can miss the router's detour, so sizing around a weak driver on the estimate does not hold once the net is
+# routed again. The search runs again after sizing, on the estimates. The overloaded pins get the same buffer. Each
+# buffer is placed at its driver's pin, since an SRAM's origin lies far from it.
+set weak_count 0
+proc buffer_weak_drivers {pins} {
+    global corners round weak_count
+    set weak [dict create]
+    foreach pin $pins {
+        dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
+    }
+    foreach path_end [find_timing_paths -scenes $corners -path_delay max -slack_max 0.15 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_buf_(4|8|16)$} [get_property $cell ref_name]]} {
+                continue
+            }
+            dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
+        }
+    }
+    dict for {name found} $weak {
+        lassign $found net pin
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] placed x y
+        insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_weak_r${round}_$weak_count -net_name eco_weak_net_r${round}_$weak_count
+        incr weak_count
+    }
+    puts "eco: [dict size $weak] weak drivers buffered"
+    return [dict size $weak]
+}
+
 # REPAIR
-# Hold first with delay cells and a small margin, then setup by sizing and swapping alone, since the buffer move
-# stops on the routed lane (RSZ-0074, a global route tree that reaches one of two pins). The touched
-# nets lose their extracted wires and are timed on the global route's estimate until they are routed again. At a
-# margin of zero, before the estimate's source was set, the lane's butterfly adder came back from routing 0.245 ns
-# short of what the repair had reached; setup repair keeps 0.15 ns in hand for the detours that routing adds.
+# Weak drivers and overloaded pins first, then hold with delay cells and a small margin, then setup by sizing and
+# swapping alone, since the buffer move stops on the routed lane (RSZ-0074, a global route tree that reaches one of
+# two pins). The touched nets lose their extracted wires and are timed on the global route's estimate until they
+# are routed again. At a margin of zero, before the estimate's source was set, the lane's butterfly adder came back
+# from routing 0.245 ns short of what the repair had reached; setup repair keeps 0.15 ns in hand for the detours
+# that routing adds.
 global_route -start_incremental
+# insert_buffer legalises each new buffer with the detailed placer, which crashed (a floating-point exception in
+# pointOffMacro) when no placement had run in the session yet. A legalisation of the routed placement, at the
+# padding that placed it, sets the placer up; a cell that it moves counts as touched below.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+buffer_weak_drivers $overloaded
 set_dont_use $kit(dont_use,hold)
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 set_dont_use $kit(dont_use,place)
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
-
-# WEAK DRIVERS
-# The kit has its and-or-invert cells in one size only, so sizing can't mend one that drives a long routed wire: an
-# o21ai_1 over 0.075 pF (1.15 ns of slew) held the lane's last failing path. A buffer beside each driver of more than
-# 0.6 ns of slew on a path below the repair margin takes the wire over, and sizing runs once more. The overloaded
-# pins get the same buffer. Each buffer is placed at its driver's pin, since an SRAM's origin lies far from it.
-set weak [dict create]
-foreach pin $overloaded {
-    dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
-}
-foreach path_end [find_timing_paths -scenes $corners -path_delay max -slack_max 0.15 -group_path_count 1000 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^sg13g2_buf_(4|8|16)$} [get_property $cell ref_name]]} {
-            continue
-        }
-        dict set weak [get_full_name $pin] [list [get_nets -of_objects $pin] $pin]
-    }
-}
-set count 0
-dict for {name found} $weak {
-    lassign $found net pin
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] placed x y
-    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_weak_$count -net_name eco_weak_net_$count
-    incr count
-}
-puts "eco: $count weak drivers buffered"
-if {$count > 0} {
+if {[buffer_weak_drivers {}] > 0} {
     repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 }
 set_placement_padding -global -left 1 -right 1
@@ -174,7 +199,8 @@ if {![design_is_routed]} {
 }
 puts "eco: [detailed_route_num_drvs] violations left"
 
-# REPORTS
-write_db $stage_dir/11_eco.odb
-extract_routed $stage_dir/11_eco.odb $stage_dir/11_eco.spef
-report_stage 11_eco
+# The next round extracts this database and judges it.
+write_db $eco_out
+set handle [open $::env(ECO_RESULT) w]
+puts $handle "repaired $figures"
+close $handle

@@ -7,14 +7,53 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 global_connect
 
+# INPUT BUFFERS AT THEIR PINS
+# Global placement draws each input's buffer towards its loads. At the top that took them 1.2 to 1.35 mm from their
+# pins, so the port's own driver drove the long wire: m_axis_tready's pin net carried 0.247 pF and took 0.681 ns,
+# which set the top's placement slack. A level that asks for it (settings) has each input's buffer put at its pin,
+# inside the core, and held there while global placement places the rest, so that the buffer drives the wire to
+# the loads. Detailed placement legalises it later.
+set block [ord::get_db_block]
+set held {}
+if {$input_buffers_at_pins} {
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set inst [[lindex $loads 0] getInst]
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found} {
+            error "global place: input [$bterm getName] has no placed pin"
+        }
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    puts "global place: [llength $held] input buffers held at their pins"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
 # TIE CELLS
 # Each constant net is split by location into tie cells of eight loads at most, each at the middle of its loads.
-set block [ord::get_db_block]
 foreach tie [$block getInsts] {
     if {[[$tie getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
         continue
