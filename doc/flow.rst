@@ -34,7 +34,9 @@ Stages
    * - Global placement
      - ``5_gplace.odb``
      - Port buffers, timing driven placement, and tie cells of eight loads at
-       most beside their loads.
+       most beside their loads. At the top each input's buffer is put at its
+       pin and held there through global placement, so that the buffer, not
+       the port's driver, drives the wire to the loads.
    * - Scan stitch
      - ``6_stitch.odb``
      - Chains by clock and by location, and buffers on the scan controls.
@@ -155,11 +157,15 @@ The lane's back end runs one stage a session, as the front end does:
      - ``detail_route.tcl``
      - Routes, then repairs antennas for up to three rounds.
    * - Repair
-     - ``eco.tcl``
-     - Extracts the routed lane in a session of its own and repairs hold
-       with delay cells and setup by sizing alone, buffers weak drivers and
-       pins over their capacitance limit, then routes the touched nets
-       again. With nothing to repair it passes the database on.
+     - ``eco_rounds.tcl``, ``eco.tcl``
+     - Runs in rounds, one session each. A round extracts its input in a
+       session of its own and passes it on if the extraction shows no setup
+       or hold violation and no pin over its capacitance limit. Otherwise it
+       buffers the weak drivers that the extraction shows and the overloaded
+       pins, repairs hold with delay cells and setup by sizing alone, routes
+       the touched nets again and hands the result to the next round. The
+       stage fails if the extraction after the fourth round of repair still
+       shows a violation.
    * - Fill, final
      - ``fill.tcl``, ``final.tcl``
      - Plain fillers, then the database, DEF and netlist, and the SPEF.
@@ -174,7 +180,7 @@ stage writes a database after extracting in the same session.
 The top's stages are in ``flow/demod`` and follow the same order: the clock
 H to the four lane pins with the spine registers balanced against the lanes'
 insertion, global route with antenna cells at the lane pins, detailed route,
-a repair stage, fill, final, GDS with the routed lane merged. They differ
+a repair stage in rounds as the lane's, fill, final, GDS with the routed lane merged. They differ
 from the lane's in two ways. Global-route repair mends slew and capacitance
 but does not buffer long wires again, since the tree stage has. Global
 route gives every single-size driver (``nand3_1``, ``a221oi_1``, ``xnor2_1``

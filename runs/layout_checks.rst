@@ -130,3 +130,18 @@ the build of ``8f0626e``; the top's 11,924 with 1,252 antenna diodes (1,242
 at ``8f0626e``). At sign-off the lane's and the top's setup read +0.092 and
 +0.123 ns (``runs/make_signoff.rst``).
 The sign-off command's own antenna check passes at both levels, as before.
+
+The build of 8621703
+--------------------
+
+The clean ``make signoff`` of ``8621703`` (``runs/make_signoff.rst``), whose
+repair stages run in rounds and whose top holds its input buffers at their
+pins, ran every layout check inside the target's loop:
+
+.. code-block:: text
+
+   demod_lane: antenna: PASS no marker in 31 categories, Ant.b_Metal1, Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2 among them
+   demod: antenna: PASS no marker in 31 categories, Ant.b_Metal1, Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2 among them
+   demod: topmetal2: PASS no marker in 3 categories, TM2.a, TM2.b, TM2.bR among them
+   demod: topmetal2 wide: PASS no marker in 1 categories, TM2.bR_wide among them
+   check-layout-bad: the antenna check and both TopMetal2 decks fail on their bad input

@@ -391,3 +391,13 @@ not reach.
      - 0
      - DRC and LVS clean at both levels; strict antenna and TopMetal2 checks clean
      - SIGNOFF PASS at both levels with ``--record`` on the build; flat timing and the top's placement miss their own checks (``make_signoff.rst``, ``layout_checks.rst``)
+   * - make signoff from a fresh clone
+     - 8621703
+     - both
+     - GDS, hand-off, whole sign-off runs, own checks, layout checks
+     - lane +0.218, top +0.285 (sign-off); flat mission +0.069
+     - 0
+     - lane +0.046, top +0.058 (sign-off)
+     - 0
+     - DRC and LVS clean at both levels; strict antenna and TopMetal2 checks clean
+     - lane SIGNOFF PASS; top failed only its record (figures moved); every own check passes; SIGNOFF PASS at both levels with ``--record`` on the build (``make_signoff.rst``)

@@ -12,30 +12,27 @@ four lanes, keeps a 32-channel context table, and sends each report exactly
 
 ![Routed top](runs/demod.png)
 
-The design is not signed off at the commit that carries these records,
-because two own checks fail. Its flow is that of `27cbe11`, whose clean
-`make signoff` (in the working checkout, from an empty build folder) is the run behind
-every figure below unless a row names another (`runs/make_signoff.rst`,
-"Sign-off of 27cbe11"). Both levels passed every sign-off check there but the
-record, since their figures moved (and the top's `levels` check, which reads
-the lane's verdict); `signoff run --record` on the same build
-then gave SIGNOFF PASS at both levels and wrote `runs/signoff.csv`, and whole
-sign-off runs of both levels on that build at `db20190`, whose records hold
-those figures, gave SIGNOFF PASS with the record compared (lane 30 checks,
-top 31). Of the own checks, the flat timing misses by 0.039 ns in
-each lane, on a path whose lane sign-off setup is +0.092 ns, and the top's
-placement ends at +0.572 ns against its frozen margin of +0.67 ns. Both stand
-in `signoff/pending` with the block's placed cell count (174,388 against
-about 78,500). `27cbe11` puts antenna diodes at every SRAM pin and holds both
-levels' antenna ratios 10% under the kit's limit, stands the top's TopMetal2
-ring sides 6.0 um apart, and adds layout checks of the kit's rules that
-sign-off does not show (`runs/layout_checks.rst`); both levels pass them.
-The commits after it change those checks' make rules and the records only;
-no stage reads either.
+The design is signed off at both levels, and every own check passes, at
+the flow of `8621703`. Its clean `make signoff` (a fresh clone of that
+commit, from an empty build folder) is the run behind every figure below
+unless a row names another (`runs/make_signoff.rst`, "Sign-off of
+8621703"). There the lane gave SIGNOFF PASS with the record compared
+(30 checks), and the top passed every check but its record, since its setup
+and wire length had moved; every own check passed, the layout checks
+included. `signoff run --record` of both levels on the same build then gave
+SIGNOFF PASS and wrote `runs/signoff.csv`, and whole sign-off runs of both
+levels on that build at the commit of those records compared the record and
+passed (`runs/make_signoff.rst`). `8621703` runs each level's repair stage in
+rounds until its own extraction shows no violation, finds the lane's weak
+drivers on that extraction, and holds the top's input buffers at their pins
+through global placement. Flat mission timing reads +0.069 ns, and the
+top's placement +0.895 ns against its margin of +0.67 ns. The block's placed
+cell count stays missed (`signoff/pending`). No ECO or metal patch script
+stands outside the flow: every repair is a stage that `make` runs.
 
-The last build before those changes, that of `dff9e04`, gave SIGNOFF PASS
-at both levels with every own check passing but the top's stage margin
-(`runs/make_signoff.rst`, "Sign-off of dff9e04").
+Both levels' GDS pass the layout checks of the kit's rules that sign-off
+does not show: the strict antenna deck, and at the top both TopMetal2 decks
+(`runs/layout_checks.rst`).
 
 Release 1.1 is commit `73305f3`. It cuts the block's power at the typical
 corner and the workload from 303.1 mW to 189.6 mW, and the lane's from
@@ -54,8 +51,7 @@ same at both commits, and both builds gave the same figures.
 The lane's extra bench `demod_lane_port_read_tb` came after `73305f3`.
 The lane's whole sign-off run with it on the build of `73305f3` gave
 SIGNOFF PASS with 30 checks, and only mutant 105 survives there
-(`runs/make_signoff.rst`). The lane's build at `dff9e04` gives the same
-figures and the same layout picture.
+(`runs/make_signoff.rst`).
 
 Release 1.0 is commit `513a607` and stays buildable there: `make signoff`
 from an empty build folder gave SIGNOFF PASS at both levels with every own
@@ -81,8 +77,8 @@ that of `73305f3`.
 
 The block is its own cells plus four lanes at their own run's power: 303.1 mW
 at release 1.0 and 189.6 mW at release 1.1, against the goal of at most
-220 mW, met. At `27cbe11` the block draws 189.82 mW, of which the top's
-own cells take 9.86 mW. The sign-off's own figures of the lane are `clock_power_mw`
+220 mW, met. At `8621703` the block draws 189.82 mW, of which the top's
+own cells take 9.84 mW and each lane 44.99 mW. The sign-off's own figures of the lane are `clock_power_mw`
 7.25 (25.99 at 1.0) and `sequential_power_mw` 15.85 (24.46). SRAM power rests
 on the kit's SRAM views, so it is an estimate. The trees are recorded in
 `runs/clock_tree.rst` and the gating in `runs/clock_gating.rst`.
@@ -110,37 +106,37 @@ The outlines below did not change with these changes.
 The requirements hold the lane to 52% at RTL freeze, cells and macros over
 the core, and the flow holds the placed lane to it: `make check-floorplan`
 (in CI) and `make check-utilisation` fail above 52%, and
-`make check-floorplan-dense` shows the first fail at 53.3%. At `27cbe11` the
+`make check-floorplan-dense` shows the first fail at 53.3%. At `8621703` the
 placed lane measures 49.3%. The final lane, with the clock tree, repair
-buffers and antenna diodes, measures 53.0%, which no check judges (52.6% at
-`dff9e04`; 50.5% and 54.5% at release 1.0).
+buffers and antenna diodes, measures 53.0%, which no check judges (50.5% and
+54.5% at release 1.0).
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of commit `27cbe11` and the
+Figures come from the clean `make signoff` of commit `8621703` and the
 `signoff run --record` of both levels on its build, unless the row names
-another run (`runs/make_signoff.rst`, "Sign-off of 27cbe11").
+another run (`runs/make_signoff.rst`, "Sign-off of 8621703").
 Power, IR drop and the SRAMs' share of both rest on the kit's SRAM views, so
 they are estimates for the macros.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.092 ns, top +0.123 ns (sign-off); flat mission -0.039 ns on 4 endpoints, one in each lane (`make check-flat-timing`) | met at sign-off; the flat own check missed by 0.039 ns |
-| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.046 ns, top +0.069 ns (sign-off); flat +0.030 ns | met |
-| Lane, signed off | every check | SIGNOFF PASS, 30 checks, record compared (run at `db20190` on the build of `27cbe11`); DRC with the extra rules and LVS clean | met |
-| Top, signed off | every check | SIGNOFF PASS, 31 checks, record compared (run at `db20190` on the build of `27cbe11`); DRC and LVS clean | met |
+| Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.218 ns, top +0.285 ns (sign-off); flat mission +0.069 ns (`make check-flat-timing`) | met |
+| Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.046 ns, top +0.058 ns (sign-off); flat +0.030 ns | met |
+| Lane, signed off | every check | SIGNOFF PASS, 30 checks, record compared, in the clean `make signoff` of `8621703` and again on its build at the commit of its records; DRC with the extra rules and LVS clean | met |
+| Top, signed off | every check | SIGNOFF PASS, 31 checks, record compared (run on the build of `8621703` at the commit of its records); DRC and LVS clean | met |
 | Release bars | every check | both levels pass `signoff run --release` on the build of `73305f3` (and on that of `d32490a`); not run since | met at release 1.1 |
 | Power, release 1.1 goals | lane at most 50 mW, block at most 220 mW, workload at the typical corner | lane 44.99 mW, block 189.82 mW (72.12 and 303.1 mW at 1.0) | met |
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
 | Report latency | fixed | 5,000 cycles, every report (bench) | met |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | lane and top benches pass, with the top's extra bench `demod_context_tb`; lines 99.9%, branches 99.7% (lane); lane mutants 96.7% of all and 90.0% of control by the design's bench alone, survivor 10 caught by the extra bench `demod_lane_test_mode_tb` (`runs/mutants.rst`); top mutants 100% of both | met, survivors listed below |
 | Lane utilisation | 52% at RTL freeze | 49.3% placed, judged against 52% (`make check-floorplan`, `check-utilisation`); 53.0% final, not judged | met |
-| Placed cells | about 78,500 | lane 40,616, top 11,924, block 174,388 (four lanes and the top, 2.2 times; sign-off's `placed_cells`) | missed |
+| Placed cells | about 78,500 | lane 40,623, top 11,974, block 174,466 (four lanes and the top, 2.2 times; sign-off's `placed_cells`) | missed |
 | Plain channels between lanes | at most 40 um | 39.84 um (`make check-utilisation`) | met |
-| Static IR drop | 3% of 1.2 V per rail for the block | lane 0.353 mV (0.03%), top 0.593 mV (0.05%) at the worst rail (sign-off `ir`) | met |
-| Pre-route against extracted slack | mean within 0.225 ns, none beyond 0.601 ns, over the 500 worst endpoints | lane mean -0.107 ns, largest -0.495 ns; top mean +0.061 ns, largest +0.438 ns; none beyond | met |
-| Stage margins | every stage meets its margin, none below zero | margins frozen from the build of `d32490a` (synthesis, placement, clock tree, global route: lane 0.52, 0.09, 0.00, 0.00 ns; top 2.11, 0.67, 0.25, 0.00 ns); lane +0.594, +0.163, +0.035, +0.016 ns; top +2.206, +0.572, +0.425, +0.074 ns | top placement missed by 0.098 ns |
-| Port clocks | registers on port paths | clk skew 1.009 ns slow, 0.445 ns fast; pclk 0.218 and 0.076 ns (`make check-port-clocks`) | met |
+| Static IR drop | 3% of 1.2 V per rail for the block | lane 0.353 mV (0.03%), top 0.606 mV (0.05%) at the worst rail (sign-off `ir`) | met |
+| Pre-route against extracted slack | mean within 0.225 ns, none beyond 0.601 ns, over the 500 worst endpoints | lane mean -0.107 ns, largest -0.495 ns; top mean +0.009 ns, largest -0.408 ns; none beyond | met |
+| Stage margins | every stage meets its margin, none below zero | margins frozen from the build of `d32490a` (synthesis, placement, clock tree, global route: lane 0.52, 0.09, 0.00, 0.00 ns; top 2.11, 0.67, 0.25, 0.00 ns); lane +0.594, +0.163, +0.035, +0.016 ns; top +2.206, +0.895, +0.461, +0.125 ns | met |
+| Port clocks | registers on port paths | clk skew 0.896 ns slow, 0.421 ns fast; pclk 0.092 and 0.031 ns (`make check-port-clocks`) | met |
 | Top outline | about 1.6:1 | 1.554:1 (3,888.48 x 2,502.36 um), reason in `doc/spec.rst` | met with reason |
 | Global route overflow | none | 0 at both levels | met |
 | Layout rules that sign-off does not show | no antenna ratio over 200 with a driver or diode counted only from the metal that joins it; TopMetal2 TM2.bR | both levels pass the strict antenna deck, and the top both TopMetal2 decks (`make check-antenna-demod_lane`, `check-antenna-demod`, `check-tm2-demod`, `runs/layout_checks.rst`) | met |
@@ -180,11 +176,17 @@ Closed:
   lane maps for delay, global route holds slews to 1.0 ns, and the repair
   stages estimate what they touch from the global route, buffer weak
   drivers and SRAM outputs near their limit, and repair antennas until none
-  is left (`runs/lane_backend.rst`, `runs/timing_checks.rst`).
+  is left (`runs/lane_backend.rst`, `runs/timing_checks.rst`). Each level's
+  repair stage runs in rounds until its own extraction shows no setup or
+  hold violation, and fails if one is left after four rounds of repair; the
+  lane's weak drivers are read from that extraction. Flat mission timing
+  reads +0.069 ns at the slow corner (`make check-flat-timing`).
 - Global route against extraction at both levels.
 - Stage margins, frozen from the build of `d32490a` and never derived
-  again from the run that they judge. Every stage meets its margin at
-  `27cbe11` but the top's placement (Open).
+  again from the run that they judge. Every stage of both levels meets its
+  margin at `8621703`. The top holds each input's buffer at its pin through
+  global placement, so that the buffer drives the wire to the loads, and
+  its placement ends at +0.895 ns against +0.67 ns.
 - The RC table (`flow/rc_table.tcl`), fitted by least squares on both
   levels' routed nets, and the top's own layer and via values
   (`flow/rc_table_demod.tcl`) fitted on its nets (`runs/rc_fit.rst`).
@@ -240,47 +242,24 @@ Closed:
   `runs/mutants.rst`).
 
 Open:
-- The top's placement ends at +0.572 ns against its frozen stage margin of
-  +0.67 ns (`signoff/pending`). Its worst path comes from `m_axis_tready`,
-  whose input buffer stands far from its pin on the east edge (1,212 um at
-  `dff9e04`), so the pin's own net carries 0.247 pF on the port's driver
-  (0.681 ns). The top's later stages meet their margins and its extracted
-  setup is +0.123 ns. The buffer's place has not been changed.
-- Flat mission timing at the slow corner misses by 0.039 ns on one path in
-  each lane, `u_sequencer.shape` to `g_second.u_butterfly1.operand0[113]`
-  (`make check-flat-timing`, `signoff/pending`). The lane's sign-off reads
-  +0.092 ns on the same path, and the lane's repair stage left it at
-  -0.035 ns on its own estimate. The path lost at least 0.169 ns when the
-  antenna diodes changed the lane's routing: the lane's sign-off WNS was
-  +0.260 ns at `dff9e04`, and `op_index[5]` to `r0_operand[209]` reads
-  +0.260 ns now. No repair of it was tried.
-- The block places 174,388 cells against about 78,500 in the requirements
+- The block places 174,466 cells against about 78,500 in the requirements
   (`signoff/pending`, and the table above).
-- `make signoff` at `27cbe11` fails (make's status 2), from
-  `check-flat-timing` and `check-stage-margins-demod`. Its sign-off runs of
-  both levels failed only their record, whose figures had moved; the top's
-  `levels` check failed with the lane's. `signoff run --record` on the same
-  build passed both levels and wrote the figures. In that run the loop's
-  antenna checks did nothing, since make searched no pattern rule for a
-  phony target; they ran afterwards on the same build with the explicit
-  rules of the later commit (`runs/make_signoff.rst`).
 - With clock gates, the tree builder balances the free registers against
   the gated trees by chains of delay buffers, 100 of them `buf_16`, and the
   lane's mean latency rose from 1.2 to 2.0 ns. Those chains were not sized.
 - The top's clk inputs are repaired for hold as if they changed 0.25 ns
   before the top's own reference, a constant taken from the gap that flat
   timing showed (0.204 ns on the build of `0a28e3d`). The flow does not
-  compute the flat reference itself. At `27cbe11` the top's setup is
-  +0.123 ns, on `s_axis_tvalid` to the `s_axis_tready` register through
-  three hold delay cells of 2.04 ns together (+0.465 ns at `dff9e04`, and
-  +0.158 ns at release 1.1).
+  compute the flat reference itself. At `8621703` the top's setup is
+  +0.285 ns, on `s_axis_tvalid` to `u_sample_buffer.skid_payload[33]`
+  through a hold delay cell of 0.689 ns.
 - The top's global route repairs setup first and then buffers weak
   drivers, repairs hold with the 0.25 ns allowance and inserts antenna
-  diodes, without a second setup repair. At `27cbe11` its own last report
-  reads +0.055 ns and the stage margin check, which times the saved
-  database in a session of its own, +0.074 ns (+0.389 and +0.489 ns at
-  `dff9e04`, -0.012 and +0.053 ns at release 1.1). The gap between the two
-  sessions was not traced.
+  diodes, without a second setup repair. At `8621703` its own last report
+  reads -0.002 ns and the stage margin check, which times the saved
+  database in a session of its own, +0.125 ns; the extraction after
+  detailed routing reads +0.084 ns, and the repair stage closes the rest.
+  The gap between the two sessions was not traced.
 - The extra benches `demod_lane_port_read_tb` and `demod_context_tb` have
   run on the RTL only, not on the netlists, since the sign-off command runs
   only the design's bench there.
@@ -301,9 +280,9 @@ Open:
   about 8 minutes on the lane's GDS and 15 on the top's at four threads.
   Each call writes `build/kit/antenna_strict.drc` again, so two calls
   started together share that file.
-- The skew of `clk` over the port registers rose from 0.799 ns at
-  `dff9e04` to 1.009 ns at the slow corner (`make check-port-clocks`
-  passes); the cause was not traced.
+- The skew of `clk` over the port registers is 0.896 ns at the slow
+  corner (`make check-port-clocks` passes; 0.799 ns at `dff9e04`); the
+  change was not traced.
 - The kit's TM2.bR deck reports no fault between two lines both over 5.0 um
   wide; `flow/checks/tm2_wide.drc` covers that case, on the top's TopMetal2
   only. The lane has no TopMetal2.
