@@ -18,11 +18,12 @@ commit, from an empty build folder) is the run behind every figure below
 unless a row names another (`runs/make_signoff.rst`, "Sign-off of
 8621703"). There the lane gave SIGNOFF PASS with the record compared
 (30 checks), and the top passed every check but its record, since its setup
-and wire length had moved; every own check passed, the layout checks
-included. `signoff run --record` of both levels on the same build then gave
+and wire length had moved, so make ended with status 2; every own check
+passed, the layout checks included. `signoff run --record` of both levels on the same build then gave
 SIGNOFF PASS and wrote `runs/signoff.csv`, and whole sign-off runs of both
-levels on that build at the commit of those records compared the record and
-passed (`runs/make_signoff.rst`). `8621703` runs each level's repair stage in
+levels on that build at `ba168d7`, whose records hold those figures,
+compared the record and passed (lane 30 checks, top 31;
+`runs/make_signoff.rst`). `8621703` runs each level's repair stage in
 rounds until its own extraction shows no violation, finds the lane's weak
 drivers on that extraction, and holds the top's input buffers at their pins
 through global placement. Flat mission timing reads +0.069 ns, and the
@@ -123,8 +124,8 @@ they are estimates for the macros.
 |---|---|---|---|
 | Core setup, 7.51 ns at slow, 225 ps uncertainty | WNS at least 0 | lane +0.218 ns, top +0.285 ns (sign-off); flat mission +0.069 ns (`make check-flat-timing`) | met |
 | Hold at fast, 50 ps uncertainty | WNS at least 0 | lane +0.046 ns, top +0.058 ns (sign-off); flat +0.030 ns | met |
-| Lane, signed off | every check | SIGNOFF PASS, 30 checks, record compared, in the clean `make signoff` of `8621703` and again on its build at the commit of its records; DRC with the extra rules and LVS clean | met |
-| Top, signed off | every check | SIGNOFF PASS, 31 checks, record compared (run on the build of `8621703` at the commit of its records); DRC and LVS clean | met |
+| Lane, signed off | every check | SIGNOFF PASS, 30 checks, record compared, in the clean `make signoff` of `8621703` and again on its build at `ba168d7`; DRC with the extra rules and LVS clean | met |
+| Top, signed off | every check | SIGNOFF PASS, 31 checks, record compared (run at `ba168d7` on the build of `8621703`); DRC and LVS clean | met |
 | Release bars | every check | both levels pass `signoff run --release` on the build of `73305f3` (and on that of `d32490a`); not run since | met at release 1.1 |
 | Power, release 1.1 goals | lane at most 50 mW, block at most 220 mW, workload at the typical corner | lane 44.99 mW, block 189.82 mW (72.12 and 303.1 mW at 1.0) | met |
 | Symbol interval, sustained | at most 1,408 cycles | 1,397 cycles (bench, workload run) | met |
@@ -293,6 +294,17 @@ Open:
   synchronisers are inferred flops in their wrappers, mapped to
   `sg13g2_dfrbpq_1`.
 - `flow/demod/eco.tcl` repeats part of the lane's repair stage.
+- The repair stage's own last check, that no round leaves a violation in
+  its extraction, is seen to fail on its bad input
+  (`tests/cases/eco_bad/run.sh`), which runs once by hand in about 20
+  minutes and is in neither `make` nor CI. With the whole lane timed 0.6 ns
+  faster, the rounds did not close and the fourth round's incremental global
+  route stopped on congestion (GRT-0116); the stage then fails on the tool's
+  error (`runs/make_signoff.rst`).
+- The lane's own extraction, which the repair stage and flat timing read,
+  gives +0.069 ns on its worst path where sign-off gives +0.218 ns on
+  `u_sequencer.shape` to `g_second.u_butterfly1.operand0[124]`; the gap
+  of about 0.15 ns between the two extractions was not traced.
 - The RC tables' headers name their sources by absolute paths in the build
   folders they were fitted from.
 - `report_check_types -max_capacitance -violators` did not list one SRAM
@@ -316,6 +328,7 @@ The layout checks run the kit's `run_drc.py` with `$PYTHON_EXE`, or with
 | `make lane-place`, `make top-place` | one level through placement, each stage in its own database |
 | `make check-floorplan`, `check-utilisation`, `check-correlation`, `check-stage-margins`, `check-flat-timing`, `check-port-clocks`, `check-scan-shift`, `check-xprop`, `check-butterfly-equiv`, `check-gating-equiv` | the own checks; `check-floorplan-dense`, `check-timing-cases` and `check-sim-bad` run them on their bad inputs |
 | `make check-antenna-demod_lane`, `check-antenna-demod`, `check-tm2-demod` | the layout checks of the kit's rules that sign-off does not show: the strict antenna deck on each level's GDS, and the TopMetal2 rules with TM2.bR on the top's; `check-layout-bad` runs them on their bad input (`runs/layout_checks.rst`) |
+| `tests/cases/eco_bad/run.sh build WORK` | the repair stage run on a built lane with a constraint that no repair meets, which must fail with the stage's own message (about 20 minutes, not in CI) |
 | `make derive-margins-LEVEL` | prints a level's stage offsets against its extracted run; the margins in `flow/stage_margins.tcl` stay frozen |
 | `make gating-activity` | the lane registers' load fractions in the workload and the gating price table, in `build/gating/activity/` |
 | `make synth-count` | cell counts of the lane and the top, and the check that `BUTTERFLIES` = 1 stops elaboration |
