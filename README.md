@@ -19,8 +19,9 @@ unless a row names another (`runs/make_signoff.rst`, "Sign-off of
 8621703"). There the lane gave SIGNOFF PASS with the record compared
 (30 checks), and the top passed every check but its record, since its setup
 and wire length had moved, so make ended with status 2; every own check
-passed, the layout checks included. `signoff run --record` of both levels on the same build then gave
-SIGNOFF PASS and wrote `runs/signoff.csv`, and whole sign-off runs of both
+passed, the layout checks included. `signoff run --record` of both levels
+on the same build then gave SIGNOFF PASS and wrote `runs/signoff.csv`, and
+whole sign-off runs of both
 levels on that build at `ba168d7`, whose records hold those figures,
 compared the record and passed (lane 30 checks, top 31;
 `runs/make_signoff.rst`). `8621703` runs each level's repair stage in
@@ -259,7 +260,8 @@ Open:
   diodes, without a second setup repair. At `8621703` its own last report
   reads -0.002 ns and the stage margin check, which times the saved
   database in a session of its own, +0.125 ns; the extraction after
-  detailed routing reads +0.084 ns, and the repair stage closes the rest.
+  detailed routing reads +0.084 ns, and the repair stage's first round
+  mends a hold miss of 0.001 ns there.
   The gap between the two sessions was not traced.
 - The extra benches `demod_lane_port_read_tb` and `demod_context_tb` have
   run on the RTL only, not on the netlists, since the sign-off command runs
